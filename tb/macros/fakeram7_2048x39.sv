@@ -1,0 +1,27 @@
+// Simulation model of the fakeram7_2048x39 macro, with the pin names of its LEF.
+// A write also drives the written word onto rd_out, and a cycle without
+// ce_in holds rd_out.
+
+module fakeram7_2048x39 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [10:0]    addr_in,
+  input  logic [38:0]    wd_in,
+  output logic [38:0]    rd_out
+);
+
+  logic [38:0] memory [2048];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,27 @@
+// Simulation model of the fakeram_256x128 macro, with the pin names of its LEF.
+// A write also drives the written word onto rd_out, and a cycle without
+// ce_in holds rd_out.
+
+module fakeram_256x128 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [127:0]   wd_in,
+  output logic [127:0]   rd_out
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
