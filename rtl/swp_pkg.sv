@@ -19,6 +19,9 @@ package swp_pkg;
   localparam int SLICE_BITS = 128;
   localparam int NUM_SLICES = 4;
 
+  // VCRC
+  localparam int VCRC_LATENCY = 2;
+
   // receive buffer
   localparam int BUFFER_ROWS = 256;
   localparam int ROW_WIDTH = 8;
@@ -26,8 +29,8 @@ package swp_pkg;
   localparam int POSITION_WIDTH = 9;
 
   // crossbar contracts
-  localparam int RX_TAGS = 8;
-  localparam int TAG_WIDTH = 3;
+  localparam int RX_TAGS = 16;
+  localparam int TAG_WIDTH = 4;
   localparam int TX_QUEUE_DEPTH = 8;
 
   // forwarding table and map
