@@ -15,7 +15,9 @@ const
   READ_QUEUE : READ_FIFO ? 3 : 2;
   OUTPUT_DELAY : READ_FIFO ? 3 : 2;
 
-  -- one block of credit per row of a range, so that the ring a write needs always has room
+  -- The design advertises the emptier ring's free rows, less the blocks still arriving, so
+  -- the ring a write needs always has room. Fault 3 is the first plan: two blocks a row.
+  MIN_CREDIT : FAULT != 3;
   BLOCKS_PER_ROW : (FAULT = 3) ? 2 : 1;
 
 type
@@ -111,6 +113,19 @@ begin
   return BLOCKS_PER_ROW * (last_row[v] - first_row[v] + 1);
 end;
 
+function rows(v : vl_t) : 0..NUM_ROWS;
+begin
+  return last_row[v] - first_row[v] + 1;
+end;
+
+function min_free(v : vl_t) : 0..NUM_ROWS;
+begin
+  if ring[v][0].count > ring[v][1].count then
+    return rows(v) - ring[v][0].count;
+  endif;
+  return rows(v) - ring[v][1].count;
+end;
+
 function held(v : vl_t) : capacity_t;
 begin
   return ring[v][0].count + ring[v][1].count;
@@ -178,7 +193,11 @@ begin
       endfor;
       p.released := true;
       if !(region_pending & v = 1) then
-        credit[v] := credit[v] + p.length;
+        if MIN_CREDIT then
+          credit[v] := min_free(v) - incoming_blocks(v);
+        else
+          credit[v] := credit[v] + p.length;
+        endif;
       endif;
     endalias;
     if arrival_count[v] > 1 then
@@ -476,10 +495,15 @@ endruleset;
 
 invariant "credit covers the stored blocks"
   forall v : vl_t do
-    credit[v] + held(v) <= capacity(v)
+    credit[v] + held(v) <= 2 * rows(v)
+  endforall;
+
+invariant "credit and arriving blocks fit the emptier ring"
+  forall v : vl_t do
+    !MIN_CREDIT | credit[v] + incoming_blocks(v) <= min_free(v)
   endforall;
 
 invariant "credit, stored and arriving blocks add up to the range"
   forall v : vl_t do
-    (region_pending & v = 1) | credit[v] + held(v) + incoming_blocks(v) = capacity(v)
+    MIN_CREDIT | (region_pending & v = 1) | credit[v] + held(v) + incoming_blocks(v) = capacity(v)
   endforall;

@@ -2,7 +2,8 @@
 
 // We keep, per data VL, the credit that the link partner has granted us: its latest FCCL less the
 // blocks granted by the arbiter, modulo 4096. A grant is taken off one cycle after the grant register
-// holds it, and a new FCCL is applied as a difference one cycle after it is captured. The transmitted
+// holds it, and a new FCCL is applied as a difference one cycle after it is captured. The arbiter gets
+// the credit register itself and adds the grant still in flight to its own need. The transmitted
 // FCTBS per VL counts blocks as they leave on pcs_tx_, so the partner's ABR only follows blocks that
 // have actually been sent.
 
@@ -22,7 +23,7 @@ module swp_tx_credit
   input  logic                            grant_valid,
   input  logic [NUM_QUEUES-1:0]           grant_queue,
   input  logic [LEN_WIDTH-1:0]            grant_len,
-  output logic [NUM_VLS*CREDIT_WIDTH-1:0] credit_next,
+  output logic [NUM_VLS*CREDIT_WIDTH-1:0] credit,
 
   // transmitted blocks
   input  logic                            sent_valid,
@@ -51,6 +52,7 @@ module swp_tx_credit
   logic [CREDIT_WIDTH-1:0] fccl_q [NUM_VLS];
   logic [CREDIT_WIDTH-1:0] increase_q [NUM_VLS];
   logic [CREDIT_WIDTH-1:0] credit_q [NUM_VLS];
+  logic [CREDIT_WIDTH-1:0] credit_next [NUM_VLS];
 
   always_ff @(posedge clk) begin
     for (int vl = 0; vl < NUM_VLS; vl++) begin
@@ -72,11 +74,11 @@ module swp_tx_credit
   always_comb begin
     for (int vl = 0; vl < NUM_VLS; vl++) begin
       if (grant_valid && grant_queue[vl])
-        credit_next[vl * CREDIT_WIDTH +: CREDIT_WIDTH] = credit_q[vl] + increase_q[vl] - CREDIT_WIDTH'(grant_len);
+        credit_next[vl] = credit_q[vl] + increase_q[vl] - CREDIT_WIDTH'(grant_len);
       else
-        credit_next[vl * CREDIT_WIDTH +: CREDIT_WIDTH] = credit_q[vl] + increase_q[vl];
+        credit_next[vl] = credit_q[vl] + increase_q[vl];
       if (!link_open)
-        credit_next[vl * CREDIT_WIDTH +: CREDIT_WIDTH] = '0;
+        credit_next[vl] = '0;
     end
   end
 
@@ -85,8 +87,13 @@ module swp_tx_credit
       if (!rst_n)
         credit_q[vl] <= '0;
       else
-        credit_q[vl] <= credit_next[vl * CREDIT_WIDTH +: CREDIT_WIDTH];
+        credit_q[vl] <= credit_next[vl];
     end
+  end
+
+  always_comb begin
+    for (int vl = 0; vl < NUM_VLS; vl++)
+      credit[vl * CREDIT_WIDTH +: CREDIT_WIDTH] = credit_q[vl];
   end
 
   // transmitted FCTBS, registered alongside pcs_tx_

@@ -55,7 +55,7 @@ module swp_tx_side
 
   logic [NUM_QUEUES-1:0] grant_queue;
   logic [LEN_WIDTH-1:0] grant_len;
-  logic [NUM_VLS*CREDIT_WIDTH-1:0] credit_next;
+  logic [NUM_VLS*CREDIT_WIDTH-1:0] credit;
   logic block_received;
   logic [NUM_QUEUES-1:0] sent_queue;
 
@@ -72,7 +72,7 @@ module swp_tx_side
     .xbar_txgnt_src      (xbar_txgnt_src),
     .grant_queue         (grant_queue),
     .grant_len           (grant_len),
-    .credit_next         (credit_next),
+    .credit              (credit),
     .pcs_tx_pause        (pcs_tx_pause),
     .block_received      (block_received),
     .cfg_pace_rate       (cfg_pace_rate),
@@ -96,7 +96,7 @@ module swp_tx_side
     .grant_valid     (xbar_txgnt_valid),
     .grant_queue     (grant_queue),
     .grant_len       (grant_len),
-    .credit_next     (credit_next),
+    .credit          (credit),
     .sent_valid      (pcs_tx_valid),
     .sent_queue      (sent_queue),
     .pcs_fc_tx_fctbs (pcs_fc_tx_fctbs)

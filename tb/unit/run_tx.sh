@@ -27,7 +27,7 @@ cells="rtl/swp_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/swp_clock_gate.sv"
 tx="rtl/swp_vcrc.sv rtl/swp_vl_arbiter.sv rtl/swp_tx_credit.sv rtl/swp_tx_egress.sv rtl/swp_tx_side.sv"
 
 run swp_vcrc_tb vcrc "" rtl/swp_pkg.sv rtl/swp_vcrc.sv tb/unit/swp_vcrc_tb.sv
-for test in rate starve arbitration pause backlog pace random; do
+for test in rate starve arbitration pause backlog pace retable random; do
   run swp_tx_side_tb tx_$test "+test=$test" $cells $tx tb/unit/swp_tx_side_tb.sv
 done
 

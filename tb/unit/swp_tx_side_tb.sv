@@ -275,6 +275,11 @@ module swp_tx_side_tb;
   longint pins_history[$];
   int outstanding_peak = 0;
 
+  // the arbiter's next-cycle flags rely on a grant of L blocks being followed by the next one no
+  // sooner than L cycles later
+  longint last_grant_cycle = -1000;
+  int last_grant_len = 0;
+
   delivery_t grant_item;
   packet_t grant_packet;
   longint grant_outstanding;
@@ -303,6 +308,10 @@ module swp_tx_side_tb;
       end
       else begin
         grant_packet = pushed_take(grant_queue_index);
+        if (cycle - last_grant_cycle < longint'(last_grant_len))
+          fail($sformatf("grant %0d cycles after a grant of %0d blocks", cycle - last_grant_cycle, last_grant_len));
+        last_grant_cycle = cycle;
+        last_grant_len = grant_packet.blocks;
         if (xbar_txgnt_src != 6'(grant_packet.src))
           fail($sformatf("grant source %0d, expected %0d", xbar_txgnt_src, grant_packet.src));
         grant_item.packet = grant_packet;
@@ -903,6 +912,43 @@ module swp_tx_side_tb;
         for (int queue = 0; queue < NQ; queue++)
           source_clear(queue);
         wait_drained(100000);
+      end
+
+      // tables rewritten under traffic, with VL15, credit limits and one-block packets
+      "retable": begin
+        drain_percent = 60;
+        // Odd VLs carry one-block packets into small partner buffers. VLs 2 and 5 get no traffic, so
+        // an entry rewritten to them must never win.
+        for (int vl = 0; vl < NV; vl++)
+          partner_capacity[vl] = (vl % 2 == 1) ? $urandom_range(2, 8) : $urandom_range(MAX_PACKET_BLOCKS, 90);
+        for (int count = 0; count < 3000; count++) begin
+          int queue;
+          queue = $urandom_range(NQ - 1);
+          if (queue == 2 || queue == 5)
+            queue = queue + 1;
+          source_add(queue, make_packet(queue, (queue % 2 == 0 && $urandom_range(7) == 0) ? $urandom_range(2, 66) : 1));
+        end
+        start(1'b1);
+        fork
+          begin
+            for (int rewrite = 0; rewrite < 4000; rewrite++) begin
+              idle($urandom_range(1, 6));
+              for (int entry = 0; entry < ARB_ENTRIES; entry++) begin
+                if ($urandom_range(3) == 0) begin
+                  cfg_arb_high_vl[entry * 4 +: 4] = 4'($urandom_range(NV + 1));
+                  cfg_arb_high_weight[entry * 8 +: 8] = ($urandom_range(2) == 0) ? 8'd0 : 8'($urandom_range(1, 3));
+                end
+                if ($urandom_range(3) == 0) begin
+                  cfg_arb_low_vl[entry * 4 +: 4] = 4'($urandom_range(NV + 1));
+                  cfg_arb_low_weight[entry * 8 +: 8] = ($urandom_range(4) == 0) ? 8'd0 : 8'($urandom_range(1, 3));
+                end
+              end
+              cfg_hp_limit = 8'($urandom_range(0, 2));
+            end
+            default_tables();
+          end
+        join_none
+        wait_drained(400000);
       end
 
       // everything at once, with gaps, VL15 and credit limits
