@@ -3,7 +3,7 @@
 package swp_pkg;
 
   // sizing
-  localparam int NUM_VLS = 8;
+  localparam int NUM_VLS = 4;
   localparam int NUM_QUEUES = NUM_VLS + 1;
   localparam int VL15_INDEX = NUM_VLS;
   localparam int NUM_PORTS = 64;

@@ -1,14 +1,16 @@
 #!/bin/sh
 # Build and run the receive unit benches with Verilator; output goes to build/rx/unit
+# RTL_DIR and OUT_DIR override the RTL folder and the output folder
 cd "$(dirname "$0")/../.."
-out=build/rx/unit
+rtl_dir=${RTL_DIR:-rtl}
+out=${OUT_DIR:-build/rx/unit}
 mkdir -p $out
 status=0
 
-rtl="rtl/swp_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram7_2048x39.sv
-  tb/macros/fakeregfile_64x64.sv rtl/swp_clock_gate.sv rtl/swp_bist_collar.sv rtl/swp_sram_256x128.sv
-  rtl/swp_sram_2048x39.sv rtl/swp_rf_64x64.sv rtl/swp_vcrc.sv rtl/swp_rx_ingress.sv rtl/swp_lookup.sv
-  rtl/swp_rx_buffer.sv rtl/swp_rx_queue.sv rtl/swp_rx_side.sv"
+rtl="$rtl_dir/swp_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram7_2048x39.sv
+  tb/macros/fakeregfile_64x64.sv $rtl_dir/swp_clock_gate.sv $rtl_dir/swp_bist_collar.sv $rtl_dir/swp_sram_256x128.sv
+  $rtl_dir/swp_sram_2048x39.sv $rtl_dir/swp_rf_64x64.sv $rtl_dir/swp_vcrc.sv $rtl_dir/swp_rx_ingress.sv $rtl_dir/swp_lookup.sv
+  $rtl_dir/swp_rx_buffer.sv $rtl_dir/swp_rx_queue.sv $rtl_dir/swp_rx_side.sv"
 
 # bench name, top, bench file, then one run per plusarg set
 bench() {
@@ -17,7 +19,7 @@ bench() {
   file=$3
   shift 3
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
-    --Mdir $out/$name -o $name -Irtl $rtl $file > $out/$name.build.log 2>&1 || { echo "$name: build failed"; status=1; return; }
+    --Mdir $out/$name -o $name -I$rtl_dir $rtl $file > $out/$name.build.log 2>&1 || { echo "$name: build failed"; status=1; return; }
   for args in "$@"; do
     log=$out/$name.$(echo $args | tr -c 'a-z0-9\n' '_').log
     timeout 400 $out/$name/$name $args > $log 2>&1

@@ -1,8 +1,10 @@
 #!/bin/sh
 # Build and run the transmit-side unit benches with Verilator; output goes to build/tx/unit
+# RTL_DIR and OUT_DIR override the RTL folder and the output folder
 set -e
 cd "$(dirname "$0")/../.."
-out=build/tx/unit
+rtl_dir=${RTL_DIR:-rtl}
+out=${OUT_DIR:-build/tx/unit}
 mkdir -p $out
 status=0
 
@@ -23,10 +25,10 @@ run() {
 }
 
 rm -rf $out/swp_vcrc_tb $out/swp_tx_side_tb
-cells="rtl/swp_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv rtl/swp_clock_gate.sv"
-tx="rtl/swp_vcrc.sv rtl/swp_vl_arbiter.sv rtl/swp_tx_credit.sv rtl/swp_tx_egress.sv rtl/swp_tx_side.sv"
+cells="$rtl_dir/swp_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv $rtl_dir/swp_clock_gate.sv"
+tx="$rtl_dir/swp_vcrc.sv $rtl_dir/swp_vl_arbiter.sv $rtl_dir/swp_tx_credit.sv $rtl_dir/swp_tx_egress.sv $rtl_dir/swp_tx_side.sv"
 
-run swp_vcrc_tb vcrc "" rtl/swp_pkg.sv rtl/swp_vcrc.sv tb/unit/swp_vcrc_tb.sv
+run swp_vcrc_tb vcrc "" $rtl_dir/swp_pkg.sv $rtl_dir/swp_vcrc.sv tb/unit/swp_vcrc_tb.sv
 for test in rate starve arbitration pause backlog pace retable random; do
   run swp_tx_side_tb tx_$test "+test=$test" $cells $tx tb/unit/swp_tx_side_tb.sv
 done

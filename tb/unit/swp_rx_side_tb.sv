@@ -10,6 +10,7 @@ module swp_rx_side_tb;
   localparam int MAX_PACKETS = 6000;
   localparam int NQ = NUM_QUEUES;
   localparam int DEFAULT_PORT = 61;
+  localparam int ALL_QUEUES = (1 << NQ) - 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -234,6 +235,10 @@ module swp_rx_side_tb;
     int lid;
     int sl;
     int q;
+    if (vl >= NUM_VLS && vl != 15) begin
+      fail($sformatf("bench sends on VL %0d, which is not in use", vl));
+      return;
+    end
     if ((kind == 2 || kind == 5) && 4 * pktlen + 2 <= 64)
       kind = 1;
     // a packet larger than the queue's whole limit could never be sent
@@ -607,8 +612,8 @@ module swp_rx_side_tb;
     while (stored_blocks[2] < 2 * rows_of(2)) @(negedge clk);
     change_region(2, 110, 137);
     change_region(0, 0, 79);
-    while (stored_blocks[8] < 2 * rows_of(8)) @(negedge clk);
-    change_region(8, 233, 255);
+    while (stored_blocks[VL15_INDEX] < 2 * rows_of(VL15_INDEX)) @(negedge clk);
+    change_region(VL15_INDEX, int'(region_first[VL15_INDEX]), 255);
 
     // writing the range in force changes nothing
     @(negedge clk);
@@ -689,6 +694,8 @@ module swp_rx_side_tb;
   endtask
 
   // link down and crossbar init: new packets dropped, grants ignored, requests held
+  localparam int OTHER_VL = NUM_VLS / 2;
+
   task automatic run_link();
     int requests_before;
     int requests_start;
@@ -708,7 +715,7 @@ module swp_rx_side_tb;
       fctbs_sent[v] = 0;
     end
     for (int n = 0; n < 4; n++)
-      send_packet(4, 30, 0, 0, 1);
+      send_packet(OTHER_VL, 30, 0, 0, 1);
     repeat (10) idle();
     if (int'(pcs_fc_tx_fccl[0 +: CREDIT_WIDTH]) != int'(dut.u_buffer.limit[0]))
       fail("FCCL of a closed link is not the free limit alone");
@@ -737,7 +744,7 @@ module swp_rx_side_tb;
     repeat (4) idle();
     hold = 0;
     wait_drained(5000);
-    send_packet(4, 30, 0);
+    send_packet(OTHER_VL, 30, 0);
     wait_drained(5000);
   endtask
 
@@ -749,7 +756,7 @@ module swp_rx_side_tb;
   initial begin
     int start;
     int blocks_before;
-    // VL0 gets 100 rows, the other queues 19 each, and four rows stay unused
+    // VL0 gets 100 rows and the other queues 19 each, and the rows above them stay unused
     for (int q = 0; q < NQ; q++) begin
       region_first[q] = (q == 0) ? 8'd0 : 8'(100 + 19 * (q - 1));
       region_last[q] = (q == 0) ? 8'd99 : 8'(100 + 19 * (q - 1) + 18);
@@ -790,7 +797,7 @@ module swp_rx_side_tb;
     // a blocked output fills the rings, then random tag order drains them
     if (test == "blocked" || test == "all") begin
       phase = 2;
-      random_traffic(150, 60, 9'h003, 0);
+      random_traffic(150, 60, 3, 0);
       wait_drained(20000);
     end
 
@@ -799,7 +806,7 @@ module swp_rx_side_tb;
       grant_percent = 40;
       gap_percent = 30;
       phase = 3;
-      random_traffic(600, 260, 9'h1FF, 5);
+      random_traffic(600, 260, ALL_QUEUES, 5);
       phase = 5;
       wait_drained(30000);
       grant_percent = 100;
@@ -827,10 +834,10 @@ module swp_rx_side_tb;
       grant_percent = 70;
       gap_percent = 10;
       phase = 4;
-      while (!regions_done) random_traffic(20, 200, 9'h1FF, 0);
+      while (!regions_done) random_traffic(20, 200, ALL_QUEUES, 0);
       wait_drained(30000);
       phase = 5;
-      random_traffic(100, 260, 9'h1FF, 0);
+      random_traffic(100, 260, ALL_QUEUES, 0);
       wait_drained(30000);
     end
 

@@ -68,6 +68,12 @@ module swp_tx_side_tb;
   int fc_delay = 4;
   bit check_order = 1'b0;
 
+  // partner buffer and packet lengths of the starve run, one profile per VL
+  localparam int STARVE_PROFILES = 8;
+  localparam int STARVE_CAPACITY [STARVE_PROFILES] = '{2, 3, 66, 70, 8, 1, 130, 4};
+  localparam int STARVE_SHORTEST [STARVE_PROFILES] = '{1, 1, 1, 60, 1, 1, 1, 1};
+  localparam int STARVE_LONGEST [STARVE_PROFILES] = '{1, 3, 66, 66, 8, 1, 66, 4};
+
   task automatic fail(string message);
     $display("ERROR cycle %0d: %s", cycle, message);
     errors++;
@@ -758,29 +764,23 @@ module swp_tx_side_tb;
 
       // small partner buffers drained slowly; the partner model flags any overrun
       "starve": begin
-        partner_capacity[0] = 2;
-        partner_capacity[1] = 3;
-        partner_capacity[2] = 66;
-        partner_capacity[3] = 70;
-        partner_capacity[4] = 8;
-        partner_capacity[5] = 1;
-        partner_capacity[6] = 130;
-        partner_capacity[7] = 4;
         drain_percent = 30;
         fc_interval = 9;
         fc_delay = 2;
-        for (int count = 0; count < 300; count++) begin
-          source_add(0, make_packet(0, 1));
-          source_add(1, make_packet(1, $urandom_range(1, 3)));
-          source_add(2, make_packet(2, $urandom_range(1, 66)));
-          source_add(3, make_packet(3, $urandom_range(60, 66)));
-          source_add(4, make_packet(4, $urandom_range(1, 8)));
-          source_add(5, make_packet(5, 1));
-          source_add(6, make_packet(6, $urandom_range(1, 66)));
-          source_add(7, make_packet(7, $urandom_range(1, 4)));
+        // With fewer data VLs than buffer profiles the profiles are run in turn.
+        for (int round = 0; round < (STARVE_PROFILES + NV - 1) / NV; round++) begin
+          for (int vl = 0; vl < NV; vl++)
+            partner_capacity[vl] = STARVE_CAPACITY[(round * NV + vl) % STARVE_PROFILES];
+          for (int count = 0; count < 300; count++) begin
+            for (int vl = 0; vl < NV; vl++) begin
+              int profile;
+              profile = (round * NV + vl) % STARVE_PROFILES;
+              source_add(vl, make_packet(vl, $urandom_range(STARVE_SHORTEST[profile], STARVE_LONGEST[profile])));
+            end
+          end
+          start(1'b1);
+          wait_drained(200000);
         end
-        start(1'b1);
-        wait_drained(200000);
       end
 
       // weights, skipped entries and the high-priority limit against the model
@@ -797,7 +797,7 @@ module swp_tx_side_tb;
             cfg_arb_high_weight = '0;
           cfg_hp_limit = (scenario == 1) ? 8'd255 : (scenario == 2) ? 8'd0 : 8'd1;
           for (int queue = 0; queue < NQ; queue++) begin
-            model_eligible[queue] = (queue < NV) && (queue != 3) && (queue != 6 || scenario != 2);
+            model_eligible[queue] = (queue < NV) && (queue != NV / 2 - 1) && (queue != NV - 2 || scenario != 2);
             model_length_count[queue] = 0;
             source_clear(queue);
           end
@@ -917,14 +917,14 @@ module swp_tx_side_tb;
       // tables rewritten under traffic, with VL15, credit limits and one-block packets
       "retable": begin
         drain_percent = 60;
-        // Odd VLs carry one-block packets into small partner buffers. VLs 2 and 5 get no traffic, so
-        // an entry rewritten to them must never win.
+        // Odd VLs carry one-block packets into small partner buffers. VL 2 and VL NV-3 get no traffic,
+        // so an entry rewritten to them must never win.
         for (int vl = 0; vl < NV; vl++)
           partner_capacity[vl] = (vl % 2 == 1) ? $urandom_range(2, 8) : $urandom_range(MAX_PACKET_BLOCKS, 90);
         for (int count = 0; count < 3000; count++) begin
           int queue;
           queue = $urandom_range(NQ - 1);
-          if (queue == 2 || queue == 5)
+          while (queue == 2 || queue == NV - 3)
             queue = queue + 1;
           source_add(queue, make_packet(queue, (queue % 2 == 0 && $urandom_range(7) == 0) ? $urandom_range(2, 66) : 1));
         end
