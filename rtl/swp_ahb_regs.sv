@@ -79,7 +79,7 @@ module swp_ahb_regs
 );
 
   localparam int NUM_ERRORS = 7;
-  localparam int VL15_ROWS = 4;
+  localparam int VL15_ROWS = 8;
 
   // miscellaneous register words at 0x00000
   localparam logic [3:0] ID_WORD = 4'd0;
@@ -425,9 +425,10 @@ module swp_ahb_regs
   // buffer regions, queue NUM_VLS is VL15 at word 15
   for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_region
     localparam logic [3:0] CODE = (queue == NUM_VLS) ? 4'd15 : 4'(queue);
-    // Reset ranges give VL0 all rows but the last four, which hold VL15. The other
-    // data VLs start empty (first above last), since an equal split leaves a VL
-    // less room than one largest packet.
+    // Reset ranges give VL0 all rows but the last eight, which hold VL15 (a
+    // largest VL15 packet is six blocks, plus the spare row). The other data VLs
+    // start empty (first above last), since an equal split leaves a VL less room
+    // than one largest packet.
     localparam logic [ROW_WIDTH-1:0] FIRST = (queue == 0) ? ROW_WIDTH'(0)
                                            : (queue == NUM_VLS) ? ROW_WIDTH'(BUFFER_ROWS - VL15_ROWS)
                                            : ROW_WIDTH'(1);

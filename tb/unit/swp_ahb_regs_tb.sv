@@ -147,11 +147,11 @@ module swp_ahb_regs_tb;
     model[5] = 0;
     model[6] = 0;
     for (int queue = 0; queue < NQ; queue++) begin
-      // VL0 owns rows 0..251, VL15 rows 252..255, other VLs start empty
+      // VL0 owns rows 0..247, VL15 rows 248..255, other VLs start empty
       logic [7:0] first;
       logic [7:0] last;
-      first = (queue == 0) ? 8'd0 : (queue == NQ - 1) ? 8'd252 : 8'd1;
-      last = (queue == 0) ? 8'd251 : (queue == NQ - 1) ? 8'd255 : 8'd0;
+      first = (queue == 0) ? 8'd0 : (queue == NQ - 1) ? 8'd248 : 8'd1;
+      last = (queue == 0) ? 8'd247 : (queue == NQ - 1) ? 8'd255 : 8'd0;
       model[15'h10 + 15'(queue_code(queue))] = {16'd0, last, first};
       for (int kind = 0; kind < 4; kind++) model[15'h80 + 15'(queue_code(queue)) * 4 + 15'(kind)] = 0;
     end
