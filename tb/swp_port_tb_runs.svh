@@ -1,0 +1,1346 @@
+// Runs of the swp_port testbench, included by swp_port_tb
+
+  // FCCL trace while a range change is pending
+  bit region_watch;
+  int region_watch_vl;
+  logic [11:0] fccl_trace[$];
+  longint fccl_trace_edge[$];
+
+  // transmit grant trace
+  bit watch_grants;
+  int grant_vl_trace[$];
+
+  always @(posedge clk) begin
+    if (region_watch) begin
+      fccl_trace.push_back(pcs_fc_tx_fccl[CREDIT_WIDTH * region_watch_vl +: CREDIT_WIDTH]);
+      fccl_trace_edge.push_back(cycle);
+    end
+    if (watch_grants && xbar_txgnt_valid)
+      grant_vl_trace.push_back(int'(xbar_txgnt_vl));
+  end
+
+  // ---------------------------------------------------------------
+  // sustained workload: one-block packets both ways at line rate
+
+  task automatic run_workload();
+    longint start;
+    longint rx_start;
+    longint tx_start;
+    longint req_start;
+    longint window;
+    real rx_gbps;
+    real tx_gbps;
+    real decisions;
+    require("rx_request");
+    require("rx_data");
+    require("rx_grant_to_data");
+    require("tx_data");
+    require("tx_credit_no_overrun");
+    require("partner_no_overrun");
+    require("tx_granted_bound");
+    require("counters");
+    cycle_limit = 12000;
+    bring_up();
+    for (int i = 0; i < 3600; i++)
+      void'(rx_packet(i % NUM_VLS, 1, 1));
+    for (int i = 0; i < 3600; i++)
+      tx_packets_on(i % NUM_VLS, 1, 1, 1);
+    wait_cycles(500);
+
+    start = cycle;
+    rx_start = rx_blocks_out;
+    tx_start = tx_blocks_out;
+    req_start = u_xbar.reqs_seen;
+    $display("FIGURE window_start_ns %0.1f", real'(cycle) * period_ns);
+    wait_cycles(2500);
+    window = cycle - start;
+    $display("FIGURE window_end_ns %0.1f", real'(cycle) * period_ns);
+    rx_gbps = 512.0 * real'(rx_blocks_out - rx_start) / (real'(window) * period_ns);
+    tx_gbps = 512.0 * real'(tx_blocks_out - tx_start) / (real'(window) * period_ns);
+    decisions = real'(u_xbar.reqs_seen - req_start) / real'(window);
+    $display("FIGURE rx_gbps %0.2f", rx_gbps);
+    $display("FIGURE tx_gbps %0.2f", tx_gbps);
+    $display("FIGURE decisions_per_cycle %0.4f", decisions);
+
+    wait_quiet(3000, "drain");
+    check_counters("counters");
+  endtask
+
+  // ---------------------------------------------------------------
+  // arbiter: one VL at line rate, then starved of credit
+
+  task automatic wait_grants(input int q, input longint target, input int limit);
+    int waited = 0;
+    while (u_xbar.grant_blocks_per_vl[q] < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic run_arb();
+    longint start;
+    longint grants_start;
+    real rate;
+    logic [11:0] limit;
+    longint granted_before;
+    int offset;
+    require("tx_credit_no_overrun");
+    require("tx_credit_starved");
+    require("tx_credit_full_use");
+    require("tx_data");
+    cycle_limit = 12000;
+    manual_fccl_on[3] = 1;
+    manual_fccl[3] = '0;
+    bring_up();
+    for (int v = 0; v < NUM_VLS; v++)
+      partner_capacity[v] = 1024;
+    tx_packets_on(2, 1, 1, 2300);
+    wait_cycles(300);
+    start = cycle;
+    grants_start = u_xbar.grants_seen;
+    wait_cycles(1600);
+    rate = real'(u_xbar.grants_seen - grants_start) / real'(cycle - start);
+    $display("FIGURE arb_grants_per_cycle %0.4f", rate);
+    wait_quiet(2000, "drain");
+
+    // three one-block packets against two credits
+    // VL3 has had no credit since the link opened
+    partner_fc_interval = 0;
+    wait_cycles(20);
+    granted_before = u_xbar.grant_blocks_per_vl[3];
+    limit = tx_granted_blocks[3];
+    u_pcs.request_fc(3, limit, cycle + 2);
+    tx_packets_on(3, 1, 1, 3);
+    wait_cycles(60);
+    check(u_xbar.grant_blocks_per_vl[3] == granted_before, "tx_credit_starved", "grant on a VL without credit");
+    limit = limit + 12'd2;
+    u_pcs.request_fc(3, limit, cycle + 2);
+    wait_cycles(60);
+    check(u_xbar.grant_blocks_per_vl[3] == granted_before + 2, "tx_credit_starved",
+          $sformatf("%0d grants on two credits", u_xbar.grant_blocks_per_vl[3] - granted_before));
+    limit = limit + 12'd1;
+    u_pcs.request_fc(3, limit, cycle + 2);
+    wait_cycles(60);
+    check(u_xbar.grant_blocks_per_vl[3] == granted_before + 3, "tx_credit_starved", "third packet not granted after its credit");
+
+    // one credit per grant, landing at every offset from the grant's deduction
+    tx_packets_on(3, 1, 1, 150);
+    limit = limit + 12'd1;
+    u_pcs.request_fc(3, limit, cycle + 2);
+    for (int k = 0; k < 140; k++) begin
+      longint seen = u_xbar.grant_blocks_per_vl[3];
+      wait_grants(3, seen + 1, 200);
+      offset = k % 6;
+      limit = limit + 12'd1;
+      u_pcs.request_fc(3, limit, cycle + offset);
+    end
+    wait_cycles(100);
+    check(tx_granted_blocks[3] == limit, "tx_credit_full_use",
+          $sformatf("VL 3 granted to %0d with limit %0d and %0d packets waiting", tx_granted_blocks[3], limit,
+          tx_source_q[3].size() + tx_tile_q[3].size()));
+
+    // multi-block packets on tight credit
+    tx_packets_on(3, 1, 6, 40);
+    for (int k = 0; k < 60; k++) begin
+      limit = limit + 12'($urandom_range(4, 1));
+      u_pcs.request_fc(3, limit, cycle + 1);
+      wait_cycles(int'($urandom_range(12, 2)));
+    end
+    limit = limit + 12'd400;
+    u_pcs.request_fc(3, limit, cycle + 1);
+    manual_fccl[3] = limit;
+    partner_fc_interval = 8;
+    wait_quiet(3000, "drain");
+    check_counters("counters");
+  endtask
+
+  // ---------------------------------------------------------------
+  // header to request latency, one packet at a time
+
+  task automatic run_latency();
+    require("rx_request");
+    require("req_latency");
+    cycle_limit = 8000;
+    bring_up();
+    for (int i = 0; i < 30; i++) begin
+      int vl = (i % 9 == 8) ? 15 : i % NUM_VLS;
+      int lid = (i % 4 == 3) ? TABLE_ENTRIES + int'($urandom_range(16'hBFFF)) : random_lid();
+      swp_packet p = make_packet(4'(vl), 4'($urandom), 16'(lid), random_pktlen(1, 6));
+      p.gap_before = 40;
+      rx_send_q.push_back(p);
+    end
+    wait_quiet(4000, "drain");
+    $display("FIGURE req_latency_cycles %0d", u_xbar.max_req_latency);
+    check(u_xbar.max_req_latency <= REQ_LATENCY_LIMIT && u_xbar.max_req_latency > 0, "req_latency",
+          $sformatf("header to request %0d cycles", u_xbar.max_req_latency));
+    check_counters("counters");
+  endtask
+
+  // ---------------------------------------------------------------
+  // receive errors and packet sizes
+
+  function automatic void corrupt_payload(swp_packet p);
+    int index = 8 + int'($urandom_range(4 * int'(p.pktlen) - 9));
+    p.bytes[index] = p.bytes[index] ^ 8'h10;
+    bytes_to_blocks(p);
+  endfunction
+
+  task automatic run_rxerrors();
+    swp_packet p;
+    int capacity;
+    require("rx_data");
+    require("rx_bad");
+    require("rx_full_credit_use");
+    require("rx_overrun_drop");
+    require("counters");
+    cycle_limit = 16000;
+    bring_up(LAYOUT_LARGE);
+
+    // every short last block, the smallest and the largest packet
+    for (int words = MIN_PKTLEN; words < MIN_PKTLEN + 16; words++)
+      rx_send_q.push_back(make_packet(4'(words % 2), 4'($urandom), 16'(random_lid()), words));
+    for (int i = 0; i < 2; i++)
+      rx_send_q.push_back(make_packet(4'd0, 4'($urandom), 16'(random_lid()), pktlen_for_blocks(MAX_PACKET_BLOCKS)));
+    rx_send_q.push_back(make_packet(4'd3, 4'($urandom), 16'(random_lid()), MIN_PKTLEN));
+
+    // bad VCRC, PCS symbol errors, LIDs above the table
+    for (int i = 0; i < 5; i++) begin
+      p = rx_packet(random_data_vl(), 1, 5);
+      corrupt_payload(p);
+    end
+    for (int i = 0; i < 5; i++) begin
+      p = rx_packet(random_data_vl(), 1, 5);
+      p.err_block = int'($urandom_range(p.blocks.size() - 1));
+    end
+    for (int i = 0; i < 5; i++) begin
+      p = make_packet(4'(random_data_vl()), 4'($urandom), 16'(TABLE_ENTRIES + int'($urandom_range(16'hBFFF))), random_pktlen(1, 4));
+      rx_send_q.push_back(p);
+    end
+    wait_quiet(3000, "drain");
+
+    // header errors: dropped whole
+    p = rx_packet(0, 1, 3);
+    p.lver = 4'd1;
+    rebuild(p);
+    p = make_packet(4'(NUM_VLS + 1), 4'd0, 16'(random_lid()), random_pktlen(1, 3));
+    p.ignore_credits = 1;
+    rx_send_q.push_back(p);
+    p = make_packet(4'd1, 4'd0, 16'(random_lid()), MIN_PKTLEN - 1);
+    rx_send_q.push_back(p);
+    p = make_packet(4'd1, 4'd0, 16'(random_lid()), pktlen_for_blocks(MAX_PACKET_BLOCKS) + 20);
+    while (p.blocks.size() > 3)
+      void'(p.blocks.pop_back());
+    p.wire_last_bytes = 6'd0;
+    p.ignore_credits = 1;
+    rx_send_q.push_back(p);
+    void'(rx_packet(2, 1, 2));
+
+    // length mismatch: early and late end, and a gap inside a packet
+    p = rx_packet(3, 4, 4);
+    while (p.blocks.size() > 2)
+      void'(p.blocks.pop_back());
+    p.wire_last_bytes = 6'd0;
+    p = rx_packet(2, 2, 2);
+    p.blocks.push_back({16{32'hC0DE_0001}});
+    p.blocks.push_back({16{32'hC0DE_0002}});
+    p.wire_last_bytes = 6'd0;
+    p = rx_packet(1, 4, 4);
+    p.cut_after = 1;
+    p = rx_packet(1, 1, 2);
+    p.gap_before = 2;
+    wait_quiet(3000, "drain");
+
+    // credit overrun: fill VL 2 toward a blocked output, then one packet more
+    rx_vl_blocked[2] = 1;
+    capacity = region_blocks(2);
+    for (int i = 0; i < capacity; i++)
+      void'(rx_packet(2, 1, 1));
+    begin
+      int waited = 0;
+      while (!u_pcs.idle() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(60);
+    check(u_pcs.idle() && u_pcs.credit_left(2) == 0, "rx_full_credit_use",
+          $sformatf("VL 2 range of %0d blocks: %0d credits left, %0d packets unsent", capacity,
+          u_pcs.credit_left(2), rx_send_q.size()));
+
+    // the packet beyond the credit is an overrun only when the range is full
+    if (u_pcs.idle()) begin
+      p = make_packet(4'd2, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
+      p.ignore_credits = 1;
+      p.expect_overrun = 1;
+      rx_send_q.push_back(p);
+      note_check("rx_overrun_drop");
+    end else begin
+      rx_send_q.delete();
+    end
+
+    // VL15 has no credits: a full range drops the packet
+    rx_vl_blocked[15] = 1;
+    for (int i = 0; i < region_blocks(VL15_INDEX); i++)
+      void'(rx_packet(15, 1, 1));
+    p = make_packet(4'd15, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
+    p.expect_overrun = 1;
+    rx_send_q.push_back(p);
+    wait_cycles(200);
+    rx_vl_blocked[2] = 0;
+    rx_vl_blocked[15] = 0;
+    wait_quiet(3000, "drain");
+
+    // a mix with errors sprinkled in
+    for (int i = 0; i < 120; i++) begin
+      int vl = ($urandom_range(15) == 0) ? 15 : random_data_vl();
+      p = rx_packet(vl, 1, (vl == 0) ? 30 : 8);
+      case ($urandom_range(9))
+        0: corrupt_payload(p);
+        1: p.err_block = int'($urandom_range(p.blocks.size() - 1));
+        default: ;
+      endcase
+    end
+    wait_quiet(6000, "drain");
+    check_counters("counters");
+  endtask
+
+  // ---------------------------------------------------------------
+  // ECC, AHB transfers, counters and table access under traffic
+
+  task automatic run_ecc_ahb();
+    logic [31:0] value;
+    logic [31:0] raw;
+    logic [31:0] first;
+    logic [31:0] final_value;
+    longint corrected;
+    longint uncorrected;
+    int test_lid;
+    int ecc_lid;
+    int port;
+    int sl;
+    logic [3:0] old_ovl;
+    logic [3:0] new_ovl;
+    longint write_edge;
+    swp_packet p;
+    swp_packet watched[$];
+    ahb_transfer_t list[$];
+    logic [31:0] results[$];
+    bit errors[$];
+    require("reg_reset_values");
+    require("reg_read_write");
+    require("ahb_error_response");
+    require("ahb_read_after_write");
+    require("table_sizes");
+    require("ecc_single_corrected");
+    require("ecc_double_detected");
+    require("ecc_flip_self_clear");
+    require("counter_write_while_counting");
+    require("map_same_row");
+    require("table_access_under_traffic");
+    require("mbist_table_error");
+    cycle_limit = 20000;
+    bring_up(LAYOUT_EVEN, 1);
+
+    // words of both macros at the test addresses, since a lookup reads both
+    ecc_counted_exactly = 1;
+    test_lid = 8192 + 4 * 1999;
+    ecc_lid = 4 * 777;
+    reg_write(REG_TABLE + 32'(test_lid - 8192), 32'h0);
+    reg_write(REG_TABLE + 32'(ecc_lid + 8192), 32'h0);
+    for (int e = 0; e < 4; e++) begin
+      table_shadow[test_lid - 8192 + e] = 8'h0;
+      table_shadow[ecc_lid + 8192 + e] = 8'h0;
+    end
+
+    // read and write of each register kind
+    reg_write(REG_DEFAULT_PORT, 32'hFFFF_FFFF);
+    expect_read(REG_DEFAULT_PORT, 32'h0000_003F, "reg_read_write");
+    reg_write(REG_DEFAULT_PORT, 32'(default_port));
+    reg_write(REG_PACE, 32'hFFFF_FFFF);
+    expect_read(REG_PACE, 32'h0000_01FF, "reg_read_write");
+    reg_write(REG_PACE, 32'd256);
+    reg_write(REG_HP_LIMIT, 32'hFFFF_FF7E);
+    expect_read(REG_HP_LIMIT, 32'h0000_007E, "reg_read_write");
+    reg_write(REG_HP_LIMIT, 32'd255);
+    reg_write(REG_ARB_HIGH + 32'd20, 32'hFFFF_FFFF);
+    expect_read(REG_ARB_HIGH + 32'd20, 32'h0000_FF0F, "reg_read_write");
+    reg_write(REG_ARB_HIGH + 32'd20, 32'd0);
+    reg_write(REG_ID, 32'h0);
+    expect_read(REG_ID, {16'h5350, 4'd0, 4'(NUM_VLS), 8'd1}, "reg_read_write");
+    reg_read(REG_MAP + 32'd24, value);
+    reg_write(REG_MAP + 32'd24, 32'h7654_3210);
+    expect_read(REG_MAP + 32'd24, 32'h7654_3210, "reg_read_write");
+    reg_write(REG_MAP + 32'd24, value);
+    expect_read(REG_MAP + 32'd24, value, "reg_read_write");
+
+    // byte lanes of a counter
+    reg_write(count_address(4, 2), 32'hDEAD_BEEF);
+    expect_read(count_address(4, 2), 32'hDEAD_BEEF, "reg_read_write");
+    reg_write(count_address(4, 2) + 32'd1, 32'h0000_005A, 3'd0);
+    expect_read(count_address(4, 2), 32'hDEAD_5AEF, "reg_read_write");
+    reg_write(count_address(4, 2) + 32'd2, 32'h0000_1234, 3'd1);
+    expect_read(count_address(4, 2), 32'h1234_5AEF, "reg_read_write");
+    expect_read(count_address(4, 2) + 32'd3, 32'h0000_0012, "reg_read_write", 32'hFFFF_FFFF, 3'd0);
+    expect_read(count_address(4, 2) + 32'd2, 32'h0000_1234, "reg_read_write", 32'hFFFF_FFFF, 3'd1);
+    reg_write(count_address(4, 2), 32'd0);
+    reg_write(REG_ERRORS + 32'd0, 32'd7);
+    expect_read(REG_ERRORS + 32'd0, 32'd7, "reg_read_write");
+    reg_write(REG_ERRORS + 32'd0, 32'd0);
+
+    // pipelined: a read right behind a write of the same register, and an INCR4 burst with BUSY
+    list.delete();
+    list.push_back('{1, count_address(5, 0), 3'd2, 32'hA5A5_0001, 2'b10, 3'd0});
+    list.push_back('{0, count_address(5, 0), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, count_address(5, 0), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, REG_PACE, 3'd2, 32'd200, 2'b10, 3'd0});
+    list.push_back('{0, REG_PACE, 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, REG_MAP + 32'd40, 3'd2, 32'h0123_4567, 2'b10, 3'd0});
+    list.push_back('{0, REG_MAP + 32'd40, 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, REG_TABLE + 32'(test_lid), 3'd2, 32'h0506_0708, 2'b10, 3'd0});
+    list.push_back('{0, REG_TABLE + 32'(test_lid), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, REG_PACE, 3'd2, 32'd256, 2'b10, 3'd0});
+    ahb_transfers(list, results, errors);
+    check(results[1] == 32'hA5A5_0001, "ahb_read_after_write", $sformatf("counter read behind write returned %h", results[1]));
+    check(results[4] == 32'd200, "ahb_read_after_write", $sformatf("PACE read behind write returned %h", results[4]));
+    check(results[6] == 32'h0123_4567, "ahb_read_after_write", $sformatf("map read behind write returned %h", results[6]));
+    check(results[8] == 32'h0506_0708, "ahb_read_after_write", $sformatf("table read behind write returned %h", results[8]));
+    reg_write(REG_MAP + 32'd40, {map_shadow[5][7], map_shadow[5][6], map_shadow[5][5], map_shadow[5][4],
+                                 map_shadow[5][3], map_shadow[5][2], map_shadow[5][1], map_shadow[5][0]});
+    list.delete();
+    list.push_back('{1, REG_ARB_LOW + 32'd0, 3'd2, 32'h0000_0203, 2'b10, 3'd3});
+    list.push_back('{1, REG_ARB_LOW + 32'd4, 3'd2, 32'h0000_0302, 2'b11, 3'd3});
+    list.push_back('{1, REG_ARB_LOW + 32'd8, 3'd2, 32'h0, 2'b01, 3'd3});
+    list.push_back('{1, REG_ARB_LOW + 32'd8, 3'd2, 32'h0000_0401, 2'b11, 3'd3});
+    list.push_back('{1, REG_ARB_LOW + 32'd12, 3'd2, 32'h0000_0500, 2'b11, 3'd3});
+    list.push_back('{0, REG_ARB_LOW + 32'd0, 3'd2, 32'h0, 2'b10, 3'd3});
+    list.push_back('{0, REG_ARB_LOW + 32'd4, 3'd2, 32'h0, 2'b11, 3'd3});
+    list.push_back('{0, REG_ARB_LOW + 32'd8, 3'd2, 32'h0, 2'b11, 3'd3});
+    list.push_back('{0, REG_ARB_LOW + 32'd12, 3'd2, 32'h0, 2'b11, 3'd3});
+    ahb_transfers(list, results, errors);
+    check(results[5] == 32'h0000_0203 && results[6] == 32'h0000_0302 && results[7] == 32'h0000_0401 &&
+          results[8] == 32'h0000_0500, "reg_read_write",
+          $sformatf("INCR4 burst read back %h %h %h %h", results[5], results[6], results[7], results[8]));
+    foreach (errors[i])
+      check(!errors[i], "ahb_okay", $sformatf("burst transfer %0d answered ERROR", i));
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'd4, 4'd0, 4'(i % NUM_VLS)});
+
+    // error responses
+    expect_error(0, 32'h0000_0020, 3'd2, "ahb_error_response");
+    expect_error(1, REG_REGION + 32'(4 * NUM_VLS), 3'd2, "ahb_error_response");
+    expect_error(0, REG_COUNT + 32'(16 * NUM_VLS), 3'd2, "ahb_error_response");
+    expect_error(0, REG_ERRORS + 32'h1C, 3'd2, "ahb_error_response");
+    expect_error(0, REG_MAP + 32'h200, 3'd2, "ahb_error_response");
+    expect_error(1, REG_TABLE + 32'h4000, 3'd2, "ahb_error_response");
+    expect_error(1, REG_DEFAULT_PORT, 3'd3, "ahb_error_response");
+    expect_error(0, REG_TABLE, 3'd3, "ahb_error_response");
+    expect_read(REG_DEFAULT_PORT, 32'(default_port), "ahb_error_response");
+
+    // table by word, halfword and byte
+    reg_write(REG_TABLE + 32'(test_lid), 32'h0433_2211);
+    expect_read(REG_TABLE + 32'(test_lid), 32'h0433_2211, "table_sizes");
+    reg_write(REG_TABLE + 32'(test_lid + 2), 32'h0000_3B2A, 3'd1);
+    expect_read(REG_TABLE + 32'(test_lid), 32'h3B2A_2211, "table_sizes");
+    reg_write(REG_TABLE + 32'(test_lid + 1), 32'h0000_003C, 3'd0);
+    expect_read(REG_TABLE + 32'(test_lid), 32'h3B2A_3C11, "table_sizes");
+    expect_read(REG_TABLE + 32'(test_lid + 3), 32'h0000_003B, "table_sizes", 32'hFFFF_FFFF, 3'd0);
+    expect_read(REG_TABLE + 32'(test_lid + 2), 32'h0000_3B2A, "table_sizes", 32'hFFFF_FFFF, 3'd1);
+    table_shadow[test_lid] = 8'h11;
+    table_shadow[test_lid + 1] = 8'h3C;
+    table_shadow[test_lid + 2] = 8'h2A;
+    table_shadow[test_lid + 3] = 8'h3B;
+    for (int e = 0; e < 4; e++)
+      rx_send_q.push_back(make_packet(4'(e), 4'($urandom), 16'(test_lid + e), random_pktlen(1, 2)));
+    wait_quiet(1000, "drain");
+
+    // ECC through the flip registers, no traffic
+    reg_read(REG_ERRORS + 32'd4, value);
+    corrected = value;
+    reg_read(REG_ERRORS + 32'd8, value);
+    uncorrected = value;
+    reg_write(REG_ECC_FLIP_DATA, 32'h0000_0200);
+    expect_read(REG_ECC_FLIP_DATA, 32'h0000_0200, "reg_read_write");
+    reg_write(REG_TABLE + 32'(ecc_lid), 32'h2517_0913);
+    expect_read(REG_ECC_FLIP_DATA, 32'h0, "ecc_flip_self_clear");
+    expect_read(REG_TABLE + 32'(ecc_lid), 32'h2517_0913, "ecc_single_corrected");
+    expect_read(REG_ERRORS + 32'd4, 32'(corrected + 1), "ecc_single_corrected");
+    table_shadow[ecc_lid] = 8'h13;
+    table_shadow[ecc_lid + 1] = 8'h09;
+    table_shadow[ecc_lid + 2] = 8'h17;
+    table_shadow[ecc_lid + 3] = 8'h25;
+    rx_send_q.push_back(make_packet(4'd1, 4'd0, 16'(ecc_lid + 1), MIN_PKTLEN));
+    wait_quiet(500, "drain");
+    expect_read(REG_ERRORS + 32'd4, 32'(corrected + 2), "ecc_single_corrected");
+    count_error(ERR_ECC_CORRECTED, 1);
+    count_error(ERR_ECC_CORRECTED, 1);
+
+    reg_write(REG_ECC_FLIP_CHECK, 32'h0000_0008);
+    reg_write(REG_TABLE + 32'(ecc_lid), 32'h2517_0913);
+    expect_read(REG_ECC_FLIP_CHECK, 32'h0, "ecc_flip_self_clear");
+    expect_read(REG_TABLE + 32'(ecc_lid), 32'h2517_0913, "ecc_single_corrected");
+    expect_read(REG_ERRORS + 32'd4, 32'(corrected + 3), "ecc_single_corrected");
+    count_error(ERR_ECC_CORRECTED, 1);
+
+    reg_write(REG_ECC_FLIP_DATA, 32'hC000_0000);
+    reg_write(REG_TABLE + 32'(ecc_lid), 32'h2517_0913);
+    reg_read(REG_TABLE + 32'(ecc_lid), raw);
+    expect_read(REG_ERRORS + 32'd8, 32'(uncorrected + 1), "ecc_double_detected");
+    expect_read(REG_ERRORS + 32'd4, 32'(corrected + 3), "ecc_double_detected");
+    count_error(ERR_ECC_UNCORRECTED, 1);
+    // a lookup that meets a double error goes to the default port
+    table_double_error[ecc_lid / 4] = 1;
+    rx_send_q.push_back(make_packet(4'd2, 4'd0, 16'(ecc_lid), MIN_PKTLEN));
+    wait_quiet(500, "drain");
+    expect_read(REG_ERRORS + 32'd8, 32'(uncorrected + 2), "ecc_double_detected");
+    count_error(ERR_ECC_UNCORRECTED, 1);
+
+    reg_write(REG_ECC_FLIP_DATA, 32'h0000_0001);
+    reg_write(REG_ECC_FLIP_CHECK, 32'h0000_0001);
+    reg_write(REG_TABLE + 32'(ecc_lid), 32'h2517_0913);
+    reg_read(REG_TABLE + 32'(ecc_lid), raw);
+    expect_read(REG_ERRORS + 32'd8, 32'(uncorrected + 3), "ecc_double_detected");
+    count_error(ERR_ECC_UNCORRECTED, 1);
+    reg_write(REG_TABLE + 32'(ecc_lid), 32'h2517_0913);
+    table_double_error[ecc_lid / 4] = 0;
+    expect_read(REG_TABLE + 32'(ecc_lid), 32'h2517_0913, "ecc_single_corrected");
+    expect_read(REG_ERRORS + 32'd4, 32'(corrected + 3), "ecc_single_corrected");
+    expect_read(REG_ERRORS + 32'd8, 32'(uncorrected + 3), "ecc_single_corrected");
+
+    // counters written and read while they count
+    reg_read(count_address(0, 0), first);
+    tx_packets_on(1, 1, 1, 300);
+    for (int i = 0; i < 300; i++)
+      void'(rx_packet(0, 1, 1));
+    wait_cycles(150);
+    list.delete();
+    list.push_back('{0, count_address(0, 0), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, count_address(0, 0), 3'd2, 32'd1000, 2'b10, 3'd0});
+    list.push_back('{0, count_address(1, 2), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, count_address(1, 2), 3'd2, 32'd5000, 2'b10, 3'd0});
+    ahb_transfers(list, results, errors);
+    wait_quiet(2000, "drain");
+    reg_read(count_address(0, 0), final_value);
+    check((results[0] - first) + (final_value - 32'd1000) inside {[32'd299 : 32'd300]}, "counter_write_while_counting",
+          $sformatf("rx packets: %0d first, %0d read, 1000 written, %0d after, 300 events", first, results[0], final_value));
+    reg_read(count_address(1, 2), final_value);
+    check(results[2] + (final_value - 32'd5000) inside {[32'd299 : 32'd300]}, "counter_write_while_counting",
+          $sformatf("tx packets: %0d read, 5000 written, %0d after, 300 events", results[2], final_value));
+    sync_counter_model();
+
+    // map write against lookups of the same row
+    port = int'(table_shadow[lid_pool[0]][5:0]);
+    sl = 5;
+    old_ovl = map_shadow[port][sl];
+    new_ovl = 4'((int'(old_ovl) + 1) % NUM_VLS);
+    for (int i = 0; i < 240; i++) begin
+      p = make_packet(4'(random_data_vl()), 4'(sl), 16'(lid_pool[0]), random_pktlen(1, 1));
+      p.ovl_either = 1;
+      p.ovl_other = int'(new_ovl);
+      rx_send_q.push_back(p);
+      watched.push_back(p);
+    end
+    wait_cycles(120);
+    value = '0;
+    for (int s = 0; s < 8; s++)
+      value[4 * s +: 4] = (s == sl) ? new_ovl : map_shadow[port][s];
+    reg_write(REG_MAP + 32'(8 * port), value);
+    write_edge = cycle;
+    map_shadow[port][sl] = new_ovl;
+    wait_quiet(2000, "drain");
+    begin
+      bit switched = 0;
+      foreach (watched[i]) begin
+        if (watched[i].exp_ovl == int'(new_ovl))
+          switched = 1;
+        check(!(switched && watched[i].exp_ovl == int'(old_ovl)), "map_same_row",
+              $sformatf("packet %0d used the old map row after a newer packet used the new one", watched[i].id));
+        if (watched[i].t_sop < write_edge - 12)
+          check(watched[i].exp_ovl == int'(old_ovl), "map_same_row",
+                $sformatf("packet %0d at %0d used the new row before the write at %0d", watched[i].id, watched[i].t_sop, write_edge));
+        if (watched[i].t_sop > write_edge + 12)
+          check(watched[i].exp_ovl == int'(new_ovl), "map_same_row",
+                $sformatf("packet %0d at %0d used the old row after the write at %0d", watched[i].id, watched[i].t_sop, write_edge));
+      end
+    end
+
+    // table reads against back-to-back lookups: two in a row complete under traffic
+    // with no idle cycle, and more complete once the PCS leaves one idle cycle in eight
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [31:0] expected;
+      int reads = (phase == 0) ? 2 : 3;
+      for (int i = 0; i < 400; i++) begin
+        p = rx_packet(random_data_vl(), 1, 1);
+        if (phase == 1 && i % 8 == 7)
+          p.gap_before = 1;
+      end
+      wait_cycles(60);
+      list.delete();
+      for (int k = 0; k < reads; k++) begin
+        int lid = lid_pool[8 * k + 4 * phase + 1];
+        list.push_back('{0, REG_TABLE + 32'(lid - lid % 4), 3'd2, 32'h0, 2'b10, 3'd0});
+      end
+      if (phase == 1) begin
+        list.push_back('{1, REG_TABLE + 32'(test_lid), 3'd2, 32'h0102_0304, 2'b10, 3'd0});
+        list.push_back('{1, REG_TABLE + 32'(test_lid + 1), 3'd0, 32'h0000_0900, 2'b10, 3'd0});
+        list.push_back('{0, REG_TABLE + 32'(test_lid), 3'd2, 32'h0, 2'b10, 3'd0});
+      end
+      ahb_transfers(list, results, errors);
+      check(rx_send_q.size() > 0, "table_access_under_traffic",
+            $sformatf("table accesses of phase %0d finished only after the traffic ended", phase));
+      for (int k = 0; k < reads; k++) begin
+        int lid = lid_pool[8 * k + 4 * phase + 1];
+        for (int e = 0; e < 4; e++)
+          expected[8 * e +: 8] = table_shadow[lid - lid % 4 + e];
+        check(results[k] == expected, "table_access_under_traffic",
+              $sformatf("table read %0d under traffic %h expected %h", k, results[k], expected));
+      end
+      if (phase == 1) begin
+        check(results[reads + 2] == 32'h0102_0904, "table_access_under_traffic",
+              $sformatf("table write read back %h", results[reads + 2]));
+        table_shadow[test_lid] = 8'h04;
+        table_shadow[test_lid + 1] = 8'h09;
+        table_shadow[test_lid + 2] = 8'h02;
+        table_shadow[test_lid + 3] = 8'h01;
+      end
+      wait_quiet(2000, "drain");
+    end
+    check_counters("counters");
+
+    // table and map closed to software during memory BIST
+    test_mbist = 1;
+    wait_cycles(4);
+    expect_error(0, REG_TABLE, 3'd2, "mbist_table_error");
+    expect_error(1, REG_TABLE + 32'd4, 3'd2, "mbist_table_error");
+    expect_error(0, REG_MAP, 3'd2, "mbist_table_error");
+    expect_error(1, REG_MAP, 3'd2, "mbist_table_error");
+    expect_read(REG_ID, {16'h5350, 4'd0, 4'(NUM_VLS), 8'd1}, "mbist_table_error");
+    expect_read(REG_STATUS, 32'h0, "mbist_table_error", 32'h0001_0000);
+    test_mbist = 0;
+  endtask
+
+  // ---------------------------------------------------------------
+  // each reset alone in mid-traffic, and an access in the first cycle after it
+
+  task automatic background_traffic(input int rx_count, input int tx_count);
+    for (int i = 0; i < rx_count; i++)
+      void'(rx_packet(random_data_vl(), 1, 6));
+    for (int i = 0; i < tx_count; i++)
+      tx_packets_on(random_data_vl(), 1, 6, 1);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    swp_packet p;
+    logic [31:0] table_word;
+    int lid;
+    require("reset_outputs_quiet");
+    require("reset_first_access");
+    require("reset_table_kept");
+    require("link_init_after_reset");
+    require("partner_no_overrun");
+    require("tx_credit_no_overrun");
+    require("tap_idcode_after_reset");
+    require("rx_data");
+    require("tx_data");
+    cycle_limit = 16000;
+    bring_up();
+    for (int v = 0; v < NUM_VLS; v++)
+      partner_capacity[v] = 70;
+    partner_drain_period = 2;
+    background_traffic(500, 500);
+    wait_cycles(700 + int'($urandom_range(40)));
+
+    // fabric reset alone, with the partner still holding old credits
+    lid = lid_pool[3] - lid_pool[3] % 4;
+    for (int e = 0; e < 4; e++)
+      table_word[8 * e +: 8] = table_shadow[lid + e];
+    @(posedge clk);
+    in_reset = 1;
+    rst_n <= 0;
+    @(posedge clk);
+    u_xbar.flush();
+    rx_send_q.delete();
+    clear_counter_model();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      tx_source_q[q].clear();
+    u_pcs.tx_current = null;
+    for (int v = 0; v < NUM_VLS; v++)
+      u_pcs.request_fc(v, u_pcs.partner_fccl(v) + 12'd66, cycle + 2, 1);
+
+    // transfers offered while rst_n is low are ignored
+    fork
+      reg_write(REG_DEFAULT_PORT, 32'h15);
+      begin
+        p = make_packet(4'd0, 4'd0, 16'(random_lid()), random_pktlen(2, 2));
+        p.ignore_credits = 1;
+        rx_send_q.push_back(p);
+        wait_cycles(3);
+        force_txreq = 1;
+        force_txreq_vl = 4'd1;
+        wait_cycles(1);
+        force_rxgnt = 1;
+        force_rxgnt_vl = 4'd0;
+        force_rxgnt_tag = 3'd0;
+      end
+    join
+    wait_cycles(6);
+
+    // R is the first edge that samples rst_n high. Transfers seen at R are still in
+    // reset and ignored; the logic serves inputs from R+2, where the link and the
+    // crossbar port are still closed.
+    @(negedge clk);
+    p = make_packet(4'd1, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
+    p.ignore_credits = 1;
+    rx_send_q.push_back(p);
+    force_txreq = 1;
+    force_txreq_vl = 4'd2;
+    force_rxgnt = 1;
+    force_rxgnt_vl = 4'd1;
+    force_rxgnt_tag = '0;
+    u_pcs.request_fc(0, 12'd2000, cycle + 1, 1);
+    @(posedge clk);
+    rst_n <= 1;
+    fork
+      begin
+        ahb_transfer_t first_access[$];
+        logic [31:0] ignored[$];
+        bit responses[$];
+        first_access.push_back('{1, REG_DEFAULT_PORT, 3'd2, 32'h2A, 2'b10, 3'd0});
+        first_access.push_back('{0, REG_DEFAULT_PORT, 3'd2, 32'h0, 2'b00, 3'd0});
+        first_access.push_back('{1, REG_HP_LIMIT, 3'd2, 32'h33, 2'b10, 3'd0});
+        ahb_transfers(first_access, ignored, responses);
+      end
+      begin
+        @(negedge clk);
+        in_reset = 0;
+        @(posedge clk);
+        @(negedge clk);
+        p = make_packet(4'd2, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
+        p.ignore_credits = 1;
+        rx_send_q.push_back(p);
+        force_txreq = 1;
+        force_txreq_vl = 4'd3;
+        force_rxgnt = 1;
+        force_rxgnt_vl = 4'd2;
+        force_rxgnt_tag = '0;
+        u_pcs.request_fc(1, 12'd2000, cycle + 1, 1);
+        wait_cycles(2);
+        check(pcs_link_retrain && xbar_init_req, "link_init_after_reset",
+              $sformatf("after rst_n: retrain %0b, crossbar init request %0b", pcs_link_retrain, xbar_init_req));
+      end
+    join
+    expect_read(REG_DEFAULT_PORT, 32'h0, "reset_first_access");
+    expect_read(REG_HP_LIMIT, 32'h33, "reset_first_access");
+    reg_write(REG_HP_LIMIT, 32'd255);
+    reset_shadows();
+    reset_arbitration_model();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      check(rx_expect_q[q].size() == 0, "reset_first_access", "packet sent in reset or just after it was accepted");
+    expect_read(REG_TABLE + 32'(lid), table_word, "reset_table_kept");
+
+    // the link and the crossbar initialize again, then traffic resumes
+    begin
+      int waited = 0;
+      while (!(link_open && cycle - link_open_since > 16) && waited < 600) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(link_open, "link_init_after_reset", "link not open again after the fabric reset");
+      check(!pcs_link_retrain && !xbar_init_req, "link_init_after_reset", "initialization did not finish");
+    end
+    reg_write(REG_DEFAULT_PORT, 32'(default_port));
+    tx_packets_on(0, 1, 6, 100);
+    configure_layout(LAYOUT_EVEN);
+    background_traffic(300, 300);
+    wait_cycles(400);
+
+    // test reset alone, in mid-traffic; IDCODE from the first TCK after it
+    @(negedge test_tck);
+    test_trst_n = 0;
+    repeat (3) u_tap.clock(1, 1, value[0]);
+    @(negedge test_tck);
+    test_trst_n = 1;
+
+    // the TAP leaves reset two TCK edges later, through its synchronizer
+    begin
+      logic [63:0] captured;
+      repeat (2) u_tap.clock(1, 0, value[0]);
+      u_tap.idle(1);
+      u_tap.shift_dr(64'hFFFF_FFFF, 32, captured);
+      check(captured[31:0] == IDCODE, "tap_idcode_after_reset", $sformatf("IDCODE %h after test reset", captured[31:0]));
+    end
+    wait_quiet(4000, "drain");
+    check_counters("counters");
+  endtask
+
+  // ---------------------------------------------------------------
+  // memory BIST through the TAP
+
+  task automatic run_mbist();
+    logic [63:0] captured;
+    int polls;
+    require("tap_idcode");
+    require("tap_bypass");
+    require("mbist_done");
+    require("mbist_pass");
+    require("mbist_table_error");
+    require("mbist_closed_after");
+    require("mbist_traffic_after");
+    cycle_limit = 90000;
+    test_mbist = 1;
+    apply_reset();
+    repeat (2) @(posedge test_tck);
+    test_trst_n = 1;
+    u_tap.reset_state();
+    u_tap.read_idcode("tap_idcode");
+    u_tap.instruction(TAP_BYPASS);
+    u_tap.shift_dr(64'h0000_0000_0000_0A5, 9, captured);
+    check(captured[0] == 1'b0 && captured[8:1] == 8'hA5, "tap_bypass", $sformatf("bypass returned %b", captured[8:0]));
+    u_tap.instruction(TAP_IDCODE);
+    u_tap.read_idcode("tap_idcode");
+
+    expect_error(0, REG_TABLE + 32'h10, 3'd2, "mbist_table_error");
+    expect_error(1, REG_MAP + 32'h8, 3'd2, "mbist_table_error");
+
+    u_tap.instruction(TAP_MBIST_CONTROL);
+    u_tap.shift_dr(64'd1, 1, captured);
+    u_tap.instruction(TAP_MBIST_STATUS);
+    polls = 0;
+    do begin
+      u_tap.idle(50);
+      u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+      polls++;
+    end while (!captured[0] && polls < 80);
+    check(captured[0], "mbist_done", $sformatf("MBIST not done after %0d polls", polls));
+    check(captured[MBIST_STATUS_BITS-1:2] == '0, "mbist_pass", $sformatf("MBIST fail flags %b", captured[MBIST_STATUS_BITS-1:2]));
+
+    // the tile stays closed after BIST until the next fabric reset
+    u_tap.instruction(TAP_MBIST_CONTROL);
+    u_tap.shift_dr(64'd0, 1, captured);
+    test_mbist = 0;
+    link_force_down = 0;
+    wait_cycles(200);
+    begin
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      check(!status[16], "mbist_closed_after", $sformatf("STATUS %h: tile open after BIST without a reset", status));
+    end
+    begin
+      swp_packet p = make_packet(4'd0, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
+      p.ignore_credits = 1;
+      rx_send_q.push_back(p);
+    end
+    tx_packets_on(0, 1, 1, 4);
+    wait_cycles(100);
+    check(u_xbar.reqs_seen == 0 && u_xbar.grants_seen == 0, "mbist_closed_after",
+          $sformatf("%0d requests and %0d grants after BIST without a reset", u_xbar.reqs_seen, u_xbar.grants_seen));
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      tx_source_q[q].clear();
+      rx_expect_q[q].clear();
+    end
+    rx_send_q.delete();
+
+    // after a reset and a reload the tile forwards again
+    bring_up(LAYOUT_EVEN);
+    for (int i = 0; i < 40; i++)
+      void'(rx_packet(random_data_vl(), 1, 4));
+    tx_packets_on(1, 1, 4, 40);
+    wait_quiet(3000, "drain");
+    check(rx_delivered >= 40 && tx_sent >= 40, "mbist_traffic_after",
+          $sformatf("%0d receive and %0d transmit packets after BIST and reset", rx_delivered, tx_sent));
+  endtask
+
+  // ---------------------------------------------------------------
+  // receive stress
+
+  task automatic run_rxstress();
+    swp_packet p;
+    swp_packet first;
+    swp_packet second;
+    longint start;
+    longint blocks_start;
+    real rate;
+    require("rx_back_to_back");
+    require("rx_grant_order");
+    require("rx_full_credit_use");
+    require("rx_one_vl_rate");
+    require("region_pending_busy");
+    require("region_capacity");
+    require("region_fccl_hold");
+    require("rx_data");
+    require("rx_reset_layout_large");
+    cycle_limit = 24000;
+    bring_up(LAYOUT_RESET);
+
+    // the reset layout takes the largest packets on VL0 at once
+    for (int i = 0; i < 4; i++)
+      rx_send_q.push_back(make_packet(4'd0, 4'($urandom), 16'(random_lid()), pktlen_for_blocks(MAX_PACKET_BLOCKS)));
+    wait_quiet(2000, "drain");
+    check(rx_delivered >= 4, "rx_reset_layout_large", $sformatf("%0d of 4 largest packets delivered", rx_delivered));
+    configure_layout(LAYOUT_EVEN);
+
+    // random VL interleave at full load both ways, grants in random order
+    rx_grant_mode = 1;
+    for (int i = 0; i < 700; i++)
+      void'(rx_packet(($urandom_range(29) == 0) ? 15 : random_data_vl(), 1, 8));
+    for (int i = 0; i < 700; i++)
+      tx_packets_on(random_data_vl(), 1, 8, 1);
+    wait_quiet(6000, "drain");
+    rx_grant_mode = 0;
+
+    // one VL of one-block packets through the full request-to-grant loop
+    for (int i = 0; i < 1400; i++)
+      void'(rx_packet(1, 1, 1));
+    wait_cycles(300);
+    start = cycle;
+    blocks_start = rx_blocks_out;
+    wait_cycles(1000);
+    rate = real'(rx_blocks_out - blocks_start) / real'(cycle - start);
+    $display("one-VL one-block receive rate %0.3f blocks a cycle, %0.1f Gb/s", rate, 512.0 * rate / period_ns);
+    check(512.0 * rate / period_ns >= 460.0, "rx_one_vl_rate",
+          $sformatf("one VL of one-block packets leaves at %0.3f blocks a cycle", rate));
+    wait_quiet(3000, "drain");
+
+    // alternating VLs, one toward a blocked output: no loss and every credit used
+    rx_vl_blocked[NUM_VLS - 2] = 1;
+    for (int i = 0; i < region_blocks(NUM_VLS - 2); i++) begin
+      void'(rx_packet(NUM_VLS - 2, 1, 1));
+      void'(rx_packet(NUM_VLS - 1, 1, 1));
+    end
+    begin
+      int waited = 0;
+      while (!u_pcs.idle() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(60);
+    check(u_pcs.idle() && u_pcs.credit_left(NUM_VLS - 2) == 0, "rx_full_credit_use",
+          $sformatf("VL %0d: %0d credits left, %0d packets unsent", NUM_VLS - 2, u_pcs.credit_left(NUM_VLS - 2), rx_send_q.size()));
+    rx_send_q.delete();
+    rx_vl_blocked[NUM_VLS - 2] = 0;
+    wait_quiet(3000, "drain");
+
+    // the whole buffer in one-block packets toward blocked outputs, then drained
+    rx_grant_enable = 0;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int i = 0; i < region_blocks(q); i++)
+        rx_send_q.push_back(make_packet(vl_of_queue(q), 4'($urandom), 16'(random_lid()), random_pktlen(1, 1)));
+    rx_send_q.shuffle();
+    begin
+      int waited = 0;
+      while (!u_pcs.idle() && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(60);
+    for (int v = 0; v < NUM_VLS; v++)
+      check(u_pcs.idle() && u_pcs.credit_left(v) == 0, "rx_full_credit_use",
+            $sformatf("full buffer: VL %0d has %0d credits left, %0d packets unsent", v, u_pcs.credit_left(v), rx_send_q.size()));
+    rx_send_q.delete();
+    rx_grant_enable = 1;
+    wait_quiet(3000, "drain");
+
+    // grants out of request order, one input VL toward two outputs
+    rx_grant_mode = 2;
+    for (int k = 0; k < 3; k++) begin
+      first = rx_packet(0, 1, 3);
+      second = rx_packet(0, 2, 4);
+      if (k == 2) begin
+        second.dlid = first.dlid;
+        second.sl = 4'(int'(first.sl) + 1);
+        rebuild(second);
+        set_vcrc(second);
+        bytes_to_blocks(second);
+      end
+      begin
+        int waited = 0;
+        while (second.t_req < 0 && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      wait_cycles(10);
+      rx_grant_cmd_vl.push_back(0);
+      rx_grant_cmd_tag.push_back(second.tag);
+      wait_cycles(k * 3);
+      rx_grant_cmd_vl.push_back(0);
+      rx_grant_cmd_tag.push_back(first.tag);
+      wait_cycles(40);
+      check(second.t_first >= 0 && first.t_first > second.t_first, "rx_grant_order",
+            $sformatf("packets %0d and %0d left at %0d and %0d", second.id, first.id, second.t_first, first.t_first));
+    end
+    rx_grant_mode = 0;
+    wait_quiet(1000, "drain");
+
+    run_region_changes();
+    check_counters("counters");
+  endtask
+
+  // a range change, with FCCL held for as long as STATUS shows it pending
+  task automatic region_change(input int q, input int first_row, input int last_row, input bit expect_pending);
+    logic [NUM_QUEUES-1:0] pending;
+    longint write_edge;
+    longint read_edge;
+    int reference;
+    int waited = 0;
+    fccl_trace.delete();
+    fccl_trace_edge.delete();
+    region_watch_vl = q;
+    region_watch = 1;
+    write_region(q, first_row, last_row);
+    write_edge = cycle;
+    read_pending(pending);
+    read_edge = cycle;
+    if (expect_pending)
+      check(pending[q], "region_pending_busy", $sformatf("range change of VL %0d applied while its rings hold data", q));
+    while (pending[q] && waited < 3000) begin
+      reference = -1;
+      foreach (fccl_trace[i]) begin
+        if (fccl_trace_edge[i] >= write_edge + 4 && fccl_trace_edge[i] <= read_edge - 3) begin
+          if (reference < 0)
+            reference = int'(fccl_trace[i]);
+          check(int'(fccl_trace[i]) == reference, "region_fccl_hold",
+                $sformatf("VL %0d FCCL moved from %0d to %0d at %0d while its range change was pending", q, reference,
+                fccl_trace[i], fccl_trace_edge[i]));
+        end
+      end
+      wait_cycles(16);
+      waited += 16;
+      read_pending(pending);
+      read_edge = cycle;
+    end
+    region_watch = 0;
+    check(!pending[q], "region_apply", $sformatf("VL %0d range change pending after %0d cycles", q, waited));
+  endtask
+
+  task automatic check_region_capacity(input int q);
+    logic [11:0] advertised;
+    wait_cycles(120);
+    advertised = pcs_fc_tx_fccl[CREDIT_WIDTH * q +: CREDIT_WIDTH] - 12'(u_pcs.fctbs_of(q));
+    check(int'(advertised) == region_blocks(q), "region_capacity",
+          $sformatf("idle VL %0d advertises %0d blocks, its range holds %0d", q, advertised, region_blocks(q)));
+  endtask
+
+  task automatic run_region_changes();
+    check_region_capacity(2);
+
+    // VL1 gives up its lower rows while idle; the partner must spend the credit first
+    fork
+      region_change(1, 42, 55, 0);
+      begin
+        wait_cycles(40);
+        for (int i = 0; i < 80; i++)
+          void'(rx_packet(1, 1, 1));
+      end
+    join
+    wait_quiet(2000, "drain");
+    check_region_capacity(1);
+
+    // VL0 ring wrapped and holding data when it grows
+    for (int i = 0; i < 40; i++)
+      void'(rx_packet(0, 1, 1));
+    wait_quiet(1000, "drain");
+    rx_vl_blocked[0] = 1;
+    for (int i = 0; i < 40; i++)
+      void'(rx_packet(0, 1, 1));
+    wait_cycles(120);
+    fork
+      region_change(0, 0, 41, 1);
+      begin
+        wait_cycles(30);
+        rx_vl_blocked[0] = 0;
+        for (int i = 0; i < 60; i++)
+          void'(rx_packet(0, 1, 2));
+      end
+    join
+    wait_quiet(2000, "drain");
+    check_region_capacity(0);
+
+    // VL0 holding more than the new range when it shrinks, traffic still running
+    rx_vl_blocked[0] = 1;
+    for (int i = 0; i < 40; i++)
+      void'(rx_packet(0, 1, 1));
+    wait_cycles(120);
+    fork
+      region_change(0, 0, 13, 1);
+      begin
+        wait_cycles(40);
+        rx_vl_blocked[0] = 0;
+        for (int i = 0; i < 60; i++)
+          void'(rx_packet(0, 1, 2));
+      end
+    join
+    wait_quiet(2000, "drain");
+    check_region_capacity(0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // transmit stress
+
+  task automatic run_txstress();
+    longint start;
+    longint blocks_start;
+    real rate;
+    longint counts[NUM_QUEUES];
+    longint total;
+    require("tx_pause_stop");
+    require("tx_pause_drain");
+    require("tx_no_gap");
+    require("tx_pacing");
+    require("partner_no_overrun");
+    require("tx_granted_bound");
+    require("tx_weights");
+    require("tx_hp_limit");
+    require("tx_vl15_first");
+    require("tx_data");
+    cycle_limit = 30000;
+    bring_up();
+
+    // pause toggling with mixed packets
+    pause_random = 1;
+    for (int i = 0; i < 500; i++)
+      tx_packets_on(random_data_vl(), 1, 20, 1);
+    wait_quiet(8000, "drain");
+    pause_random = 0;
+
+    // pacing at half rate
+    reg_write(REG_PACE, 32'd128);
+    tx_packets_on(0, 1, 1, 700);
+    tx_packets_on(1, 1, 1, 700);
+    wait_cycles(200);
+    start = cycle;
+    blocks_start = u_xbar.tx_granted_total;
+    wait_cycles(1000);
+    rate = real'(u_xbar.tx_granted_total - blocks_start) / real'(cycle - start);
+    check(rate > 0.47 && rate < 0.53, "tx_pacing", $sformatf("PACE 128 grants %0.3f blocks a cycle", rate));
+    reg_write(REG_PACE, 32'd256);
+    wait_quiet(3000, "drain");
+
+    // the partner's real buffer against our FCTBS, with delivery delayed so that grants wait on data
+    for (int v = 0; v < NUM_VLS; v++)
+      partner_capacity[v] = 90;
+    partner_drain_period = 2;
+    tx_random_delay_max = 150;
+    tx_random_delay_percent = 40;
+    for (int i = 0; i < 12; i++)
+      tx_packets_on(i % 2, 40, MAX_PACKET_BLOCKS, 1);
+    for (int i = 0; i < 60; i++)
+      tx_packets_on(2 + i % 3, 1, 8, 1);
+    wait_cycles(1500);
+    pause_force = 1;
+    wait_cycles(300);
+    pause_force = 0;
+    wait_quiet(12000, "drain");
+    tx_random_delay_max = 0;
+    partner_drain_period = 1;
+    for (int v = 0; v < NUM_VLS; v++)
+      partner_capacity[v] = 256;
+
+    // weights of the low-priority table, every VL backlogged
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
+      int weight = (i < 4) ? 8 >> (i == 0 ? 0 : (i == 1 ? 1 : 2)) : 0;
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'(weight), 4'd0, 4'(i % NUM_VLS)});
+      arb_low_vl[i] = i % NUM_VLS;
+      arb_low_weight[i] = weight;
+    end
+    tx_packets_on(0, 1, 1, 1000);
+    tx_packets_on(1, 1, 1, 600);
+    tx_packets_on(2, 1, 1, 400);
+    tx_packets_on(3, 1, 1, 400);
+    wait_cycles(200);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      counts[q] = u_xbar.grant_blocks_per_vl[q];
+    wait_cycles(800);
+    total = 0;
+    for (int q = 0; q < 4; q++) begin
+      counts[q] = u_xbar.grant_blocks_per_vl[q] - counts[q];
+      total += counts[q];
+    end
+    for (int q = 0; q < 4; q++)
+      check(total > 0 && real'(counts[q]) / real'(total) > low_share(q) - 0.03 &&
+            real'(counts[q]) / real'(total) < low_share(q) + 0.03, "tx_weights",
+            $sformatf("VL %0d got %0d of %0d blocks, model share %0.3f", q, counts[q], total, low_share(q)));
+    wait_quiet(3000, "drain");
+
+    // high-priority table with its limit
+    run_hp_limit(0);
+    run_hp_limit(1);
+    run_hp_limit(255);
+    for (int i = 0; i < ARB_ENTRIES; i++)
+      reg_write(REG_ARB_HIGH + 32'(4 * i), 32'd0);
+    reg_write(REG_HP_LIMIT, 32'd255);
+
+    // VL15 goes ahead of a backlogged data VL
+    tx_packets_on(2, 1, 1, 200);
+    wait_cycles(20);
+    tx_packets_on(VL15_INDEX, 1, 1, 20);
+    wait_quiet(3000, "drain");
+    check_counters("counters");
+  endtask
+
+  task automatic run_hp_limit(input int hp_limit);
+    int run_length;
+    int longest;
+    int shortest;
+    int low_runs;
+    int low_run_length;
+    bit low_run_bad;
+    reg_write(REG_HP_LIMIT, 32'(hp_limit));
+    reg_write(REG_ARB_HIGH, {16'd0, 8'd4, 4'd0, 4'(NUM_VLS - 2)});
+    reg_write(REG_ARB_HIGH + 32'd4, {16'd0, 8'd4, 4'd0, 4'(NUM_VLS - 1)});
+    tx_packets_on(NUM_VLS - 2, 1, 1, 500);
+    tx_packets_on(NUM_VLS - 1, 1, 1, 500);
+    tx_packets_on(0, 1, 1, 500);
+    wait_cycles(100);
+    watch_grants = 1;
+    grant_vl_trace.delete();
+    wait_cycles(700);
+    watch_grants = 0;
+    run_length = 0;
+    longest = 0;
+    shortest = 1 << 20;
+    low_runs = 0;
+    low_run_length = 0;
+    low_run_bad = 0;
+    foreach (grant_vl_trace[i]) begin
+      if (grant_vl_trace[i] == NUM_VLS - 2 || grant_vl_trace[i] == NUM_VLS - 1) begin
+        run_length++;
+        if (low_run_length > 1)
+          low_run_bad = 1;
+        low_run_length = 0;
+      end else begin
+        if (run_length > 0 && low_runs > 0) begin
+          if (run_length > longest)
+            longest = run_length;
+          if (run_length < shortest)
+            shortest = run_length;
+        end
+        if (run_length > 0)
+          low_runs++;
+        low_run_length++;
+        run_length = 0;
+      end
+    end
+    if (hp_limit == 255) begin
+      check(low_runs == 0, "tx_hp_limit", $sformatf("limit 255: %0d low-priority grants while high priority waits", low_runs));
+    end else begin
+      int bound = (hp_limit == 0) ? 1 : HP_LIMIT_UNIT_BLOCKS * hp_limit;
+      check(low_runs > 2 && longest <= bound + 1 && shortest >= bound - 1 && !low_run_bad, "tx_hp_limit",
+            $sformatf("limit %0d: high-priority runs %0d..%0d blocks, %0d low-priority turns", hp_limit, shortest,
+            longest, low_runs));
+    end
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q == 0 || q == NUM_VLS - 2 || q == NUM_VLS - 1)
+        tx_source_q[q].clear();
+    wait_quiet(3000, "drain");
+  endtask
+
+  // ---------------------------------------------------------------
+  // link down and up in mid-traffic
+
+  task automatic run_link();
+    longint down_edge;
+    logic [31:0] status;
+    require("link_closed_no_grant");
+    require("link_fctbs_restart");
+    require("link_closed_drop");
+    require("link_status");
+    require("tx_credit_2048");
+    require("rx_abr_exact");
+    require("tx_no_head_blocking");
+    require("tx_vl15_no_credit");
+    require("partner_no_overrun");
+    require("tx_credit_no_overrun");
+    require("rx_data");
+    require("tx_data");
+    cycle_limit = 16000;
+    bring_up();
+    reg_read(REG_STATUS, status);
+    check(status[16] && !status[17], "link_status", $sformatf("STATUS %h with the link open", status));
+
+    // a partner with more than 2048 free blocks advertises exactly ABR + 2048
+    for (int v = 0; v < NUM_VLS; v++)
+      partner_capacity[v] = 3000;
+    wait_cycles(100);
+    tx_packets_on(2, 1, 4, 30);
+    wait_quiet(1500, "drain");
+    check(tx_sent >= 30, "tx_credit_2048", $sformatf("%0d of 30 packets sent against a limit of ABR + 2048", tx_sent));
+    for (int cycle_pass = 0; cycle_pass < 3; cycle_pass++) begin
+      for (int v = 0; v < NUM_VLS; v++)
+        partner_capacity[v] = 80;
+      partner_drain_period = 1;
+      background_traffic(300, 0);
+      for (int i = 0; i < ((cycle_pass == 1) ? 40 : 150); i++)
+        tx_packets_on(random_data_vl(), 1, (cycle_pass == 1) ? MAX_PACKET_BLOCKS : 6, 1);
+      wait_cycles(500);
+      link_force_down = 1;
+      while (pcs_link_up)
+        @(posedge clk);
+      down_edge = cycle;
+      rx_send_q.delete();
+      wait_cycles(20);
+      begin
+        swp_packet p = make_packet(4'd0, 4'd0, 16'(random_lid()), random_pktlen(1, 3));
+        p.ignore_credits = 1;
+        rx_send_q.push_back(p);
+      end
+      wait_cycles(80);
+      check(rx_expect_q[0].size() == 0, "link_closed_drop", "packet accepted while the link is down");
+      reg_read(REG_STATUS, status);
+      check(!status[16], "link_status", $sformatf("STATUS %h with the link down", status));
+      begin
+        int waited = 0;
+        while ((u_pcs.tx_current != null || tx_expect_q.size() > 0) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      wait_cycles(4);
+      check(pcs_fc_tx_fctbs == '0, "link_fctbs_restart", $sformatf("FCTBS %h with the link down", pcs_fc_tx_fctbs));
+      wait_cycles(100);
+      if (cycle_pass == 2) begin
+        manual_fccl_on[0] = 1;
+        manual_fccl[0] = '0;
+      end
+      link_force_down = 0;
+      begin
+        int waited = 0;
+        while (!pcs_link_up && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      @(posedge clk);
+      check(pcs_fc_tx_fctbs == '0, "link_fctbs_restart", $sformatf("FCTBS %h as the link comes up", pcs_fc_tx_fctbs));
+      if (cycle_pass == 2) begin
+        // VL0 without credit holds back neither VL1 nor VL15, which needs none
+        longint vl0_grants = u_xbar.grant_blocks_per_vl[0];
+        wait_cycles(40);
+        tx_packets_on(0, 1, 2, 10);
+        tx_packets_on(1, 1, 2, 10);
+        tx_packets_on(VL15_INDEX, 1, 2, 6);
+        wait_cycles(120);
+        check(u_xbar.grant_blocks_per_vl[0] == vl0_grants, "tx_no_head_blocking", "VL 0 granted without credit");
+        check(tx_tile_q[1].size() == 0 && tx_source_q[1].size() == 0, "tx_no_head_blocking",
+              "VL 1 held behind a VL without credit");
+        check(tx_tile_q[VL15_INDEX].size() == 0 && tx_source_q[VL15_INDEX].size() == 0, "tx_vl15_no_credit",
+              "VL15 waits behind a VL without credit");
+        manual_fccl[0] = 12'd60;
+        u_pcs.request_fc(0, 12'd60, cycle + 2);
+        wait_cycles(40);
+        manual_fccl_on[0] = 0;
+      end
+      background_traffic(200, 0);
+      wait_quiet(12000, "drain");
+
+      // flow-control packets at packet starts must leave ABR exact
+      wait_cycles(100);
+      for (int v = 0; v < NUM_VLS; v++) begin
+        logic [11:0] advertised = pcs_fc_tx_fccl[CREDIT_WIDTH * v +: CREDIT_WIDTH] - 12'(u_pcs.fctbs_of(v));
+        check(int'(advertised) == region_blocks(v), "rx_abr_exact",
+              $sformatf("idle VL %0d advertises %0d blocks, its range holds %0d", v, advertised, region_blocks(v)));
+      end
+    end
+  endtask
