@@ -5,14 +5,18 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R8 come from the first review and were fixed in the plan
 before design work started. Rows R9 to R14 come from a second review of the
-plan, and their fixes are part of the interface as specified. Rows R15 to R21
-were found while the specification was written from the plan and the
-interface. Bench runs are named by their ``+test`` argument, and the Murphi
-models live in ``formal/``.
+plan. Rows R15 to R22 were found while the specification was written from the
+plan, and R23 by the first RTL and the buffer model, which changed the
+architecture of the receive buffer and went through the same review.
+
+Bench runs are named by their ``+test`` argument. Unit runs are those of the
+receive, transmit and control unit benches, named by bench and test. Murphi
+runs are named as in the specification's section on protocol models, with
+``fault`` for a copy with a seeded fault that must fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 8 27 15
+   :widths: 5 42 7 28 18
 
    * - Id
      - Failing case
@@ -28,9 +32,9 @@ models live in ``formal/``.
      - high
      - Descriptor queues per VL inside the tile, filled against credits. A
        grant pops its queue in the same cycle, and the check of the VL granted
-       in the previous cycle subtracts that grant's length.
-     - Murphi arbiter model. ``arb`` (one VL of one-block packets, one grant
-       per cycle) and ``txstress`` (credit-starved, no overrun).
+       in the previous cycle includes that grant.
+     - ``swp_arbiter`` and its two faults. Bench ``arb``, ``txstress``. Unit
+       ``tx_rate``, ``tx_starve``.
    * - R2
      - The bank was chosen by the parity of a global write count, so an idle
        PCS cycle moved the writer's phase and a read had to wait. A 66-block
@@ -38,26 +42,27 @@ models live in ``formal/``.
        ``xbar_rxd_``.
      - high
      - Each block goes to the bank that the reader does not use in that
-       cycle. A two-block FIFO behind the read registers covers the case of
-       R3.
-     - Murphi buffer model (no gap inside a packet). ``rxstress``.
+       cycle. The plan's two-block read FIFO for the case of R3 was superseded
+       by R23 and removed.
+     - ``swp_rx_buffer``, ``swp_rx_buffer_fault2``. Bench ``rxstress``. Unit
+       ``rx_side`` alternating and mix.
    * - R3
      - With the bank fixed by parity, one-block packets alternating VL A and
        VL B put every A block in bank 0. A's bank 0 ring fills while its bank
        1 ring is empty and the partner still holds credits, so the next A
        packet is lost.
      - high
-     - A bank tag per stored block lets a VL use either ring, and credits
-       count the whole range. A write to a full ring takes the other bank and
-       the read yields.
-     - Murphi buffer model. ``rxstress`` (alternating VLs, blocked output).
+     - A bank tag per stored block lets a VL use either ring. The plan's
+       credit of two blocks a row with a yielding read was superseded by R23.
+     - ``swp_rx_buffer``. Bench ``rxstress`` (alternating VLs toward a blocked
+       output). Unit ``rx_side`` alternating and blocked.
    * - R4
      - One outstanding request per input VL needs three cycles per request,
        so one VL of one-block packets drained at 154 Gb/s.
      - high
      - Several outstanding requests per input VL, granted packets sent back
        to back in grant order at a fixed delay after the grant.
-     - ``workload`` (``rx_gbps`` with one-block and four-block packets).
+     - Bench ``workload`` (``rx_gbps``), ``rxstress``. Unit ``rx_side`` line.
    * - R5
      - A ready on ``pcs_tx_`` could stall the transmit side, but granted
        packets arrive back to back. At 400 of 460.8 Gb/s a 66-block packet
@@ -66,16 +71,16 @@ models live in ``formal/``.
      - No ready. Grants are paced by a token bucket, and ``pcs_tx_pause``
        stops new grants from the next cycle. The PCS keeps room for blocks
        already granted.
-     - ``txstress`` (pause toggling, paced run, no lost block).
+     - Bench ``txstress``. Unit ``tx_pause``, ``tx_pace``.
    * - R6
      - 2,000 flip-flops of descriptors held about 117 packets, but the
-       credits admit 512 one-block packets, so packet 118 found no
+       credits admit far more one-block packets, so packet 118 found no
        descriptor.
      - high
-     - A descriptor and bank tag for every buffer position, 512 entries, and
-       the size estimate redone.
-     - ``rxstress`` (fill with one-block packets toward a blocked output).
-       First synthesis for the flip-flop count.
+     - A packet entry and bank tag for every buffer position, 512 entries.
+       The trial synthesis showed the array to be larger than planned, and the
+       planned size was corrected.
+     - Bench ``rxstress`` (buffer filled and drained). Trial synthesis run.
    * - R7
      - Our FCTBS never reached the PCS. After ``rst_n`` alone our FCTBS is 0
        while the partner's ABR stays at 3000, so the modulo check fails for
@@ -83,7 +88,7 @@ models live in ``formal/``.
      - high
      - ``pcs_fc_tx_fctbs`` and ``pcs_fc_tx_fccl`` carry our values per VL.
        Reset recovery is completed by R11.
-     - ``resets``.
+     - ``swp_link``. Bench ``resets``, ``link``.
    * - R8
      - Shrinking an idle VL's range after its credits were advertised lets
        the partner send a 20-block packet into a range cut to 16 blocks. The
@@ -91,7 +96,7 @@ models live in ``formal/``.
      - high
      - A range change waits until the outstanding credit fits, with FCCL held
        and a status bit. R12 adds the empty-ring condition.
-     - ``rxstress`` (shrink with credits outstanding).
+     - ``swp_rx_buffer``. Bench ``rxstress``. Unit ``rx_side`` regions.
    * - R9
      - Input VL0 of a tile holds P1 then P2 for port A, mapped to output VL0
        and VL1. A has no VL0 credit and grants P2 first, but the source must
@@ -101,9 +106,9 @@ models live in ``formal/``.
      - high
      - A request tag on ``xbar_rxreq_`` and ``xbar_rxgnt_``, so a VL's
        requests can be granted in any order. Each packet is read through its
-       own pointers, and ring space is freed in arrival order.
-     - Murphi message model (two sources, two outputs, no deadlock).
-       ``rxstress`` with out-of-order grants.
+       own pointers, and rows return in arrival order.
+     - ``swp_xbar_vls``, ``swp_xbar_blocks`` and their first faults. Bench
+       ``rxstress`` (grants against request order).
    * - R10
      - FCTBS advanced at grant. The partner then set ABR to a value that
        included 66 blocks not yet sent, advertised 66 more credits, and the
@@ -111,8 +116,8 @@ models live in ``formal/``.
      - high
      - Two counts per VL. The granted count serves the credit check, and
        FCTBS counts blocks presented on ``pcs_tx_`` in stream order.
-     - ``link`` (partner model that tracks ABR from FCTBS and checks its own
-       buffer).
+     - ``swp_link``, ``swp_link_fault1``. Bench ``link`` (partner that tracks
+       ABR from FCTBS and checks its own buffer).
    * - R11
      - ``rst_n`` alone in mid-traffic restarts FCTBS at 0 while the partner's
        ABR is 1000 with 66 blocks free, so the tile sees 1066 credits. Four
@@ -122,64 +127,70 @@ models live in ``formal/``.
      - After a fabric reset the tile asks the PCS to retrain the link and
        runs an initialization handshake with the crossbar, and keeps both
        interfaces closed until both complete.
-     - ``resets`` (each domain alone in mid-traffic, access in the first
-       cycle after reset).
+     - ``swp_link_fault2``, ``swp_xbar_vls_fault2``,
+       ``swp_xbar_blocks_fault2``. Bench ``resets``. Unit ``link_ctrl``,
+       ``rx_side`` link.
    * - R12
      - A range change took effect at once. VL0's unread blocks in rows 30,
        31, 0 and 1 of a wrapped ring are followed after a grow by stale row
        32, which leaves with a valid regenerated VCRC. A shrink fails
        likewise.
      - high
-     - A range change applies only when both of the VL's rings are empty and
-       its outstanding credit fits, with fresh ring pointers and FCCL held
-       until then.
-     - ``rxstress`` (grow and shrink of a wrapped ring under traffic).
+     - A range change applies only when the queue holds no block and its
+       outstanding credit fits, with fresh ring pointers and FCCL held until
+       then.
+     - ``swp_rx_buffer``, ``swp_rx_buffer_fault1``. Bench ``rxstress`` (grow
+       and shrink of a wrapped ring under traffic). Unit ``rx_side`` regions.
    * - R13
      - Four outstanding requests per input VL against an eight-cycle loop
        through the crossbar and the output arbiter gave 0.5 packets per cycle
        (230 Gb/s) for one-block packets.
      - high
-     - ``RX_TAGS`` and ``TX_QUEUE_DEPTH`` sized from the full loop, 8 each.
-       R15 shows that the receive count is still short.
-     - ``workload`` with the bench crossbar at the full loop latency.
+     - Tags and transmit descriptor queues sized from the full loop, 8 each.
+       R15 raises the tags to 16.
+     - Bench ``workload`` and ``rxstress`` with the bench crossbar at the
+       full loop latency.
    * - R14
      - Grants paced only by time. P1 (66 blocks) waits 200 cycles for a busy
        source while P2 to P4 are granted, then the PCS pauses with 264 blocks
        owed and room for about 66, and the excess is lost.
      - high
      - A new grant only while blocks granted but not yet received are at
-       most ``TX_LATENCY_BLOCKS``.
-     - ``txstress`` (crossbar holding data back, pause, blocks counted after
-       pause).
+       most 16.
+     - Bench ``txstress`` (crossbar holding data back, pause). Unit
+       ``tx_backlog``.
    * - R15
-     - A tag is released only after its packet's last block has left. For
-       one-block packets the loop is request, 7 cycles to the grant, D = 5 to
-       the block, one to release and one to the next request, 14 cycles. With
-       8 tags one input VL reaches 8/14 of a block per cycle (263 Gb/s).
+     - A tag was released only after its packet's last block had left. For
+       one-block packets the loop from request to the next request was 14
+       cycles, so 8 tags gave one input VL 8/14 of a block per cycle
+       (263 Gb/s).
      - high
-     - ``RX_TAGS`` = 16 (4-bit tags), which covers the 14-cycle loop with two
-       cycles to spare.
-     - ``workload`` (one VL of one-block packets, bench crossbar at the full
-       loop latency, ``rx_gbps``).
+     - Adopted. 16 tags (4-bit), each freed when the reader takes its
+       packet, which makes the loop 9 cycles. Granted packets wait in a
+       32-entry grant queue.
+     - Bench ``workload``, ``rxstress`` (one VL of one-block packets through
+       the full loop). Unit ``rx_side`` line.
    * - R16
-     - The credit check grants only while FCCL less granted blocks is below
-       2048. A partner with 2048 or more free blocks on a VL advertises
-       exactly ABR + 2048, so with nothing in flight the tile sees 2048
-       credits and never grants on that VL.
+     - The credit check granted only while FCCL less granted blocks was
+       below 2048. A partner with 2048 or more free blocks on a VL advertises
+       exactly ABR + 2048, so with nothing in flight the tile never grants on
+       that VL.
      - high
-     - Grant when (available - ``len``) modulo 4096 is at most 2048, the
-       transmit test of the link-level flow control section of the
-       InfiniBand Architecture Specification, Volume 1.
-     - ``link`` (partner advertising ABR + 2048). Murphi arbiter model.
+     - Adopted. Grant when (FCCL - granted - ``len``) modulo 4096 is at most
+       2048, the transmit test of the InfiniBand Architecture Specification,
+       Volume 1, link-level flow control.
+     - Bench ``link`` (partner advertising ABR + 2048). ``swp_arbiter``. Unit
+       ``tx_starve``.
    * - R17
-     - At ``NUM_VLS`` = 8 every reset range is 28 rows (56 blocks). A
-       66-block packet never gets enough credit, so the partner's VL stalls
-       behind it until software resizes. Eight ranges of 33 rows do not fit
-       in 256 rows.
+     - With an equal split at reset every data VL's range is too small for a
+       66-block packet, so the partner's VL stalls behind it until software
+       resizes, and equal ranges large enough do not fit in 256 rows.
      - medium
-     - At reset VL0 holds rows 0 to 251 and VL15 rows 252 to 255, and the
-       other data VLs are empty. The specification states the 33-row minimum.
-     - ``rxstress`` (66-block packets on VL0 right after reset).
+     - Adopted. At reset VL0 holds rows 0 to 247 and VL15 rows 248 to 255,
+       and the other data VLs are empty. The interface specification states
+       the 67-row minimum.
+     - Bench ``rxstress`` (largest packets in the reset layout). Unit
+       ``rx_side`` large.
    * - R18
      - Register reads take no wait state, but a write lands only after its
        data phase. A write to ``PACE`` followed at once by a read of ``PACE``
@@ -187,8 +198,7 @@ models live in ``formal/``.
      - medium
      - The read returns the written value, forwarded from the write's
        capture register.
-     - ``ecc_ahb`` (write then read of every register kind, counters
-       included).
+     - Bench ``ecc_ahb``. Unit ``ahb_regs``.
    * - R19
      - The order of a received flow-control packet against data packets was
        not stated. If the PCS presents it one cycle before the last data
@@ -198,23 +208,22 @@ models live in ``formal/``.
      - medium
      - The PCS presents flow-control packets in stream order, and in the
        cycle of a ``sop`` the flow-control packet counts as the earlier one.
-     - ``link`` (flow-control packet in the cycle of a ``sop`` and in the
-       cycle after an ``eop``).
+     - Bench ``link``.
    * - R20
      - A lookup that meets a double-bit table error had no defined outcome,
        so the packet went to whatever port the damaged entry named.
      - medium
      - The packet goes to ``DEFAULT_PORT`` and ``ecc_uncorrected`` counts.
-     - ``ecc_ahb`` (double flip by ``ECC_FLIP_DATA``, then a lookup).
+     - Bench ``ecc_ahb`` (double flip, then a lookup). Unit ``lookup``.
    * - R21
      - Leaving memory BIST reopened the tile at once. BIST has overwritten
-       the buffer, the table and the map, but the descriptors and requests
+       the buffer, the table and the map, but the packet entries and requests
        still name stored packets, so garbage leaves with a freshly
        regenerated VCRC at the far tile.
      - medium
-     - The tile stays closed after ``test_mbist`` until the next ``rst_n``,
-       and software reloads the table and the map.
-     - ``mbist`` (functional traffic after a BIST run).
+     - Adopted. The tile stays closed after ``test_mbist`` until the next
+       ``rst_n``, and software reloads the table and the map.
+     - Bench ``mbist`` (traffic after a BIST run). Unit ``link_ctrl``.
    * - R22
      - A third AHB table access waits for the header queue to drain, which
        needs a cycle without a header. Under one-block packets with no idle
@@ -222,10 +231,26 @@ models live in ``formal/``.
      - low
      - None. A 400 Gb/s link fills at most 400 of the 460.8 Gb/s, so the PCS
        leaves about one idle cycle in eight.
-     - ``ecc_ahb`` (table accesses under one-block traffic at 400 Gb/s).
+     - Bench ``ecc_ahb`` (table accesses under one-block traffic).
+   * - R23
+     - With credit of two blocks a row, VL 0's packet B fills VL 0's bank 1
+       ring while A is read from bank 0, and VL 1's packet C lands in bank 0
+       and is granted. VL 0's next packet D must then write into bank 0 while
+       the reader wants C there, so the read yields and C misses its slot.
+       The yields last as long as VL 0 keeps arriving, far beyond the
+       two-block read FIFO, and a packet leaves with gaps.
+     - high
+     - Adopted. A queue's admit limit is the free rows of its fuller ring less
+       a spare row, less blocks accepted but not yet written, so a write
+       always finds room in the bank the reader does not use. The read never
+       yields, and the read FIFO and yield path are removed. A 66-block packet
+       needs 67 rows.
+     - ``swp_rx_buffer``, ``swp_rx_buffer_nofifo``,
+       ``swp_rx_buffer_fault3``. Unit ``rx_side`` mix with seeds 1 to 5 and
+       all. Bench ``rxstress``.
 
-The floorplan was also checked by count. The 2,543 signal pins need one in
-nine M5 tracks on the outer edge and one in five in the transmit zone, the
-slice channels carry the write and read buses in separate halves, and the
+The floorplan was also checked by count. The 2,445 signal pins at
+``NUM_VLS`` = 4 leave at least five M5 tracks per pin in the transmit zone,
+the slice channels carry the write and read buses in separate halves, and the
 rough static drop is about a quarter of the limit. The placement and IR runs
 confirm these.

@@ -7,36 +7,36 @@ between the SerDes and the central crossbar. It is a single hardened block
 with the PCS interface on its outer long edge, the crossbar interface on its
 inner long edge, and configuration and test on its left short edge. These
 notes say what the tile expects of the chip around it and what the tile
-delivers. The ports and their rules are specified in ``doc/interface.rst`` and
-the sizes are derived in ``doc/spec.rst``.
+delivers. The ports and their rules are in the interface specification, and
+the sizes are derived in the specification.
 
-Nothing has been through the flow yet, so the outline and the views below are
-planned, and the figures marked as estimates in the specification still
-apply.
+The RTL has been synthesized but not yet placed, so the outline below is an
+estimate and no hand-off view has been built.
 
 
 Outline and pins
 ================
 
-The core is planned at 530.0 um by 106.1 um with a 2 um margin to the die on
-every side (estimate until the first synthesis, fixed at RTL freeze). Tiles
-abut along their short edges, so the AHB and test pins of one tile face the
+The core is estimated at about 635 um by 127 um at ``NUM_VLS`` = 4, with a
+2 um margin to the die on every side. It is fixed at RTL freeze. Tiles abut
+along their short edges, so the AHB and test pins of one tile face the
 transmit zone of its neighbour, and the chip routes them from the inner side.
 
 Pins use M5 and M7 on the long edges and M4 and M6 on the short edge. M8 and
-M9 carry only power. The order follows the data from left to right.
+M9 carry only power. The order follows the data from left to right, and only
+the transmit zone grows with the core.
 
-================  ==========  ===================================================
-Edge              x (um)      Pins
-================  ==========  ===================================================
-outer (bottom)    30 to 210   ``pcs_fc_``, ``pcs_link_up``, ``pcs_link_retrain``
-outer (bottom)    210 to 410  ``pcs_rx_`` control beside slice 0, then ``pcs_rx_data`` slice 0 to slice 3, 128 bits each under its slice pair
-outer (bottom)    410 to 530  ``pcs_tx_`` and ``pcs_tx_pause``
-inner (top)       30 to 210   ``xbar_init_``, ``xbar_rxreq_``, ``xbar_rxgnt_``
-inner (top)       210 to 410  ``xbar_rxd_`` control beside slice 0, then ``xbar_rxd_data`` slice 0 to slice 3 above each pair, with ``clk`` and ``rst_n`` at the middle of the edge
-inner (top)       410 to 530  ``xbar_txreq_``, ``xbar_txgnt_``, ``xbar_txd_``
-left              full depth  ``ahb_`` in the upper part, ``test_`` and ``scan_`` in the lower part
-================  ==========  ===================================================
+================  ================  ===================================================
+Edge              x (um)            Pins
+================  ================  ===================================================
+outer (bottom)    30 to 200         ``pcs_fc_``, ``pcs_link_up``, ``pcs_link_retrain``
+outer (bottom)    205 to 400        ``pcs_rx_`` control beside slice 0, then ``pcs_rx_data`` slice 0 to slice 3, 128 bits each under its slice pair
+outer (bottom)    404 to the end    ``pcs_tx_`` and ``pcs_tx_pause``
+inner (top)       30 to 200         ``xbar_init_``, ``xbar_rxreq_``, ``xbar_rxgnt_``
+inner (top)       205 to 400        ``xbar_rxd_`` control beside slice 0, then ``xbar_rxd_data`` slice 0 to slice 3 above each pair, with ``clk`` and ``rst_n``
+inner (top)       404 to the end    ``xbar_txreq_``, ``xbar_txgnt_``, ``xbar_txd_``
+left              full depth        ``ahb_`` in the upper part, ``test_`` and ``scan_`` in the lower part
+================  ================  ===================================================
 
 Within a slice the bits keep their order, so a 128-bit slice meets the PCS or
 the crossbar as one straight group. The exact positions are in the LEF
@@ -59,8 +59,9 @@ reset in mid-traffic is recovered by the tile itself through the link retrain
 and the crossbar handshake, and needs nothing else from the chip.
 
 ``test_tck`` (50 MHz) and ``test_trst_n`` belong to the TAP and are
-asynchronous to ``clk``. In scan shift both clock pins carry the 100 MHz shift
-clock.
+asynchronous to ``clk``. The TAP reset acts on ``test_tck`` edges, so the
+clock must run while ``test_trst_n`` is low. In scan shift both clock pins
+carry the 100 MHz shift clock.
 
 
 What the tile expects of the PCS
@@ -75,9 +76,7 @@ What the tile expects of the PCS
   in which the PCS inserts the packet.
 * On ``pcs_link_retrain`` the PCS takes the link down and trains it again,
   dropping ``pcs_link_up`` while it does so.
-* After ``pcs_tx_pause`` is seen, the PCS keeps room for one 66-block packet,
-  16 blocks granted but not yet received, and the blocks inside the transmit
-  pipeline.
+* After ``pcs_tx_pause`` the PCS keeps room for 84 blocks.
 * A PCS slower than the tile's 460.8 Gb/s sets the pacing rate. For a
   400 Gb/s link ``PACE`` is 222 (256 x 400 / 460.8, rounded down).
 
@@ -86,18 +85,35 @@ What the tile expects of the crossbar
 =====================================
 
 * Requests carry a tag, and the crossbar may grant the requests of one input
-  VL in any order, one grant per cycle. The tile sends each granted packet a
-  fixed delay after the grant or right after the previous one, back to back.
-* The crossbar pushes descriptors only against the per-queue credits that the
-  tile returns, and delivers granted packets in grant order, each back to back.
-* On ``xbar_init_req`` the crossbar clears every request, descriptor, grant and
-  packet in flight for this port, sets the port's descriptor credits to 8 per
-  queue, raises ``xbar_init_ack`` and then waits for ``xbar_init_req`` to fall
-  before it drops the acknowledgement.
-* The tile's queue and tag counts are sized for one register stage inside the
-  crossbar in each direction. The receive request loop has two cycles to spare
-  with 16 tags, the descriptor credit loop three, and the grant-to-data bound
-  five. A crossbar with deeper pipelines needs these counts raised.
+  VL in any order, one grant per cycle. It keeps no more than 32 granted
+  packets of this tile waiting for their first block.
+* It pushes descriptors only against the per-queue credits that the tile
+  returns, and delivers granted packets in grant order, each back to back.
+* On ``xbar_init_req`` it clears this port's requests and the data in flight
+  to it, puts back other ports' requests that this port lost, completes the
+  grants that other outputs gave to this port's requests as padded bad
+  packets, restores 8 descriptor credits per queue, and only then raises
+  ``xbar_init_ack``. It drops the acknowledgement after ``xbar_init_req``
+  falls.
+* The tile's counts assume one register stage inside the crossbar in each
+  direction. The request loop is then 9 cycles against 16 tags, the
+  descriptor credit loop 5 cycles against 8 entries, and the grant-to-data
+  round trip 10 cycles against the 14 that the outstanding-block bound
+  allows at full rate. A crossbar with deeper pipelines eats into these
+  margins.
+
+
+What software must do
+=====================
+
+* Load the forwarding table and the map before traffic, and again after every
+  memory BIST run, which must be followed by ``rst_n``.
+* Set the ranges for the VLs in use. At reset VL0 holds nearly the whole
+  buffer and the other data VLs have none. A VL that carries 66-block packets
+  needs at least 67 rows.
+* Keep VL15's range at least one row longer than its largest packet. The reset
+  range of eight rows admits 7 blocks.
+* Keep every map entry below ``NUM_VLS``.
 
 
 Power
@@ -107,7 +123,7 @@ The tile has one supply pair, VDD and VSS. The chip's bumps on a 50 um grid,
 alternating VDD and VSS in the two rows over the tile, feed the tile's M9 mesh
 directly. The tile's static drop, from the bump footprints on M9 to the cells,
 is held to 2.4% of the supply at the peak-workload power, which is the
-specification's 3% at 1.25 times that power. The package and the chip's own
+requirement of 3% at 1.25 times that power. The package and the chip's own
 grid above M9 need their own share of the chip's drop budget, because the
 drops add. The estimated peak-workload power is 69 mW per tile, and the
 sign-off power run replaces it.
@@ -121,15 +137,11 @@ and ``scan_out`` per chain. ``test_mode`` bypasses the macros and the reset
 synchronizer, ``scan_en`` enables shifting and the clock gates' test enable,
 and ``test_mbist`` hands the macros to the BIST engine. The TAP has a 4-bit
 instruction register and IDCODE 0x15350001, so the 64 tiles can share one
-daisy chain through ``test_tdi`` and ``test_tdo``. A BIST run must be
-followed by ``rst_n`` and a reload of the forwarding table and the map.
+daisy chain through ``test_tdi`` and ``test_tdo``.
 
 
 Hand-off views
 ==============
-
-The Makefile builds every view from a clean checkout with the installed tools.
-None exists yet, because the flow has not run.
 
 ============  ==================================================  ===================
 View          Contents                                            Made by

@@ -3,18 +3,19 @@ Rivanna-SWP ports and registers
 ================================
 
 This document specifies what is seen at the ports and registers of
-``swp_port``, fully enough to verify the tile from them. The sizes come from
-``rtl/swp_pkg.sv``. ``NV`` stands for ``NUM_VLS`` and ``NQ`` for
-``NUM_QUEUES`` (``NV`` + 1, the data VLs and VL15). Queue index ``NV`` is VL15.
+``swp_port``, fully enough to verify the tile from them. ``NV`` stands for
+``NUM_VLS``, the number of data VLs, which is 4 in this design. ``NQ`` is
+``NV`` + 1, the data VLs and VL15, and queue index ``NV`` is VL15.
 
 
 Conventions
 ===========
 
-Every port is registered inside the tile and no combinational path runs from
-an input to an output. All ports except the TAP are timed on the rising edge
-of ``clk``. An input is "seen" at the edge that samples it, and a cycle is
-named by the edge that ends it.
+Every input is registered at the tile's edge and no combinational path runs
+from an input to an output. All ports except the TAP are timed on the rising
+edge of ``clk``. A cycle is named by the edge that ends it, and an input
+presented in cycle c is seen at that edge. "Cycle c + n" counts whole cycles
+from there.
 
 Byte i of a 64-byte block is ``data[511-8*i -: 8]``, so byte 0, the first on
 the wire, is at the most significant end. Slice k is ``data[511-128*k -: 128]``
@@ -76,13 +77,13 @@ Port                     Dir  Width   Meaning
 ``xbar_init_ack``        in   1       the crossbar has cleared it
 ``xbar_rxreq_valid``     out  1       request push
 ``xbar_rxreq_vl``        out  4       input VL (0 to NV-1, or 15)
-``xbar_rxreq_tag``       out  3       request tag, unique among the VL's outstanding requests
+``xbar_rxreq_tag``       out  4       request tag, unique among the VL's ungranted requests
 ``xbar_rxreq_port``      out  6       output port
 ``xbar_rxreq_ovl``       out  4       output VL (15 for VL15 packets)
 ``xbar_rxreq_len``       out  7       length in blocks
 ``xbar_rxgnt_valid``     in   1       grant
 ``xbar_rxgnt_vl``        in   4       input VL
-``xbar_rxgnt_tag``       in   3       tag of the granted request
+``xbar_rxgnt_tag``       in   4       tag of the granted request
 ``xbar_rxd_valid``       out  1       packet data to the crossbar
 ``xbar_rxd_data``        out  512     block
 ``xbar_rxd_sop``         out  1       first block
@@ -136,6 +137,9 @@ Port                     Dir  Width  Meaning
 ``test_tdo``             out  1      TAP data out
 =======================  ===  =====  ===============================================
 
+``ahb_hrdata`` is a multiplexer of registers whose selects are registered.
+Every other output comes straight from a flip-flop.
+
 
 Reset
 =====
@@ -145,7 +149,7 @@ synchronizer. Every control flip-flop has a synchronous reset, so the outputs
 below take their reset values at the first rising edge of ``clk`` after
 ``rst_n`` falls. Let R be the first edge at which ``rst_n`` is sampled high.
 The logic is still in reset at edges R and R+1 and works from edge R+2. An
-input sampled at R+1 or earlier is ignored, so an AHB transfer whose address
+input seen at R+1 or earlier is ignored, so an AHB transfer whose address
 phase ends at R+2 is the first one served. With ``test_mode`` high the
 synchronizer is bypassed and the logic follows ``rst_n`` directly.
 
@@ -170,19 +174,20 @@ A reset of the fabric domain alone, in mid-traffic, has these effects. No port
 accepts a transfer while the logic behind it is in reset.
 
 * A packet that was leaving on ``pcs_tx_`` or ``xbar_rxd_`` stops without its
-  last block. The PCS discards it when the link retrains and the crossbar when
-  it clears the port.
+  last block. The PCS discards it when the link retrains, and the crossbar
+  completes it as a bad packet when it clears the port.
 * Blocks, flow-control packets, grants, descriptors and data presented during
   reset are ignored, and AHB transfers are ignored with ``ahb_hreadyout`` high.
 * Every register and counter returns to its reset value. The forwarding table
   and the map keep their contents, since macros have no reset.
-* After reset the tile runs the link and crossbar recovery described under
-  "Link and crossbar initialization" before it opens either interface.
+* After reset the tile runs the recovery described under "Link and crossbar
+  initialization" before it opens either interface.
 
 A reset of the test clock domain alone (``test_trst_n`` low) puts the TAP in
-Test-Logic-Reset with IDCODE selected and drops the BIST start level. A running
-March test stops and its macros return to functional use, and the fail flags
-read as zero until the next start. Traffic is not affected.
+Test-Logic-Reset with IDCODE selected and drops the BIST start level. The TAP's
+reset is synchronous, so ``test_tck`` must run while ``test_trst_n`` is low. A
+running March test stops, its macros return to functional use, and the fail
+flags read as zero until the next start. Traffic is not affected.
 
 
 PCS receive
@@ -213,11 +218,14 @@ one block with ``bytes`` = 26, and PktLen = 1039 gives 4158 bytes in 65 blocks.
 The VCRC is CRC-16 with polynomial 0x100B (x^16 + x^12 + x^3 + x + 1),
 initial value 0xFFFF, over bytes 0 to 4 x PktLen - 1, most significant bit of
 byte 0 first. The VCRC field holds the complement of the result, most
-significant byte first. The reference model uses the same definition.
+significant byte first.
 
-An accepted packet is stored and, once its lookup is done, requested from the
-crossbar. Data VL packets use the SL-to-VL map of their output port. VL15
-packets skip the map, carry output VL 15 and have no credits.
+A packet is accepted at its first block if it passes the header checks and
+fits the admit limit of its VL (see "Receive credits"). It is then stored and,
+once its lookup is done, requested from the crossbar. A header block presented
+in cycle h raises its request in cycle h + 6 when no earlier packet of its VL
+is waiting for a tag. Data VL packets take their output VL from the map row of
+their output port. VL15 packets skip the map and carry output VL 15.
 
 Errors
 ------
@@ -229,44 +237,59 @@ LVer not 0                                          dropped whole               
 VL not in 0 to NV-1 and not 15                      dropped whole                             ``header_errors``
 PktLen below 6 words                                dropped whole                             ``header_errors``
 more than 66 blocks by PktLen                       dropped whole                             ``header_errors``
-data VL packet larger than the VL's free space      dropped whole                             ``credit_overruns``
-VL15 packet larger than the VL15 range's free room  dropped whole                             ``credit_overruns``
+more blocks by PktLen than the VL's admit limit     dropped whole (data VLs and VL15)         ``credit_overruns``
 VCRC mismatch                                       forwarded, ``xbar_rxd_bad`` on its end    ``vcrc_errors``
 ``pcs_rx_err`` on any block                         forwarded, bad at its end                 none
-``eop`` earlier or later than PktLen gives          PktLen blocks forwarded, bad at its end   ``length_errors``
+``eop`` before the PktLen block                     padded to PktLen blocks, bad at its end   ``length_errors``
+no ``eop`` or wrong ``bytes`` at the PktLen block   PktLen blocks forwarded, bad at its end   ``length_errors``
 gap inside a packet                                 ended at the gap as a short packet        ``length_errors``
 ``sop`` while a packet is open                      open packet ended short, new one starts   ``length_errors``
-block without a preceding ``sop``                   discarded up to the next ``sop``          none
+block without a preceding ``sop``                   discarded                                 none
 ==================================================  ========================================  =====================
 
-A dropped packet stores nothing and raises no request. A packet that ends
-short is padded with zero blocks and one that runs long is truncated, so the
-crossbar always receives the length that the request named. PktLen below 6
-words is shorter than an LRH, a BTH and the ICRC.
+A dropped packet stores nothing, raises no request and does not count in ABR.
+A packet with a length error is not also counted in ``vcrc_errors``. The
+crossbar always receives the length that the request named. A short packet's
+missing blocks leave as zero blocks, and the last of them has ``bytes`` = 0
+and ``bad`` set. PktLen below 6 words is shorter than an LRH, a BTH and the
+ICRC.
 
 Receive credits
 ---------------
 
+Each queue (data VL or VL15) has an admit limit L, computed every cycle from
+its range and its stored blocks:
+
+* Each queue keeps one ring in each bank over the rows of its range. Take the
+  free rows of the fuller ring (the smaller of the two free counts), less one
+  spare row, less the blocks of packets accepted but not yet written.
+* L is that figure, but never more than the free positions of the range (two
+  a row) less one, and never below 0.
+
+A range of zero or one row therefore admits nothing, and a 66-block packet
+needs a range of at least 67 rows. An empty range of r rows has L = r - 1.
+Rows are returned to the rings in arrival order, when the reader starts a
+packet of the VL and no older packet of the VL is still waiting for its grant.
+A packet that has left behind an older ungranted packet keeps its rows until
+that one starts.
+
 For each data VL the tile keeps the receive ABR and advertises our FCCL.
 
-* ABR counts, modulo 4096, the blocks (by PktLen) of each accepted packet of the
-  VL, at the cycle its first block is accepted. Dropped packets are not
-  counted.
+* ABR counts, modulo 4096, the blocks (by PktLen) of each accepted packet of
+  the VL, at its accept.
 * A flow-control packet (``pcs_fc_rx_valid``) for a data VL sets that VL's ABR
   to ``pcs_fc_rx_fctbs``. VLs of NV and above are ignored.
-* FCCL = (ABR + free) modulo 4096, where free is two blocks per row of the VL's
-  range less the blocks it holds, capped at 2048.
-* While a range change of the VL is pending, its FCCL does not advance.
+* FCCL = (ABR + L) modulo 4096, with ABR and L taken from the same cycle.
+  ``pcs_fc_tx_fccl`` shows it two cycles later.
+* While a range change of the VL is pending, its FCCL holds.
 
-The PCS must present each received flow-control packet in stream order, after
-the last block of every data packet that preceded it on the wire and no later
+A partner that sends within our FCCL is never dropped for credit. The PCS
+must present each received flow-control packet in stream order, after the
+last block of every data packet that preceded it on the wire and no later
 than the first block of the data packet that follows it. When
 ``pcs_fc_rx_valid`` and an accepted ``sop`` of the same VL fall in one cycle,
 the flow-control packet is taken as the earlier one, so ABR becomes FCTBS plus
 the new packet's blocks.
-
-``pcs_fc_tx_fctbs`` and ``pcs_fc_tx_fccl`` change only at rising edges and may
-be sampled by the PCS in any cycle.
 
 
 PCS transmit
@@ -276,62 +299,81 @@ Normal operation
 ----------------
 
 Each granted packet leaves on ``pcs_tx_`` back to back, with ``valid`` held
-from ``sop`` to ``eop``. The VL field of the LRH is rewritten to the granted VL
-and the VCRC is regenerated over the rewritten bytes. A packet that arrives
-with ``xbar_txd_bad`` leaves with ``pcs_tx_bad`` on its last block, and its VCRC
+from ``sop`` to ``eop``. A block seen on ``xbar_txd_`` in cycle k leaves on
+``pcs_tx_`` in cycle k + 4. The VL field of the LRH is rewritten to the granted
+VL and the VCRC is regenerated over the rewritten bytes and written into the
+last two valid bytes of the last block. A packet that arrives with
+``xbar_txd_bad`` leaves with ``pcs_tx_bad`` on its last block, and its VCRC
 is the regenerated one, because the PCS turns it into an end-bad-packet
 delimiter. There may be idle cycles between packets.
 
 Our FCTBS per data VL counts, modulo 4096, the blocks presented on ``pcs_tx_``
-of that VL in earlier cycles. It is registered alongside ``pcs_tx_``, so a
-flow-control packet that the PCS inserts before the block presented in a cycle
-carries exactly the blocks ahead of it.
+of that VL in earlier cycles, bad packets included. It is registered alongside
+``pcs_tx_``, so a flow-control packet that the PCS inserts before the block
+presented in a cycle carries exactly the blocks ahead of it.
 
 Transmit credits
 ----------------
 
-For each data VL the tile keeps the partner's FCCL (set by
-``pcs_fc_rx_fccl`` when ``pcs_fc_rx_valid`` names the VL) and a count of
-blocks granted. A packet of ``len`` blocks may be granted only if the
-available credit, (FCCL - granted) modulo 4096, is at least ``len`` and below
-2048. The granted count advances by ``len`` one cycle after the grant, and the
-check in that cycle already subtracts it. VL15 has no credit check and wins
-over every data VL.
+For each data VL the tile keeps the partner's FCCL (set by ``pcs_fc_rx_fccl``
+when ``pcs_fc_rx_valid`` names the VL) and a count of blocks granted. A packet
+of ``len`` blocks may be granted only if
 
-Note that a partner that advertises exactly 2048 blocks, the largest FCCL less
-ABR allowed, gets no packet on that VL under this rule. Row R16 of the design
-review table changes the test to (available - ``len``) modulo 4096 at most
-2048.
+    (FCCL - granted - ``len``) modulo 4096 <= 2048,
 
-A new FCCL is used by the arbiter two cycles after it is presented (input
-register, then the credit register). Because the partner's FCCL never falls
-while the link is up, a later use only delays grants.
+the transmit test of the link-level flow control rules in the InfiniBand
+Architecture Specification, Volume 1. The granted count advances by ``len``
+one cycle after the grant, and the check in that cycle already includes the
+grant. A new FCCL seen in cycle c is used by the check from cycle c + 3.
+Because the partner's FCCL never falls while the link is up, the later use
+only delays grants. VL15 has no credit check.
+
+Arbitration
+-----------
+
+A descriptor seen on ``xbar_txreq_`` in cycle P can be granted on
+``xbar_txgnt_`` in cycle P + 3. At most one grant is made per cycle. A queue
+can be granted when it holds a descriptor, its VL has credit, and the tile is
+open, not paused, within its pacing and within the bound on outstanding blocks.
+VL15 goes first. Otherwise the high- and low-priority tables choose:
+
+* Each table stays on its current entry while that entry's VL is eligible and
+  has weight left, and otherwise moves to the next entry with weight above 0
+  and an eligible VL, wrapping round. Entries naming a VL of NV or above are
+  skipped. A weight counts 64-byte blocks.
+* The high table may grant while the blocks it has sent since the low table's
+  last grant are below 64 x ``HP_LIMIT``. ``HP_LIMIT`` = 255 means no limit,
+  and 0 allows one packet. When the limit is reached and the low table has
+  nothing eligible, the high table goes on and its count restarts.
+* A write to the tables or to ``HP_LIMIT`` takes effect from the cycle after
+  it reaches the arbiter.
 
 Pacing and pause
 ----------------
 
-Grants are paced by a token bucket. Its count, in 1/256 of a block, rises by
-``PACE`` each cycle up to 256 x 66, and a grant is allowed only while the count
-is positive or zero and subtracts 256 x ``len``. With ``PACE`` = 256, the reset
-value, the bucket never stops a grant that the other rules allow.
+Grants are paced by a token count in 1/256 of a block. The count starts at 256
+after reset. Each cycle it rises by the rate, ``PACE`` with any value above
+256 taken as 256, up to a ceiling of 256. A grant of L blocks takes 256 x L
+off, and a grant is allowed only while the count is 0 or more. At the reset
+rate of 256 a grant of L blocks is therefore followed by the next no sooner
+than L cycles later, which is one block per cycle. ``PACE`` = 0 stops grants
+once the count is spent.
 
-``pcs_tx_pause`` is registered at the pins and then read by the arbiter. If
-pause is first seen high at edge k, a grant registered at edge k may still
-appear on ``xbar_txgnt_`` in the cycle after k, and no grant is registered at
-edge k+1 or later while pause stays high. Blocks already granted still leave.
+``pcs_tx_pause`` is registered at the pins. If pause is high in cycle p, a
+grant may still appear on ``xbar_txgnt_`` in cycle p + 1, and none appears in
+later cycles while pause stays high. Blocks already granted still leave.
 
 ::
 
-    edge                 k-1     k       k+1     k+2
-    pcs_tx_pause   ____/‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾
-    pause seen                   ^
-    xbar_txgnt_valid ‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\_____________
-                                 last grant
+    cycle              p-1    p      p+1    p+2
+    pcs_tx_pause      _/‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾
+    xbar_txgnt_valid  ‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\_______
+                                    last grant
 
-A new grant is made only while the blocks granted but not yet received on
-``xbar_txd_`` are at most ``TX_LATENCY_BLOCKS`` (16). After pause the PCS
-therefore receives at most 66 + 16 blocks plus those inside the transmit
-pipeline, and it must keep room for them.
+A grant is made only while the blocks granted but not yet seen on
+``xbar_txd_`` are at most 16. After pause the PCS therefore receives at most
+84 blocks (one 66-block packet, the 16 outstanding blocks and two in the
+transmit pipeline), and it must keep room for them.
 
 
 Link and crossbar initialization
@@ -339,35 +381,38 @@ Link and crossbar initialization
 
 ``pcs_link_retrain`` is 1 from reset until ``pcs_link_up`` has been seen 0,
 and then 0. ``xbar_init_req`` is 1 from reset until ``xbar_init_ack`` has been
-seen 1, and then 0. The crossbar then drops ``xbar_init_ack``.
+seen 1, and then 0. The crossbar then drops ``xbar_init_ack``, which completes
+a four-phase handshake.
 
-On ``xbar_init_req`` the crossbar must discard every request of this port,
-every descriptor queued for it, every grant and all data in flight to or from
-it. It must set its descriptor credits for this port to ``TX_QUEUE_DEPTH`` per
-queue before it raises ``xbar_init_ack``, and it must not push a descriptor,
-grant a request or send data while ``xbar_init_req`` or ``xbar_init_ack`` is
-high. The tile ignores ``xbar_rxgnt_``, ``xbar_txreq_`` and ``xbar_txd_`` in
-that time.
+On ``xbar_init_req`` the crossbar must do the following before it raises
+``xbar_init_ack``:
+
+* discard this port's requests and the data in flight to it,
+* put back, in request order, other ports' requests whose descriptors or
+  grants this port lost,
+* complete every grant that another output gave to a request of this port,
+  padding the packet to its length and marking it bad,
+* set its descriptor credits for this port to 8 per queue.
+
+It must not push a descriptor or send a grant to this port while
+``xbar_init_req`` or ``xbar_init_ack`` is high. The tile ignores
+``xbar_rxgnt_`` and ``xbar_txreq_`` in that time and holds its requests.
 
 The tile is open (``link_open``, ``STATUS`` bit 16) when ``pcs_link_retrain``
-is 0, ``pcs_link_up`` is 1, the handshake is complete and ``test_mbist`` is 0.
-While it is not open:
+is 0, ``pcs_link_up`` is 1, the handshake is complete, ``test_mbist`` is 0 and
+``test_mbist`` has not been 1 since the last ``rst_n``. While it is not open:
 
 * No transmit grant is made, though a packet already granted completes.
 * A packet whose first block arrives is dropped whole, and one that is being
   received when the tile closes is ended short.
-* The partner's credits read as none, and our FCTBS, the granted counts and
-  the receive ABR are held at zero, as link initialization requires.
-* Flow-control packets are ignored, so the partner's credits arrive with its
+* Packets already stored are still requested, granted and sent.
+* The partner's FCCL, the transmit credits and our FCTBS are held at zero, and
+  the receive ABR is held at zero, so our FCCL equals the admit limit.
+  Flow-control packets are ignored, and the partner's credits arrive with its
   first flow-control packet after the tile opens.
 
-Note that the tile reopens as soon as ``test_mbist`` falls. Row R21 of the
-design review table keeps it closed after a BIST run until the next
-``rst_n``.
-
-A link that drops and returns without a tile reset goes through the same
-closing and opening, but the crossbar is not cleared and packets already
-stored are still forwarded.
+A link that drops and returns without a tile reset closes and opens the tile
+the same way, without a crossbar handshake.
 
 ::
 
@@ -387,71 +432,68 @@ Requests
 --------
 
 The tile pushes one request per accepted packet, in arrival order within an
-input VL, as soon as the packet's lookup is done. At most ``RX_TAGS`` (8)
-requests of one input VL are outstanding. The tag is a free slot index of that
-VL and becomes free after the packet's last block has left on ``xbar_rxd_``. A
-packet whose VL has no free tag waits, and later packets of that VL wait
-behind it.
+input VL, once its lookup is done. A packet is requested at once if its VL has
+a free tag and no older packet waiting; otherwise it waits, and waiting
+packets of a VL are requested in arrival order as tags free up. Each input VL
+has 16 tags. A tag is free again when the tile starts to read its granted
+packet, about four cycles before the first block leaves.
 
 Grants
 ------
 
 A grant names an input VL and a tag. At most one grant arrives per cycle, and
-grants may come in any order across VLs and across the tags of one VL. A grant
-for a tag that is not outstanding, or one seen while the tile is not open, is
-ignored. Granted packets leave in grant order, each back to back. The first
-block of a granted packet leaves exactly D cycles after the grant is seen, or
-in the cycle after the previous packet's last block if that is later. D is 5
-in the planned read pipeline.
+grants may come in any order across VLs and across the tags of one VL. The
+crossbar must not grant a tag that has no ungranted request, and must not have
+more than 32 granted packets whose first block has not yet appeared on
+``xbar_rxd_``.
+
+Granted packets leave in grant order, each back to back. The first block of a
+packet granted in cycle g leaves in cycle g + 6, or in the cycle after the
+previous packet's last block if that is later.
 
 ::
 
-    edge               g     g+1   g+2   g+3   g+4   g+5   g+6
-    xbar_rxgnt_valid  _/‾‾‾\____________________________________
-    xbar_rxd_sop      _______________________________/‾‾‾‾‾\____
-    xbar_rxd_valid    _______________________________/‾‾‾‾‾‾‾‾‾‾
+    cycle              g     g+1   g+2   g+3   g+4   g+5   g+6
+    xbar_rxgnt_valid  _/‾‾‾\__________________________________
+    xbar_rxd_sop      _____________________________________/‾‾
+    xbar_rxd_valid    _____________________________________/‾‾
 
-The crossbar can therefore grant the next packet before the current one ends,
-and the tile holds every granted packet until its turn. Ring space is freed in
-arrival order within each VL.
-
-Note that one input VL of one-block packets reaches only RX_TAGS divided by
-the request-to-release loop, which the specification derives. Row R15 of the
-design review table raises ``RX_TAGS`` to 16.
+The crossbar can therefore grant the next packet before the current one ends.
 
 
 Crossbar transmit side
 ======================
 
-The tile holds a descriptor queue of ``TX_QUEUE_DEPTH`` (8) entries per queue,
-``NQ`` queues in all. After initialization the crossbar holds 8 credits per
-queue and pushes a descriptor only with a credit. Each grant pops its queue
-and produces one pulse on the queue's bit of ``xbar_txreq_credit`` in the
-cycle after the grant. A descriptor pushed without a credit, or for a VL from
-NV to 14, is a crossbar error and its outcome is undefined.
+The tile holds a descriptor queue of 8 entries per queue, ``NQ`` queues in
+all. After initialization the crossbar holds 8 credits per queue and pushes a
+descriptor only with a credit. Each grant pops its queue, and the queue's bit
+of ``xbar_txreq_credit`` pulses in the same cycle as the grant on
+``xbar_txgnt_``. A push into a full queue, or while ``xbar_init_req`` or
+``xbar_init_ack`` is high, is dropped, and a push for a VL from NV to 14 is a
+crossbar error with an undefined outcome.
 
 A grant names a VL and a source port. The crossbar delivers granted packets in
 grant order, each back to back with ``valid`` held from ``sop`` to ``eop``. It
-may leave gaps between packets and has no fixed latency. The tile guarantees
-that blocks granted but not yet received never exceed ``TX_LATENCY_BLOCKS``
-when it makes a new grant.
+may leave gaps between packets and has no fixed latency. Blocks that arrive
+while no granted packet is outstanding are dropped.
 
 
 AHB-Lite slave
 ==============
 
 The slave follows the AMBA 3 AHB-Lite Protocol Specification, with a 32-bit
-data bus and little-endian byte lanes. ``hsize`` of 0, 1 or 2 is served, and a
-larger ``hsize`` gets an ERROR response. An address that maps to no register
-also gets ERROR, in the usual two cycles (``hresp`` high with ``hreadyout``
-low, then both high). Writes to read-only registers are ignored with an OKAY
-response. ``hburst``, ``hprot`` and ``hmastlock`` are not used.
+data bus and little-endian byte lanes. ``hsize`` of 0, 1 or 2 is served at an
+aligned address. A larger ``hsize``, a misaligned halfword or word, or an
+address that maps to no register gets ERROR, in the usual two cycles
+(``hresp`` high with ``hreadyout`` low, then both high). The address is decoded
+on ``haddr[16:0]``, so the map repeats above it. Writes to ``ID`` and
+``STATUS`` are ignored with OKAY. ``hburst``, ``hprot`` and ``hmastlock`` are
+not used.
 
-Register accesses take zero wait states. A read returns the register as it
-stands in its data phase. A write takes effect after its data phase, with the
-byte lanes that ``hsize`` and the address select. A read that follows a write
-to the same register, in the next transfer or later, returns the written
-value.
+Register accesses take zero wait states. A write lands in the cycle after its
+data phase, with the byte lanes that ``hsize`` and the address select. A read
+of the same word in that cycle takes the written bytes, so a read returns the
+written value from the next transfer on.
 
 ::
 
@@ -468,8 +510,6 @@ Table and map accesses wait with ``hreadyout`` low, as described under
 Register map
 ============
 
-Addresses are byte addresses decoded on ``haddr[16:0]``.
-
 ================  ==================  ======  ================================================================
 Address           Name                Access  Bits and reset
 ================  ==================  ======  ================================================================
@@ -477,7 +517,7 @@ Address           Name                Access  Bits and reset
 0x00004           DEFAULT_PORT        RW      [5:0] default output port, reset 0
 0x00008           PACE                RW      [8:0] pacing rate in 1/256 block per cycle, reset 256
 0x0000C           HP_LIMIT            RW      [7:0] high-priority limit, reset 255
-0x00010           STATUS              RO      [NQ-1:0] range change pending per queue, [16] ``link_open``, [17] ``xbar_init_req``
+0x00010           STATUS              RO      [NQ-1:0] range change pending per queue (VL15 in bit NV), [16] ``link_open``, [17] ``xbar_init_req``
 0x00014           ECC_FLIP_DATA       RW      [31:0] XOR mask on the data bits of the next table write, cleared by it
 0x00018           ECC_FLIP_CHECK      RW      [6:0] XOR mask on the check bits of the next table write, cleared by it
 0x00040 + 4q      REGION[q]           RW      [7:0] first row, [15:8] last row, q = 0 to NV-1
@@ -491,28 +531,37 @@ Address           Name                Access  Bits and reset
 0x10000 to 13FFF  TABLE               RW      one byte per LID, output port in [5:0]
 ================  ==================  ======  ================================================================
 
-Unused bits read as zero and ignore writes. Addresses between the listed ones
-get ERROR.
+Unused bits read as zero and ignore writes. Addresses between the listed ones,
+including ``REGION`` and ``COUNT`` words of queues NV to 14, get ERROR.
 
 Region registers
 ----------------
 
-A range holds the rows from first to last in both banks. With
-R = floor(256 / NQ), queue q resets to rows q x R to q x R + R - 1, which at
-NV = 8 is 28 rows (56 blocks). A range whose first row is greater than its last
-is empty, and its VL gets no credit. Ranges of different queues must not
+A range holds the rows from first to last in both banks. A range whose first
+row is greater than its last is empty. Ranges of different queues must not
 overlap, and the tile does not check this.
 
-A write makes a change pending and sets the queue's ``STATUS`` bit from the
-next cycle. The change applies in the first cycle in which both of the VL's
-rings are empty and the VL's outstanding credit (FCCL less ABR, modulo 4096)
-is at most twice the new row count. The bit clears in that cycle. A second
-write while a change is pending replaces the pending range. A write of the
-current range completes at the next empty-rings cycle like any other.
+=========  ==============  =========
+Queue      Reset rows      Admit limit
+=========  ==============  =========
+VL0        0 to 247        247 blocks
+VL1 to 3   empty           0
+VL15       248 to 255      7 blocks
+=========  ==============  =========
 
-Note that a data VL needs at least 33 rows to accept a 66-block packet. The
-reset ranges at NV = 8 are smaller, so software sets the ranges before such
-packets are sent. Row R17 of the design review table covers this.
+A write that changes a range makes the change pending. It applies in the first
+cycle in which the queue holds no stored or arriving block and (FCCL - ABR)
+modulo 4096 is at most the new row count less one. The ring pointers restart
+at the new first row, and FCCL moves on from then. A shrink therefore waits
+until the partner has spent the credit it holds. A second write while a
+change is pending replaces the pending range, and a write of the range in
+force changes nothing. The queue's ``STATUS`` bit reads high from the fourth cycle
+after the write's data phase until the change applies, and for at least one
+cycle. While ``rst_n`` is low the ranges in force follow the
+registers.
+
+The reset limit of VL15 is 7 blocks, which takes the largest management
+packet (a 256-byte MAD with a GRH is 6 blocks).
 
 Counters
 --------
@@ -520,8 +569,8 @@ Counters
 =========  ===================  ==========================================
 Offset     COUNT[q]             Event
 =========  ===================  ==========================================
-+0x0       rx packets           an accepted packet of input queue q
-+0x4       rx blocks            each block of an accepted packet as it arrives
++0x0       rx packets           a packet of input queue q is accepted
++0x4       rx blocks            a block of such a packet is stored
 +0x8       tx packets           a packet of queue q leaves on ``pcs_tx_``
 +0xC       tx blocks            each of its blocks
 =========  ===================  ==========================================
@@ -529,31 +578,20 @@ Offset     COUNT[q]             Event
 ==========  ========================  ==================================================
 Offset      ERRORS                    Event
 ==========  ========================  ==================================================
-+0x00       ``vcrc_errors``           VCRC mismatch
-+0x04       ``ecc_corrected``         single-bit error corrected, by a lookup or an AHB read
-+0x08       ``ecc_uncorrected``       double-bit error, by a lookup or an AHB read
-+0x0C       ``length_errors``         length mismatch, gap or missing ``eop``
++0x00       ``vcrc_errors``           VCRC mismatch in a packet without a length error
++0x04       ``ecc_corrected``         single-bit error, by a lookup or a table read
++0x08       ``ecc_uncorrected``       double-bit error, by a lookup or a table read
++0x0C       ``length_errors``         as under "Errors"
 +0x10       ``credit_overruns``       packet dropped for want of space
 +0x14       ``default_port_lookups``  DLID at or above 16,384 sent to the default port
 +0x18       ``header_errors``         packet dropped by a header check
 ==========  ========================  ==================================================
 
-Counters are 32 bits and wrap, and each counts at most one event per cycle. A write loads
-the written bytes, and an event in the write's data-phase cycle is added on
-top of the written value. A read returns the value before any event of its
-data-phase cycle. A counter therefore never loses an event to an AHB
-access.
-
-Arbitration tables
-------------------
-
-Each entry names a VL and a weight in 64-byte blocks. An entry with weight 0
-or with a VL that has nothing eligible is skipped. ``HP_LIMIT`` is the limit
-of high priority of the VL arbitration rules in the InfiniBand Architecture
-Specification, Volume 1. It counts in units of 4096 bytes (64 blocks) that the
-high table may send while the low table has an eligible packet, 0 allows one
-packet, and 255 means no limit. A write takes effect for the decision after its
-data phase.
+Counters are 32 bits and wrap, and each counts at most one event per cycle. A
+write replaces, in its byte lanes, the count of every event up to the write's
+address-phase cycle, and an event in its data-phase cycle is added on top. A
+read returns the count of the events before its address-phase cycle. No event
+is lost to an AHB access.
 
 Forwarding table and map
 ------------------------
@@ -565,37 +603,50 @@ of the entry. Bits [7:6] are stored and read back but not used. A DLID of
 error sends the packet to ``DEFAULT_PORT`` and counts ``ecc_uncorrected``. A
 single-bit error is corrected and counted.
 
-A word write encodes the SEC-DED check bits. A byte or halfword write reads the
-word, corrects it, merges the bytes and writes it back. ``ECC_FLIP_DATA`` and
+Each word is stored as 39 bits, {check[6:0], data[31:0]}, in a Hsiao (39,32)
+SEC-DED code. Data bit i has the i-th 7-bit value with exactly three ones, in
+increasing order, as its column (bit 0 has 0000111, bit 1 0001011, bit 2
+0001101), and check bit j has the unit column with bit j set. Check bit j is
+the XOR of the data bits whose column has bit j set.
+
+A word write encodes the check bits. A byte or halfword write reads the word,
+corrects it, merges the bytes and writes it back. ``ECC_FLIP_DATA`` and
 ``ECC_FLIP_CHECK`` are XORed into the next 39-bit word written, by either kind
-of write, and then clear. A table read returns the corrected word.
+of write, and both clear at every table write. A table read returns the
+corrected word.
 
 The map holds, for each output port, the output VL of each SL, four bits per
 SL. A map entry of NV or above is used as written, so software must keep the
 entries below NV.
 
+
 Where requests meet
 ===================
+
+A table access needs both table macros in a cycle without a lookup, and a map
+read needs the map's read port in a cycle without a lookup. Each has a
+two-entry header queue in front of it, so an access can take its cycle while
+the header of that cycle waits.
 
 ==========================================================  ================================================================
 Case                                                        Outcome
 ==========================================================  ================================================================
-AHB table access while headers arrive every cycle           the access takes the macros in the next cycle without a lookup, and the header of that cycle waits in the two-entry header queue
-two table accesses in a row under back-to-back headers      both complete, each in one macro cycle, and decisions run two cycles late until the PCS leaves idle cycles
+AHB table access while headers arrive every cycle           the access takes the macros in the next cycle, and decisions run one cycle late until the PCS leaves an idle cycle
+two table accesses in a row under back-to-back headers      both complete, and decisions run two cycles late
 a third access with the header queue full                   waits with ``hreadyout`` low until an idle PCS cycle drains the queue
-table byte write (read, modify, write)                      takes two macro cycles, so it counts as two accesses above
-lookup of a word that an AHB write changes                  a lookup whose table read is in a later cycle than the write sees the new entry, and an earlier one sees the old
+table byte or halfword write                                counts as two accesses above (read, then write)
+lookup of a word that an AHB write changes                  a lookup whose table read is in a later cycle than the write sees the new entry, an earlier one the old
 AHB map write and a lookup's map read of the same row       the write uses the write port at once, and the read in that cycle returns the old row
-AHB map read                                                waits for a cycle in which the lookup does not use the read port
-AHB read or write of a counter while it counts              as under "Counters", no event is lost
+AHB map read under back-to-back headers                     as for table accesses, with the map's own header queue
+AHB read or write of a counter while it counts              as under "Counters"
 AHB write then read of one register in back-to-back cycles  the read returns the written value
-``pcs_fc_rx`` FCCL in the cycle of a grant's deduction      both apply, the new FCCL from two cycles after it is presented and the deduction as stated
+``pcs_fc_rx`` FCCL in the cycle of a grant's deduction      both apply, the FCCL from three cycles after it is seen
 ``pcs_fc_rx`` FCTBS in the cycle of an accepted ``sop``     ABR becomes FCTBS plus the new packet's blocks
-region write while the VL has traffic                       pending until both rings are empty and the credit fits
+region write while the VL has traffic                       pending until the queue is empty and the credit fits
 grants for several input VLs                                one per cycle, in any order, packets leave in grant order
-grants for several tags of one VL                           any order, packets leave in grant order, ring space is freed in arrival order
-``pcs_tx_pause`` while a grant is being registered          that grant stands and its packet leaves, later grants stop
-descriptor push in the cycle of a grant on the same queue   both apply, and the pushed entry may be granted from the next cycle
+grants for several tags of one VL                           any order, packets leave in grant order, rows return in arrival order
+``pcs_tx_pause`` in the cycle of a decision                 that grant stands and its packet leaves, later grants stop
+descriptor push in the cycle of a grant on the same queue   both apply, and the pushed entry is granted no sooner than three cycles later
 a reset of ``clk`` alone                                    as under "Reset"
 a reset of ``tck`` alone                                    as under "Reset"
 ==========================================================  ================================================================
@@ -617,21 +668,26 @@ reset synchronizers pass ``rst_n`` through.
 TAP and memory BIST
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0001. ``test_tdo`` changes on the falling edge of ``test_tck``. There is no
+boundary scan.
 
-===========  ====  ==========  ==================================================
-Instruction  Code  DR length   Use
-===========  ====  ==========  ==================================================
-IDCODE       0001  32          0x15350001, selected after reset
-MBIST_CTRL   1000  1           BIST start level, taken at Update-DR
-MBIST_STAT   1001  13          bit 0 done, bit 1 busy, bits 12 to 2 fail for macros 10 to 0
-BYPASS       1111  1           also taken by every other code
-===========  ====  ==========  ==================================================
+===========  =====  ==========  ==================================================
+Instruction  Code   DR length   Use
+===========  =====  ==========  ==================================================
+IDCODE       0001   32          0x15350001, selected after reset
+MBIST_CTRL   1000   1           BIST start level, taken at Update-DR
+MBIST_STAT   1001   13          bit 0 done, bit 1 busy, bits 12 to 2 fail for macros 10 to 0
+BYPASS       other  1           every other code, 0000 and 1111 included
+===========  =====  ==========  ==================================================
 
 Macros are numbered with the buffer first (bank x 4 + slice, 0 to 7), then the
-table macros (8 and 9) and the map (10). A run starts when the start level
-rises while ``test_mbist`` is 1. It runs March C- on all macros at once, and
-done rises at its end with each macro's fail flag stable. Clearing the start
-level returns the engine to idle. The fail bits read as zero while done is
-low. The macros belong to the BIST engine only
-while a run is active.
+table macros (8 and 9) and the map (10). A run starts when the start level is
+high while ``test_mbist`` is 1. It runs March C- on all macros at once over
+word addresses 0 to 2047, 10 operations an address, each macro taking only the
+addresses below its depth. A run takes about 20,500 ``clk`` cycles (23 us)
+from the start level's rise. Done then rises with each macro's fail flag
+stable, and both hold until the start level falls, which returns the engine to
+idle. The fail bits read as zero while done is low, and Test-Logic-Reset
+clears the start level. The macros belong to the BIST engine only while a run
+is active.

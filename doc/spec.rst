@@ -7,19 +7,19 @@ sits between a 400 Gb/s SerDes and PCS on its outer long edge and the central
 crossbar on its inner long edge. The receive side takes 64-byte blocks from the
 PCS, checks the VCRC, stores each packet in a cut-through buffer, looks up the
 output port and output VL, and asks the crossbar to move the packet. The
-transmit side takes packets from the crossbar, rewrites the VL field, regenerates
-the VCRC and sends them to the PCS under a VL arbiter that respects the link
-partner's credits. Configuration and counters sit behind an AHB-Lite slave.
+transmit side takes packets from the crossbar, rewrites the VL field,
+regenerates the VCRC and sends them to the PCS under a VL arbiter that respects
+the link partner's credits. Configuration and counters sit behind an AHB-Lite
+slave.
 
 The tile is built in ASAP7 with OpenROAD-flow-scripts, runs at 900 MHz and is
-one hardened level with no partitions inside it. Its ports and registers are
-specified in ``doc/interface.rst``, which is the reference for verification.
-This document explains how the tile works and derives its sizes and margins.
+one hardened level with no partitions inside it. Its ports and registers, with
+every rule that verification needs, are in the interface specification. This
+document explains how the tile works and derives its sizes and margins.
 
-Figures marked *estimate* rest on the plan, on the typical-only SRAM views or on
-hand arithmetic. Nothing has been synthesized or placed yet, so every area,
-power and drop figure below is an estimate until the first synthesis and the
-first power and IR runs replace it.
+The RTL is complete and has been through a trial synthesis. Figures marked
+*estimate* rest on that synthesis, on the typical-only SRAM views or on hand
+arithmetic, and the placement, power and IR runs replace them.
 
 
 Names, clocks and modes
@@ -32,7 +32,7 @@ Top module        ``swp_port``
 Fabric clock      ``clk``, 900 MHz (1111 ps)
 Test clock        ``tck`` on port ``test_tck``, 50 MHz, asynchronous to ``clk``
 Resets            ``rst_n`` (fabric domain), ``test_trst_n`` (test clock domain)
-Sizing parameter  ``NUM_VLS``, data VLs, 8 planned, 4 to 8 allowed
+Data VLs          ``NUM_VLS`` = 4, set after trial synthesis (see "Size")
 ================  ==========================================================
 
 =======  ========  =======  ==================================================
@@ -54,14 +54,14 @@ Units
 =====================  ======================================================
 Unit                   Job
 =====================  ======================================================
-``swp_rx_ingress``     input registers, framing, LRH parse, header, length and credit overrun checks
-``swp_vcrc``           CRC-16 partial sums per 128-bit slice and their combination
-``swp_lookup``         forwarding table read with SEC-DED, default port, SL-to-VL map read
-``swp_rx_buffer``      bank and row placement, per-VL rings, write and read scheduling
-``swp_rx_queue``       per-position bank tags and descriptors, request tags, grant order, read sequencing, receive credits
+``swp_rx_ingress``     input registers, framing, LRH parse, header, length and credit checks, buffer write requests
+``swp_vcrc``           CRC-16 sums per 32-bit word and per slice, folded into the running CRC
+``swp_lookup``         header queues, forwarding table read with SEC-DED, default port, SL-to-VL map read
+``swp_rx_buffer``      per-queue rings in both banks, bank tags, admit limits, range changes, the reader
+``swp_rx_queue``       packet array, request tags and slots, grant queue, ring release, receive ABR and FCCL
 ``swp_tx_egress``      crossbar data in, VL rewrite, VCRC regeneration, bad-packet marking, PCS data out
-``swp_vl_arbiter``     descriptor queues, high and low priority tables, credit check, pacing, one grant per cycle
-``swp_tx_credit``      partner FCCL, granted blocks and our FCTBS per VL
+``swp_vl_arbiter``     descriptor queues, high and low priority tables, pacing, one grant per cycle
+``swp_tx_credit``      partner FCCL, transmit credit and our FCTBS per VL
 ``swp_link_ctrl``      link retrain request and crossbar initialization handshake
 ``swp_ahb_regs``       AHB-Lite slave, registers, counters, table and map access
 ``swp_tap``            IEEE 1149.1 TAP on ``tck``
@@ -81,21 +81,27 @@ Framing and checks
 ------------------
 
 A packet arrives as consecutive blocks from ``pcs_rx_sop`` to ``pcs_rx_eop``.
-Slice 0 of the first block carries the LRH, which gives the VL, SL, LNH, DLID
-and PktLen. The packet length in blocks is computed from PktLen and compared
-with the blocks that actually arrive. Header errors drop the packet whole
-before anything is stored. A packet whose blocks exceed the free space of its
-VL is a credit overrun and is dropped whole as well. VCRC errors, PCS symbol
-errors and length mismatches cannot be caught before the packet has started
-to leave, because the buffer is cut-through, so such a packet is forwarded and
-marked bad on its last block. The exact checks and counters are listed in
-``doc/interface.rst``.
+The first stage registers the block and feeds the header to the lookup, the
+second parses the LRH, and the third decides the packet's fate at its first
+block. Header errors and packets that do not fit their VL's admit limit are
+dropped whole before anything is stored. VCRC errors, PCS symbol errors and
+length mismatches cannot be caught before the packet has started to leave,
+because the buffer is cut-through, so such a packet is forwarded and marked
+bad on its last block.
 
-The VCRC is computed as four 128-bit partial sums, one beside each slice,
-which the next stage folds into the running CRC (``VCRC_LATENCY`` = 2 stages).
-In a short last block the words past the covered bytes are dropped, and the
-block sum and the running CRC are then corrected with matrices chosen by the
-covered word count, so no byte shifter sits in the data path.
+A packet holds buffer positions for its PktLen length from its accept. If it
+ends short, it hands back its unwritten positions at its last stored block,
+and the reader sends its missing blocks as zero blocks. The byte count of the
+last block travels in byte 63 of the last stored block, which the reader
+clears on output. A packet has 4 x PktLen + 2 bytes, so its last block never
+reaches byte 63.
+
+The VCRC takes the CRC contribution of each 32-bit word, sums four of them per
+128-bit slice into a register, and folds the slice sums into the running CRC
+in the next stage (``VCRC_LATENCY`` = 2). In a short last block the words past
+the covered bytes are masked, and the block sum is moved back over the padding
+by one of 16 matrices chosen by the covered word count, so no byte shifter
+sits in the data path.
 
 Lookup latency
 --------------
@@ -107,7 +113,7 @@ edges of ``clk``, counted from the edge that captures the header block (E1).
 ====  ======================================================================
 Edge  Work
 ====  ======================================================================
-E1    input register, with the DLID bits driving the table address pins through the header queue multiplexer
+E1    input register, with the DLID bits driving the table address through the header queue multiplexer
 E2    both table macros capture the word address DLID[12:2]
 E3    table data registered beside the macro pins
 E4    SEC-DED correction, byte select by DLID[1:0], macro select by DLID[13], default port, output port registered
@@ -119,107 +125,115 @@ The two spare cycles are kept for timing repair. Both table macros are read on
 every lookup, so the macro select stays off the address path. This matches the
 peak workload, in which both are accessed every cycle.
 
-A two-entry header queue sits in front of E1. An AHB table or map access takes
-the macro in a cycle without a lookup. Under back-to-back one-block packets the
-header of that cycle waits in the queue, so decisions run one cycle late until
-the PCS leaves an idle cycle. Because a 400 Gb/s link fills at most 400 of the
-460.8 Gb/s that the tile can take, such idle cycles come on average once in
-eight cycles.
+A table access from the AHB slave takes the table macros in a cycle without a
+lookup, and a map read takes the map's read port the same way. A two-entry
+header queue in front of each lets the access take its cycle under
+back-to-back one-block packets, and decisions then run late until the PCS
+leaves an idle cycle. A 400 Gb/s link fills at most 400 of the 460.8 Gb/s
+that the tile can take, so idle cycles come on average once in eight.
 
-Buffer
-------
+Buffer and credits
+------------------
 
 The buffer holds 512 blocks in two banks of 256 rows. Each bank is four
-``fakeram_256x128`` macros wide, one per 128-bit slice. Each VL owns a range of
-rows, set by ``REGION[q]``, which it uses as one ring in each bank. Credits
-count the whole range at two blocks a row.
+``fakeram_256x128`` macros wide, one per 128-bit slice. Each queue (data VL or
+VL15) owns a range of rows, set by its ``REGION`` register, and uses it as one
+ring in each bank. Each block is written into the bank that the reader does
+not use in that cycle, at the tail of its queue's ring there, so a write never
+waits and a read never waits on a write. With the reader idle, the writer
+takes the queue's emptier ring. A two-bit bank tag per position (the bank and
+an end mark) lets the reader follow a packet's blocks across both banks.
 
-Each block is written into the bank that the reader does not use in that cycle,
-at the tail of its VL's ring in that bank, so a write never waits and a read
-never waits on a write. With the reader idle, the writer takes the VL's emptier
-ring. When the ring that a write must use is full, the write takes the other
-bank and the read yields for that cycle. A two-block FIFO behind the read
-registers keeps the packet back to back through such a cycle and refills by
-reading both banks in a cycle without a write.
+The plan credited a VL with two blocks a row. That rule fails. When a packet
+lies wholly in one bank, every write of another VL whose ring in the other
+bank is full is forced into the reader's bank, and the read must yield every
+cycle that VL keeps arriving. The packet on ``xbar_rxd_`` then gets gaps for up
+to the rows of a range, far more than any small read FIFO covers. The first
+RTL's unit bench showed this with random traffic, and the buffer model gives
+an eight-step case (see "Protocol models").
 
-For every position of a VL's range the tile stores the block's bank tag and,
-at a packet's first block, its descriptor. The credits admit 512 one-block
-packets, so the array has 512 entries whatever ``NUM_VLS`` is.
+We therefore admit, per queue, only what fits in either ring. The admit limit
+is the free rows of the fuller ring less one spare row, less the blocks of
+packets accepted but not yet written, and never more than the free positions
+less one. The spare row keeps a full ring from reading as empty, because the
+ring pointers carry no count. Our FCCL is the receive ABR plus this limit.
+Every block that the partner may still send then fits in the ring that a write
+needs. The argument is short. When credit is given, the blocks in flight are
+at most the smaller free count, and each write lowers the blocks in flight by
+one and each free count by at most one. So the read never yields, and the
+plan's two-block read FIFO, its double reads and the yield path are gone. The
+cost is that the partner's window is one block per free row of the fuller
+ring, although a VL can hold two blocks a row. The RTL asserts that a write
+never finds its ring full and that a write and a read never meet in one bank.
 
-=============================  =====  ========  ==========
-Array                          Count  Bits      Flip-flops
-=============================  =====  ========  ==========
-bank tag per position          512    1         512
-descriptor per position        512    17        8,704
-total                                           9,216
-=============================  =====  ========  ==========
+A 66-block packet therefore needs a range of at least 67 rows. With VL15's
+eight rows at the top, three data VLs can hold such ranges at once, so software
+gives the large ranges to the VLs that carry the largest MTU. A VL also needs
+a range that covers the link's credit round trip in blocks to run at line
+rate, so the ranges are a trade between the VLs that the link carries.
 
-A descriptor holds the output port (6 bits), the output VL (4 bits) and the
-length in blocks (7 bits).
+Rows return to a queue's rings in arrival order. When the reader starts a
+packet and nothing older of its VL is still waiting, the space up to the start
+of the oldest live packet is released. A packet that finishes behind an older
+ungranted packet keeps its rows until that one starts.
+
+Packet array and slots
+----------------------
+
+A packet's entry is kept at its first position, so the array is indexed by
+position and has 512 entries whatever ``NUM_VLS`` is.
+
+=============================  =====  ====  ==========
+Array                          Count  Bits  Flip-flops
+=============================  =====  ====  ==========
+bank tag and end mark          512    2     1,024
+packet entry                   512    35    17,920
+request slot                   80     32    2,560
+=============================  =====  ====  ==========
+
+A packet entry holds the output port (6 bits), the output VL (4), the next
+position (9) and the start rows in both banks (8 each). A slot holds a
+requested packet's start position, rows and length, 16 per queue. The packet
+array and its read selection are most of the receive side's logic, as the
+trial synthesis showed.
 
 Range changes
 -------------
 
-A write to ``REGION[q]`` is held pending until both rings of the VL are empty
-and the VL's outstanding credit (our FCCL less the receive ABR) fits the new
-range. In that cycle the new range and fresh ring pointers are loaded. While
-the change is pending the VL's FCCL does not advance and ``STATUS`` shows a
-pending bit. A VL in steady traffic may therefore wait a long time for a gap.
-A shrink can also wait for the partner to use credits that were already
-advertised, because credits cannot be withdrawn except by a link retrain.
-
-A VL that carries 4096-byte MTU packets (66 blocks) needs a range of at least
-33 rows. At ``NUM_VLS`` = 8 the buffer cannot give this to every data VL at
-once (8 x 33 rows exceed the 256 rows), so software gives the large ranges to
-the VLs in use. A VL also needs a range that covers the credit round trip of
-the link in blocks to run at line rate, so the ranges are a trade between the
-VLs that the link carries.
+A range change applies only when the queue holds no stored or arriving block
+and the partner's outstanding credit fits the new range, and the ring pointers
+restart at the new first row in that cycle. The buffer model found that a
+change that waits only for the credit lets a ring pointer outside the new
+range overwrite another VL's unread block. The rule for the registers is in the
+interface specification. A VL in steady traffic may wait a long time for an
+empty moment, and a shrink also waits for the partner to spend credit that was
+already advertised, because credit cannot be withdrawn except by a link
+retrain.
 
 Requests, grants and the receive loop
 -------------------------------------
 
-The tile pushes a request for each packet as soon as its lookup is done, in
-arrival order within an input VL. Each request carries a tag, a free slot index
-of that VL, so that the crossbar can grant the requests of one VL in any order.
-This is needed because two outputs may choose the packets of one input VL in
-the opposite order from their arrival. Each packet is read through its own
-pointers and ring space is freed in arrival order. Granted packets leave in
-grant order, each back to back. A packet's first block leaves D cycles after
-its grant is captured, or right after the previous packet's last block if that
-is later.
+Each request carries a tag so that the crossbar can grant the requests of one
+input VL in any order. This is needed because two outputs may choose the
+packets of one input VL in the opposite order from their arrival, and the
+crossbar model deadlocks without it. Each packet is read through its own
+pointers, and granted packets leave in grant order, back to back.
 
-D follows from the read pipeline. The grant is captured at G, the packet's
-pointer is selected and the read address registered at G+1, the macros capture
-it at G+2, the read data are registered at G+3, pass the two-block FIFO at G+4
-and the output register drives ``xbar_rxd_`` at G+5. The planned D is
-therefore 5, and the receive queue's RTL states the final value.
+A grant enters a 32-entry grant queue. The reader's next stage takes the
+oldest grant and fetches its first bank tag, and its current stage reads one
+block every cycle. From the grant at the pins to the first block at the pins
+is D = 6 cycles, or the cycle after the previous packet's last block if that is
+later. The crossbar must keep no more than 32 granted packets waiting for
+their first block, and the RTL asserts it.
 
-The number of outstanding requests per input VL (``RX_TAGS``) must cover the
-loop from a request to the release of its tag, or short packets cannot reach
-one request per cycle. The count below assumes one register stage inside the
-crossbar in each direction and a 600 ps budget at each crossbar pin, so every
-crossing of the inner edge costs one edge.
-
-=====  ==============================================================
-Cycle  Event for a one-block packet on one input VL
-=====  ==============================================================
-0      request registered on ``xbar_rxreq_``
-1, 2   crossbar captures the request and launches the descriptor
-3, 4   output tile captures the descriptor and grants it
-5, 6   crossbar captures the grant and launches the source grant
-7      source captures the grant on ``xbar_rxgnt_``
-12     first and last block leave on ``xbar_rxd_`` (7 + D)
-13     tag released
-14     replacement request registered
-=====  ==============================================================
-
-If a tag were released when its grant is captured, the loop would be 8 cycles
-and ``RX_TAGS`` = 8 would give exactly one request per cycle with no margin. The
-interface releases a tag only after the packet's last block has left, which
-makes the loop 14 cycles for one-block packets. With the package's
-``RX_TAGS`` = 8 one input VL of one-block packets then reaches 8/14 of a block
-per cycle (about 263 Gb/s). The design review table (row R15) carries the
-change of ``RX_TAGS`` to 16, which covers the loop with two cycles to spare.
+A tag is free again when the reader takes its packet, about four cycles before
+the first block leaves. With one register stage inside the crossbar in each
+direction and the output tile's arbiter in between, a request sees its grant
+seven cycles after it leaves, and two more cycles free the tag and raise the
+next request on it. The 9-cycle loop is well inside 16 tags, so one input VL of
+one-block packets can raise a request every cycle. Freeing tags only after the
+last block left made the loop 14 cycles, and 8 tags then gave 8/14 of line
+rate.
 
 
 Transmit path
@@ -229,78 +243,64 @@ Descriptor queues
 -----------------
 
 The crossbar pushes a descriptor (source port, length) for each packet waiting
-for this port into a queue per VL inside the tile. VL15 has its own queue, so
-there are ``NUM_VLS`` + 1 queues of ``TX_QUEUE_DEPTH`` = 8 entries. The crossbar
-pushes only with a credit, and each grant returns one credit the cycle after it
-pops its queue. The VL arbiter reads only these local queues, so it never waits
-on the crossbar's three-cycle round trip.
+for this port into a queue per VL inside the tile, 8 entries for each data VL
+and for VL15. It pushes only with a credit, and each grant returns one. The VL
+arbiter reads only these local queues, so it never waits on the crossbar.
 
-The depth follows from the credit loop, counted with the same crossbar stages
-as above.
+A credit pulse leaves with its grant in cycle c. With one crossbar stage each
+way the next descriptor arrives in cycle c + 2 and can be granted in
+c + 5, so five entries keep one VL of one-block packets granted every cycle and
+the other three cover deeper crossbar pipelines.
 
-=====  ==============================================================
-Cycle  Event
-=====  ==============================================================
-0      grant registered, entry popped
-1      credit pulse registered on ``xbar_txreq_credit``
-2, 3   crossbar captures the credit and launches the next descriptor
-4      tile captures the descriptor into the freed entry
-5      the arbiter can grant it
-=====  ==============================================================
+VL arbiter
+----------
 
-Five entries keep one VL of one-block packets granted every cycle. The eight
-entries leave three cycles for further crossbar stages.
+The arbiter decides one grant per cycle from local state, VL15 first, then the
+high- and low-priority tables under the high-priority limit. Everything the
+grant cycle needs is registered a cycle ahead. For each table entry we keep
+its VL's eligibility both if that VL is granted now and if it is not, and the
+grant picks between them. Weight, limit, pacing and the outstanding-block
+bound are flags too. The grant cycle then only selects, walks both tables in
+groups of eight entries and picks the VL. This loop is the tile's hardest
+path, 19 levels and 751 ps at SS after repair with no wire load, about 50 ps
+over the 700 ps we aim for before placement. Placement decides whether it
+needs more work.
 
-VL arbiter and credits
-----------------------
+Credits
+-------
 
-The arbiter decides in one cycle from local state. For each data VL it keeps
-the partner's FCCL and a count of blocks granted. The credit available is FCCL
-less granted blocks, modulo 4096, by the link-level flow control rules of the
-InfiniBand Architecture Specification, Volume 1. A grant's deduction lands one
-cycle later, so in the grant cycle the check for the VL granted in the previous
-cycle first subtracts that grant's length. The queue heads are exact because a
-grant pops its queue in the same cycle. The table step (skip empty and
-ineligible entries, weights in 64-byte blocks, the high-priority limit) closes
-in the same cycle. VL15 has no credit check and wins over the data VLs, as the
-InfiniBand Architecture Specification requires for management traffic.
+For each data VL we keep the partner's FCCL and a count of granted blocks, and
+apply the transmit test of the link-level flow control rules in the InfiniBand
+Architecture Specification, Volume 1. The form "available below 2048" found in
+the plan blocks a VL for good when the partner advertises exactly ABR + 2048.
+A grant's deduction lands one cycle later, so in the grant cycle the check for
+the VL granted in the previous cycle includes that grant. A new FCCL is turned
+into a credit increase before it reaches the loop, which is why it takes three
+cycles.
 
-The tile keeps two counts per data VL. The granted-blocks count advances at
-grant and serves only the credit check. Our FCTBS advances as blocks are
-presented on ``pcs_tx_`` and is the value the PCS places in a flow-control
-packet. Advancing FCTBS at grant would let the partner count blocks that have
-not yet been sent as received, so it would advertise credit twice and be
-overrun.
+We keep two counts per data VL. The granted count advances at grant and serves
+only the credit check. Our FCTBS advances as blocks are presented on
+``pcs_tx_`` and is what the PCS puts in a flow-control packet. Advancing FCTBS
+at grant would let the partner count blocks not yet sent as received, so it
+would advertise credit twice and be overrun (the link model's first fault).
 
-Grant-to-data latency and pause
--------------------------------
+Pacing, pause and outstanding blocks
+------------------------------------
 
-The PCS transmit side has no ready. Grants are paced by a token bucket whose
-rate is the ``PACE`` register, and ``pcs_tx_pause`` stops new grants from the
-next cycle. The crossbar may leave gaps between granted packets, for example
-when a source is busy sending to other ports, so grants could run far ahead of
-the data. A grant is therefore allowed only while the blocks granted but not
-yet received on ``xbar_txd_`` are at most ``TX_LATENCY_BLOCKS`` = 16.
+The PCS transmit side has no ready, so the tile must promise a bound on what
+arrives after ``pcs_tx_pause``. Grants could otherwise run far ahead of the
+data, for example when the crossbar leaves gaps while a source is busy sending
+to other ports. A grant is therefore made only while the blocks granted but not
+yet received are at most 16 (``OUTSTANDING_LIMIT``).
 
-The latency from a grant to its first block, counted with the planned D and
-one crossbar stage each way, is as follows.
+From a grant on our pins the source tile sees it two cycles later, sends the
+first block D = 6 cycles after that, and the block reaches our pins two cycles
+later, 10 cycles in all. The bound of 16 keeps full rate for a round trip up
+to 14 cycles. After pause the PCS then receives at most one 66-block packet,
+16 outstanding blocks and two blocks in the egress pipeline, 84 in all.
 
-=====  ==============================================================
-Cycle  Event
-=====  ==============================================================
-0      grant registered on ``xbar_txgnt_``
-1, 2   crossbar captures it and launches the source grant
-3      source captures the grant
-8      source's first block leaves (3 + D)
-9, 10  crossbar captures the block and launches it
-11     tile captures the block on ``xbar_txd_``
-=====  ==============================================================
-
-A limit of 16 blocks covers this 11-cycle latency, so a new packet can be
-granted early enough to follow the current one back to back. After pause the
-PCS receives at most one largest packet (66 blocks) plus
-``TX_LATENCY_BLOCKS`` plus the blocks inside the egress pipeline, and it must
-keep room for that many.
+The token bucket lets a PCS slower than the tile set the average rate. At its
+full rate it never holds back a grant that the data could follow.
 
 
 Reset and link recovery
@@ -308,25 +308,22 @@ Reset and link recovery
 
 A reset of the fabric domain in mid-traffic leaves state outside the tile that
 no longer matches, at the link partner and at the crossbar. The tile therefore
-restarts both interfaces before it opens them.
-
-After ``rst_n`` the tile raises ``pcs_link_retrain`` until the PCS reports the
-link down. Link initialization then sets our FCTBS and receive ABR to zero on
-both sides and clears the partner's credits. The tile also raises
-``xbar_init_req`` until the crossbar answers with ``xbar_init_ack``. The crossbar
-then discards every request, descriptor, grant and packet in flight to or from
-this port and sets its descriptor credits for the port to ``TX_QUEUE_DEPTH``
-per queue. Until the link is up again and the handshake has completed, the tile
-makes no transmit grant, accepts no new receive packet and takes nothing from
-the crossbar. The internal signal ``link_open`` marks the end of recovery and
-is visible in ``STATUS``.
+restarts both interfaces before it opens them. It asks the PCS to retrain the
+link, which restarts flow control at both ends, and it runs a four-phase
+handshake with the crossbar, which clears this port's requests, descriptors,
+grants and data. The crossbar model shows what the crossbar must do for the
+other ports (put back their lost requests, and complete with padding the
+grants they gave this port), and the interface specification lists it. The
+internal signal ``link_open`` marks the end of recovery and is visible in
+``STATUS``. While the link is closed the tile still sends the packets it has
+stored, so the crossbar is never left waiting for granted data.
 
 A reset of the test clock domain alone resets the TAP and drops the BIST start
 level, which stops a running March test. It has no effect on traffic.
 
-Memory BIST overwrites the buffer, the forwarding table and the map. After a
-BIST run the tile must be reset with ``rst_n`` and the table and map must be
-loaded again before functional use.
+Memory BIST overwrites the buffer, the forwarding table and the map while
+descriptors still name stored packets. After BIST has run the tile stays
+closed until the next ``rst_n``, and the table and map must be loaded again.
 
 
 Floorplan
@@ -335,8 +332,8 @@ Floorplan
 Outline
 -------
 
-The outline is sized so that cells and macros fill 52% of the core. The macro
-area comes from the kit's LEF views.
+The outline is sized so that cells and macros fill 52% of the core at 5:1.
+The macro area comes from the kit's LEF views.
 
 =====================  =====  ================  ========  ==========
 Macro                  Count  Size (um)         Role      Area (um2)
@@ -347,52 +344,53 @@ Macro                  Count  Size (um)         Role      Area (um2)
 total                  11                                 18,243.9
 =====================  =====  ================  ========  ==========
 
-The cell area is an estimate. About 22,000 flip-flops as scan flops
-(``SDFHx1``, 0.3645 um2) take about 8,000 um2, and about 38,000 other cells
-at about 0.08 um2 take about 3,000 um2, so we plan with 11,000 um2. The core is
-then (11,000 + 18,244) / 0.52 = 56,240 um2, which at 5:1 gives 530 um by
-106 um. On the placement grid this is 9,815 sites of 0.054 um by 393 rows of
-0.27 um, that is 530.0 um by 106.1 um. The die adds a 2 um margin on every side
-for the pins. The outline is an estimate until the first synthesis gives the
-cell area, after which the core is recomputed and then fixed at RTL freeze.
+The trial synthesis at ``NUM_VLS`` = 4 gives 21,150 um2 of cells with plain
+flip-flops. Scan flip-flops add 0.073 um2 each to its 34,061 flip-flops, about
+2,480 um2, so the cells take about 23,630 um2. The core is then
+(23,630 + 18,244) / 0.52 = 80,530 um2, about 635 um by 127 um at 5:1
+(estimate). The flow sizes the core from its own scan-inserted netlist, so the
+figure moves with the RTL until it is fixed at RTL freeze. The plan's outline
+of 530 um by 106 um assumed 11,000 um2 of cells.
+
+The placed outline and utilization at ``NUM_VLS`` = 4 will be entered here
+from the first placement run.
 
 Orientation and zones
 ---------------------
 
 The outer (PCS) edge is at the bottom, the inner (crossbar) edge at the top,
 and AHB and test sit on the left short edge. The zones follow the data from
-left to right.
+left to right, and their widths come from the macro sizes, so only the
+transmit zone grows with the core.
 
-==============  ==========  =================================================
-Zone            x (um)      Contents
-==============  ==========  =================================================
-control         0 to 30     AHB slave, registers and counters, TAP, BIST engine
-lookup band     30 to 210   table macros along the top and bottom edges, a 65 um middle band with the table registers, SEC-DED, map macro, header queue, tag and descriptor array, requests, grants and receive credits
-buffer row      210 to 410  four slice pairs with their input registers below and read registers above
-transmit zone   410 to 530  crossbar data in at the top, VL rewrite and VCRC, PCS data out at the bottom, VL arbiter and link credits
-==============  ==========  =================================================
+==============  ====================  =================================================
+Zone            x (um)                Contents
+==============  ====================  =================================================
+control         0 to 30               AHB slave, registers and counters, TAP, BIST engine
+lookup band     30 to 200.6           table macros along the top and bottom edges, map macro, and the middle band with the table registers, SEC-DED, header queues, packet array, requests, grants and receive credits
+buffer row      204.6 to 400.4        four slice pairs with their input registers below and read registers above
+transmit zone   404.4 to the end      crossbar data in at the top, VL rewrite and VCRC, PCS data out at the bottom, VL arbiter and link credits
+==============  ====================  =================================================
 
 Each slice pair holds the bank 0 and bank 1 macro of one slice with their pin
-edges facing a shared 14 um channel, so a pair is 47.4 um wide and the four
-pairs leave about 2 um between them and at the row ends. In the macro's own
-frame the read data pins are at the bottom of the pin edge and the write data
-pins above them. The macros are mirrored about the x axis so that the read
-pins face the inner edge and the write pins the outer edge, and the left macro
-of each pair is also mirrored about the y axis. The write bus then rises from
-the input registers through the lower half of the channel and the read buses
-leave through the upper half, so the two never compete for the same tracks.
-The rows are placed 11 um above the outer edge, which leaves about 11 um of
-cells above and below.
+edges facing a shared 14 um channel, so a pair is 47.4 um wide with 2 um
+between pairs. In the macro's own frame the read data pins are at the bottom of
+the pin edge and the write data pins above them. The macros are mirrored so
+that the read pins face the inner edge and the write pins the outer edge. The
+write bus then rises from the input registers through the lower half of the
+channel and the read buses leave through the upper half, so the two never
+compete for the same tracks. The row is centred in the depth. Each channel
+carries a 50% placement blockage during global placement, because it must take
+the hold buffers of some 530 macro pins.
 
 The table macros are turned to lie along the length with their pins facing the
 middle band. Their address pins lie within 26 um of one end of the pin edge, so
 that end is placed toward the buffer row, next to the slice 0 input register
-that holds the DLID. The read data pins then span the far 68 um of the edge,
-where the E3 registers sit. After the turn the macros' M4 power stripes run
-across the depth, so they are strapped with M6 through stacked vias.
-
-The macros block M1 to M4 only, so signals and power straps on M5 to M7 cross
-over them.
+that holds the DLID. The read data pins then span the far end of the edge,
+where the E3 registers and the map macro sit. After the turn the macros' M4
+power stripes run across the depth, so they are strapped with M6 through
+stacked vias. The macros block M1 to M4 only, so signals and power straps on
+M5 to M7 cross over them.
 
 Pins
 ----
@@ -404,25 +402,24 @@ transmit buses cross the depth in the transmit zone. Request and grant pins
 sit above the lookup band and the receive credit pins below it. Pins on the
 long edges use M5 and M7 and pins on the short edge M4 and M6.
 
-==============  ==============================================  =====  =============
-Edge            Interfaces                                      Pins   Tracks
-==============  ==============================================  =====  =============
-outer (530 um)  ``pcs_rx_``, ``pcs_tx_``, ``pcs_fc_``, link     1,268  11,040 on M5
-inner (530 um)  ``xbar_`` buses, requests, grants, init, clock  1,119  11,040 on M5
-left (106 um)   ``ahb_``, ``test_``, ``scan_``                  156    2,210 on M4
-==============  ==============================================  =====  =============
+==============  ==============================================  =====
+Edge            Interfaces                                      Pins
+==============  ==============================================  =====
+outer           ``pcs_rx_``, ``pcs_tx_``, ``pcs_fc_``, link     1,172
+inner           ``xbar_`` buses, requests, grants, init, clock  1,117
+left            ``ahb_``, ``test_``, ``scan_``                  156
+==============  ==============================================  =====
 
-The densest stretch is the transmit zone, where 523 ``pcs_tx_`` pins share
-120 um (2,500 M5 tracks), one pin in five tracks. The 2,543 signal pins fit
-with room for the power straps that reach the edges.
+The densest stretch is the transmit zone, where 523 ``pcs_tx_`` pins share at
+least 120 um of the outer edge, one pin in five M5 tracks or fewer.
 
 
 Timing budgets
 ==============
 
-Every port is registered inside the tile and no combinational path runs from
-an input to an output. The port budgets count from the mean clock arrival at
-the port registers, whose clock arrivals must stay within the sign-off's
+Every input is registered at the tile's edge and no combinational path runs
+from an input to an output. The port budgets count from the mean clock arrival
+at the port registers, whose clock arrivals must stay within the sign-off's
 window of 30 ps of that mean. The flip-flop's clock-to-output or setup at SS is
 taken as about 90 ps from the kit's Liberty.
 
@@ -458,7 +455,7 @@ Clocks
 ``clk`` enters at the middle of the inner edge. The tree runs a trunk along
 the length on M6 and M7 over the buffer row, with buffers only in the placeable
 strips and channels, and balances the port registers of both long edges into
-the 30 ps window. Large register groups (descriptor rows, configuration,
+the 30 ps window. Large register groups (packet entries, configuration,
 counters, arbitration tables) are clock gated with ICG cells. ``tck`` enters on
 the left edge and clocks only the TAP, a few hundred flip-flops.
 
@@ -472,17 +469,18 @@ Test
 ====
 
 Scan is full and muxed-D, with chains stitched by location after placement.
-The fabric domain has 16 chains of about 1,400 flip-flops and the test clock
-domain one, so a load at 100 MHz takes about 14 us. No chain ends on a
+The fabric domain has 16 chains of about 2,100 flip-flops and the test clock
+domain one, so a load at 100 MHz takes about 21 us. No chain ends on a
 synchronizer's first stage. ICG test enables are driven by ``scan_en``. With
 ``test_mode`` high each macro's outputs are replaced by its observation
 register, which captures a fold of its address, write data and controls, and
 the reset synchronizers pass ``rst_n`` straight through. The observation
-registers add about 1,100 flip-flops.
+register sits behind its own clock gate, enabled by ``test_mode``, so it costs
+no clock power in functional use.
 
 Memory BIST runs March C- on all eleven macros in parallel at 900 MHz. The
 engine sweeps addresses 0 to 2047, and each collar acts only below its own
-depth, so a run takes 10 x 2048 operations, about 23 us. It is started and read
+depth, so a run takes 10 x 2048 = 20,480 operations. It is started and read
 out through the TAP and runs only while ``test_mbist`` is high.
 
 
@@ -508,10 +506,11 @@ total (estimate)                          69 mW
 ========================================  ========
 
 The clock figure takes about 1 fJ per flip-flop and cycle from the kit's SS
-Liberty with half as much again for the tree. The data figure takes the four
-512-bit buses switching half their bits each cycle through about eight
-register stages and 100 um of wire each. The total is about 1.2 W/mm2 over the
-core. The sign-off power run on the workload's activity replaces this table.
+Liberty with half as much again for the tree. The packet array and slots are
+clock gated and change only when a packet is parked or requested, so they are
+left out. The data figure takes the four 512-bit buses switching half their
+bits each cycle through about eight register stages and 100 um of wire each.
+The sign-off power run on the workload's activity replaces this table.
 
 Grid
 ----
@@ -524,16 +523,16 @@ power.
 
 The bumps lie on a 50 um grid in two rows along the tile, alternating VDD and
 VSS, so each rail has a bump every 100 um along a row and the rows are offset.
-That gives eleven bumps per rail. The drop is judged with sources at each
-bump's footprint on M9.
+Each bump column gets one M9 strap of each rail. The drop is judged with
+sources at each bump's footprint on M9.
 
 Drop estimate
 -------------
 
 The limit is 3% of the supply at 1.25 times the peak-workload power, which is
 2.4% (15.1 mV at 0.63 V) at the workload's own power, because a static drop
-scales with the current. At 69 mW each rail carries 110 mA, so each bump feeds
-about 10 mA to a region within about 35 um of it.
+scales with the current. At 69 mW each rail carries 110 mA, and with about 13
+bumps per rail over a 635 um tile each bump feeds under 10 mA.
 
 =====================================================  ========
 Term                                                   Drop
@@ -548,39 +547,123 @@ total (estimate)                                       3.4 mV
 
 The mesh term assumes 0.2 ohm per square for M8 and M9 at 20% strap density,
 since the flow's RC table gives none for them. The rail term uses the flow's
-M1 and M2 resistance (about 28 ohm/um for the pair) and the logic's current
-density of about 1.3 uA/um2. Over the buffer row the macros draw about 51 mA
-from four VDD bumps, about 30% more per bump than the average, and wider
-strap spacing there raises the strap term. Even at twice the estimate the drop
-stays under the limit, so the grid is not expected to need the buffer row's
-tracks. The sign-off IR run with the kit's resistances decides.
+M1 and M2 resistance (about 28 ohm/um for the pair). Over the buffer row the
+macros draw about 51 mA from four VDD bumps, about 30% more per bump than the
+average, and wider strap spacing there raises the strap term. Even at twice
+the estimate the drop stays under the limit. The sign-off IR run with the
+kit's resistances decides.
 
 
 Size
 ====
 
-At ``NUM_VLS`` = 8 we expect about 22,000 flip-flops.
+The plan expected about 22,000 flip-flops and 48,000 instances at
+``NUM_VLS`` = 8, with ``NUM_VLS`` to be set within 4 to 8 once the first
+synthesis was in. The trial synthesis at the slow corner gave these counts
+(cells before scan, clock tree and hold repair, and cell area without the
+macros):
 
-====================================  ==========
-Group                                 Flip-flops
-====================================  ==========
-bank tags and descriptors             9,216
-memory observation registers          1,100
-counters                              1,376
-read FIFO                             1,024
-other pipeline and control            about 9,300
-====================================  ==========
+=========  ==========  =========  ================
+NUM_VLS    cells       flops      cell area (um2)
+=========  ==========  =========  ================
+8          187,787     38,375     25,037
+6          172,667     36,132     23,141
+4          157,046     34,061     21,150
+=========  ==========  =========  ================
 
-With scan, clock tree and hold repair this may reach 60,000 instances against
-the planned 48,000. The first synthesis decides, and ``NUM_VLS`` is then set
-within 4 to 8 to come nearest the plan. ``NUM_VLS`` scales the descriptor
-queues, credit counters, counters and arbiter eligibility logic, while the
-descriptor array stays at 512 entries.
+Each data VL adds about 7,700 cells, so no value from 4 to 8 comes near the
+plan. ``NUM_VLS`` is set to 4, the nearest, and the planned size is corrected
+to the synthesized figure, about 157,000 cells. The plan's estimate missed the
+packet array, which the table under "Packet array and slots" sizes at 17,920
+flip-flops against the plan's 9,200 for descriptors and bank tags together,
+and above all its read selection. ``NUM_VLS`` does not touch it.
+
+This count is above the sign-off ceiling of 96,000 cells. The ceiling stands,
+so the size stays an open miss until the packet array moves into RAM macros or
+is otherwise reduced.
+
+Placed instance counts will be entered here from the first placement run at
+``NUM_VLS`` = 4.
 
 
-What the protocol models decided
-================================
+Protocol models
+===============
 
-This section records what the Murphi models of the crossbar message protocol
-and of the buffer and arbiter pipelines found and what their writers decided.
-It is completed once the models in ``formal/`` have run.
+Four small Murphi models, explored exhaustively by rumur, check the flow
+control, crossbar and buffer protocols at the smallest size at which requests
+collide. Each is run once more with known faults seeded in, which must stop on
+the named error, so that the checks are seen to fail. ``make model`` runs them
+outside CI, each with a five-minute limit.
+
+============================================  ========================  ==========================================================
+Runs                                          Kind and size             Checks
+============================================  ========================  ==========================================================
+``swp_link``                                  messages, one data VL     no receive buffer overrun at either end, no lost or duplicated packet, no new packet inside a packet, traffic always able to flow again both ways
+``swp_xbar_vls``, ``swp_xbar_blocks``         messages, two tiles       no push into a full queue, no grant for a tag that is not waiting, data in grant order, no overtaking within an output VL, no deadlock, all traffic able to drain
+``swp_rx_buffer``, ``swp_rx_buffer_nofifo``   pipeline, cycle by cycle  no write over unread data, every read returns the block its pointers name, rows freed in order, first block exactly D after the grant, no gap inside a packet, credit accounting
+``swp_arbiter``                               pipeline, cycle by cycle  no grant past the partner's credit, a grant in every cycle in which one is possible, no grant after pause, queue and credit accounting, each VL granted again
+============================================  ========================  ==========================================================
+
+A fault copy is named after its run with ``_fault1`` to ``_fault3``.
+
+The link model has counters modulo 6 (the check needs the available credit
+below half the modulus), two-block receive buffers, packets of one or two
+blocks and three messages in flight each way. Its sender keeps the granted
+count and FCTBS apart, a flow-control packet can be inserted anywhere in the
+stream, and the tile can be reset alone at any time. The crossbar model has two
+tiles, each with one input VL of two tags and a one-entry descriptor queue per
+output VL. Tile 0 can be reset once per run. At full size (two output VLs and
+two-block packets) it had reached 57 million states when the time limit
+stopped it, so it runs in two configurations. One has two output VLs and
+one-block packets, which covers one source whose packets for one output map to
+different VLs. The other has one output VL and two-block packets, which covers
+the two-source, two-output cycle and a reset in the middle of a packet. The
+buffer model has two VLs in four rows, a ring in each bank, two tags per VL and
+three grants in flight in any order, and the range of one VL can shrink and
+grow. The arbiter model has two VLs with two-entry queues, the registered
+credit pulse and pause, the late deduction and flow-control updates that can
+land in its cycle, with counters modulo 6.
+
+Each run passes on the design, between 200,000 and 2.3 million states and
+under a minute each. The models decided the following.
+
+* FCTBS counts sent blocks, not granted ones. With FCTBS at grant the link
+  model overruns the partner's two-block buffer in a few steps.
+* A tile reset must retrain the link. Without it a stale FCCL on its way back
+  is taken against the new count of zero and the partner overruns.
+* Grants carry a tag and may come in any order. Accepting grants only in
+  request order deadlocks both crossbar configurations, with one source and two
+  output VLs and with two sources and two outputs.
+* A tile reset needs the crossbar handshake, including putting back other
+  ports' requests and completing grants given to the reset port. Without it
+  the crossbar relays a grant to a tile that holds no such request.
+* A range change waits for empty rings and reloads the pointers. Waiting only
+  for the credit lets a stale pointer run outside the new range and overwrite
+  another VL's unread block.
+* The write bank follows the reader. With the bank chosen by the parity of the
+  write count, a read waits on a write and misses its slot on the crossbar.
+* The credit is the fuller ring's free rows. With two blocks a row the model
+  fails in eight cycles. VL 0's packet B fills its bank-1 ring while A is read
+  from bank 0, VL 1's packet C lands in bank 0 and is granted, and VL 0's next
+  packet D must then write into bank 0 while the reader wants C there. The read
+  yields twice and C misses its slot. With the new rule the model also passes
+  without the read FIFO (``swp_rx_buffer_nofifo``), which is why the RTL has
+  none.
+* The check of the VL granted in the previous cycle includes that grant, and
+  that VL is not held off. Leaving the grant out overdraws the credit, and
+  holding the VL off loses a cycle.
+
+The models leave out VL15 and its priority, the weighted tables and the
+high-priority limit (any eligible VL may win), pacing, the outstanding-block
+bound, packet contents, VCRC and length errors, and header drops. The link
+model has one data VL and treats the PCS and the cable as one in-order
+channel. The crossbar model relays one grant at a time per source and per
+output, so the overlap of a granted packet with the previous one is covered
+only in the buffer model, and its credit return is immediate. The buffer model
+leaves out the lookup latency, its partner sees freed credit at once, its
+rings keep exact counts (so it needs no spare row), its grant-to-data delay is
+the model's own three cycles rather than D = 6, and only the last row of one
+VL's range moves. It has no liveness check, because at three grants in flight
+that check did not finish in three minutes. A granted packet that cannot move
+is caught by the delay check instead, and a lost credit by the accounting
+check.

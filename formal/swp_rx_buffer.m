@@ -15,7 +15,7 @@ const
   READ_QUEUE : READ_FIFO ? 3 : 2;
   OUTPUT_DELAY : READ_FIFO ? 3 : 2;
 
-  -- The design advertises the emptier ring's free rows, less the blocks still arriving, so
+  -- The design advertises the fuller ring's free rows, less the blocks still arriving, so
   -- the ring a write needs always has room. Fault 3 is the first plan: two blocks a row.
   MIN_CREDIT : FAULT != 3;
   BLOCKS_PER_ROW : (FAULT = 3) ? 2 : 1;
@@ -498,7 +498,7 @@ invariant "credit covers the stored blocks"
     credit[v] + held(v) <= 2 * rows(v)
   endforall;
 
-invariant "credit and arriving blocks fit the emptier ring"
+invariant "credit and arriving blocks fit the fuller ring"
   forall v : vl_t do
     !MIN_CREDIT | credit[v] + incoming_blocks(v) <= min_free(v)
   endforall;
