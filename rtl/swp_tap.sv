@@ -152,14 +152,17 @@ module swp_tap
     end
   end
 
-  // TDO changes on the falling edge
+  // TDO changes on the falling edge and is low outside the shift states, where
+  // the standard leaves it inactive
   always_ff @(negedge tck) begin
     if (!rst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= instruction_shift[0];
-    end else begin
+    end else if (state == SHIFT_DR) begin
       tdo <= data_shift[0];
+    end else begin
+      tdo <= 1'b0;
     end
   end
 
