@@ -142,6 +142,9 @@ module swp_ahb_regs
   logic [14:0] apply_word;
   logic [3:0]  apply_lanes;
   logic [31:0] apply_data;
+  logic [31:0] apply_data_plus;
+  logic [31:0] apply_value;
+  logic        apply_event;
   logic [31:0] apply_mask;
   logic        apply_misc;
   logic        apply_region;
@@ -159,6 +162,12 @@ module swp_ahb_regs
   logic [NUM_QUEUES-1:0] tx_packet;
   logic [NUM_QUEUES-1:0] tx_block;
   logic [NUM_ERRORS-1:0] error_event;
+
+  // counter event held back for a full-word counter write
+  logic                  count_write;
+  logic                  errors_write;
+  logic [3:0]            held_count [NUM_QUEUES];
+  logic [NUM_ERRORS-1:0] held_error;
 
   // register contents
   logic [8:0]                 pace_rate;
@@ -310,6 +319,9 @@ module swp_ahb_regs
     if (writable || (phase == PHASE_WINDOW && !tbl_req && !map_req)) begin
       apply_data <= ahb_hwdata;
     end
+    if (writable) begin
+      apply_data_plus <= ahb_hwdata + 32'd1;
+    end
     apply_word <= word;
     apply_lanes <= lanes;
     apply_misc <= select_misc;
@@ -321,6 +333,31 @@ module swp_ahb_regs
   end
 
   assign apply_mask = {{8{apply_lanes[3]}}, {8{apply_lanes[2]}}, {8{apply_lanes[1]}}, {8{apply_lanes[0]}}};
+
+  // A full-word counter write takes effect from its address phase, but its data
+  // lands two cycles later. The target counter's event of the address-phase
+  // cycle is held back in the data phase and added to the written value.
+  assign count_write = writable && select_count && lanes == 4'hF;
+  assign errors_write = writable && select_errors && lanes == 4'hF;
+
+  logic held_any;
+
+  always_comb begin
+    held_any = held_error != '0;
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      held_any = held_any || held_count[queue] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_event <= 1'b0;
+    end else begin
+      apply_event <= held_any;
+    end
+  end
+
+  assign apply_value = apply_event ? apply_data_plus : apply_data;
 
   // status and event inputs
   always_ff @(posedge clk) begin
@@ -497,17 +534,23 @@ module swp_ahb_regs
     localparam logic [3:0] CODE = (queue == NUM_VLS) ? 4'd15 : 4'(queue);
 
     for (genvar kind = 0; kind < 4; kind++) begin : g_kind
+      logic event_in;
+      logic hold;
       logic count;
 
       if (kind == RX_PACKETS) begin : g_rx_packets
-        assign count = rx_packet[queue];
+        assign event_in = rx_packet[queue];
       end else if (kind == RX_BLOCKS) begin : g_rx_blocks
-        assign count = rx_block[queue];
+        assign event_in = rx_block[queue];
       end else if (kind == TX_PACKETS) begin : g_tx_packets
-        assign count = tx_packet[queue];
+        assign event_in = tx_packet[queue];
       end else begin : g_tx_blocks
-        assign count = tx_block[queue];
+        assign event_in = tx_block[queue];
       end
+
+      assign hold = count_write && word[5:2] == CODE && word[1:0] == 2'(kind);
+      assign held_count[queue][kind] = event_in && hold;
+      assign count = event_in && !hold;
 
       swp_counter u_counter (
         .clk        (clk),
@@ -516,7 +559,7 @@ module swp_ahb_regs
         .count      (count),
         .write      (apply && apply_count && apply_word[5:2] == CODE && apply_word[1:0] == 2'(kind)),
         .write_mask (apply_mask),
-        .wdata      (apply_data),
+        .wdata      (apply_value),
         .value      (counter[queue][kind])
       );
     end
@@ -524,14 +567,19 @@ module swp_ahb_regs
 
   // error counters
   for (genvar index = 0; index < NUM_ERRORS; index++) begin : g_error_counters
+    logic hold;
+
+    assign hold = errors_write && word[2:0] == 3'(index);
+    assign held_error[index] = error_event[index] && hold;
+
     swp_counter u_counter (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .count      (error_event[index]),
+      .count      (error_event[index] && !hold),
       .write      (apply && apply_errors && apply_word[2:0] == 3'(index)),
       .write_mask (apply_mask),
-      .wdata      (apply_data),
+      .wdata      (apply_value),
       .value      (error_counter[index])
     );
   end
@@ -605,6 +653,6 @@ module swp_ahb_regs
   // a read right after a write of the same word sees the written bytes
   assign forward_mask = (apply && apply_word == word) ? apply_mask : '0;
 
-  assign ahb_hrdata = window_last ? window_data : (read_data & ~forward_mask) | (apply_data & forward_mask);
+  assign ahb_hrdata = window_last ? window_data : (read_data & ~forward_mask) | (apply_value & forward_mask);
 
 endmodule

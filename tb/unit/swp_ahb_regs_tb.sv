@@ -183,16 +183,28 @@ module swp_ahb_regs_tb;
     logic [31:0] expected;
     logic [31:0] compare;
     int          waits;
+    int          busy;
+    bit          sequential;
+    int          address_cycle;
   } transfer_t;
 
   transfer_t queue [$];
   int        idle_percent = 0;
+  int        edges = 0;
+
+  always @(posedge clk) edges <= edges + 1;
+
+  // completed transfers, for checks that the model cannot make
+  transfer_t   done_log [$];
+  logic [31:0] done_data [$];
 
   // expected outcome from the model, at the time the transfer completes
   task automatic complete(ref transfer_t item, input logic response, input logic [31:0] data);
     logic [31:0] lanes = lane_mask(item.address[1:0], item.size);
     logic [14:0] word = item.address[16:2];
     bit          expect_error = item.error;
+    done_log.push_back(item);
+    done_data.push_back(data);
     if (response !== expect_error) begin
       fail($sformatf("response at %h: hresp %b expected %b", item.address, response, expect_error));
       return;
@@ -215,13 +227,16 @@ module swp_ahb_regs_tb;
   endtask
 
   // The master runs all the time and takes transfers from the queue. An ERROR
-  // must take two cycles.
+  // must take two cycles. hwdata carries random data in every cycle that is not
+  // the data phase of a write, and a transfer may be preceded by BUSY cycles
+  // that show its own address, as inside a burst.
   transfer_t presented;
   transfer_t data_phase;
   bit        presenting = 0;
   bit        in_data = 0;
   bit        error_first = 0;
   bit        master_reset = 0;
+  int        busy_left = 0;
 
   initial begin
     forever begin
@@ -236,8 +251,9 @@ module swp_ahb_regs_tb;
       ready = hreadyout;
 
       // data phase of this cycle
+      hwdata = $urandom;
       if (in_data) begin
-        hwdata = data_phase.data;
+        if (data_phase.write) hwdata = data_phase.data;
         if (hresp && !ready) begin
           if (error_first) fail("ERROR first cycle repeated");
           error_first = 1;
@@ -256,19 +272,26 @@ module swp_ahb_regs_tb;
         if (!presenting && queue.size() > 0 && $urandom_range(99) >= idle_percent) begin
           presented = queue.pop_front();
           presenting = 1;
+          busy_left = presented.busy;
         end
         hsel = presenting ? 1'b1 : 1'($urandom);
-        htrans = presenting ? 2'b10 : ($urandom_range(1) ? 2'b01 : 2'b00);
+        htrans = presenting ? (presented.sequential ? 2'b11 : 2'b10) : ($urandom_range(1) ? 2'b01 : 2'b00);
         haddr = presenting ? presented.address : 17'($urandom);
         hwrite = presenting ? presented.write : 1'($urandom);
         hsize = presenting ? presented.size : 3'($urandom);
+        if (presenting && busy_left > 0) htrans = 2'b01;
       end
 
       if (ready && presenting) begin
-        data_phase = presented;
-        data_phase.waits = 0;
-        in_data = 1;
-        presenting = 0;
+        if (busy_left > 0) begin
+          busy_left--;
+        end else begin
+          data_phase = presented;
+          data_phase.waits = 0;
+          data_phase.address_cycle = edges;
+          in_data = 1;
+          presenting = 0;
+        end
       end
     end
   end
@@ -296,6 +319,9 @@ module swp_ahb_regs_tb;
               || (test_mbist && is_window(address));
     item.check = 0;
     item.waits = 0;
+    item.busy = 0;
+    item.sequential = 0;
+    item.address_cycle = 0;
     return item;
   endfunction
 
@@ -552,9 +578,10 @@ module swp_ahb_regs_tb;
     repeat (3) @(negedge clk);
     read_all();
 
-    // An event in the write's data phase adds on top of the written value. The
-    // transfer is queued after a rising edge, so the master presents it in the
-    // cycle of the next falling edge: that cycle is the address phase.
+    // An event in the write's address-phase cycle or later adds on top of the
+    // written value. The transfer is queued after a rising edge, so the master
+    // presents it in the cycle of the next falling edge: that cycle is the
+    // address phase.
     address = 17'h204;
     for (int lag = -3; lag <= 3; lag++) begin
       logic [31:0] value = $urandom;
@@ -569,7 +596,7 @@ module swp_ahb_regs_tb;
       ev_rx_block[0] = 1'b0;
       run_queue();
       repeat (3) @(negedge clk);
-      model[15'h81] = value + (lag >= 0 ? 1 : 0);
+      model[15'h81] = value + (lag >= -1 ? 1 : 0);
       push(address, 0, 2, 0);
       run_queue();
     end
@@ -632,6 +659,131 @@ module swp_ahb_regs_tb;
     run_queue();
   endtask
 
+  task automatic push_beat(logic [16:0] address, bit write, logic [31:0] data, bit sequential, int busy);
+    transfer_t item = access(address, write, 2, data);
+    item.sequential = sequential;
+    item.busy = busy;
+    queue.push_back(item);
+  endtask
+
+  // back-to-back transfers: bursts with BUSY beats, a read right behind a write
+  // of every register kind, registers next to table and map waits, and a counter
+  // written and read while it counts every cycle
+  task automatic test_pipeline();
+    logic [16:0] kinds [$] = '{17'h4, 17'h8, 17'hC, 17'h14, 17'h18, 17'h40, 17'h7C, 17'h84, 17'hFC, 17'h100, 17'h17C,
+                               17'h200, 17'h20C, 17'h2F4, 17'h300, 17'h318};
+    logic [16:0] address;
+    logic [31:0] data;
+    int          event_cycles [$];
+    int          first;
+    int          base;
+    transfer_t   read_first;
+    transfer_t   written;
+    transfer_t   read_second;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] final_data;
+    int          seen;
+
+    // INCR4 write with a BUSY beat, then INCR4 read with two
+    push_beat(17'h100, 1, 32'h0203, 0, 0);
+    push_beat(17'h104, 1, 32'h0302, 1, 0);
+    push_beat(17'h108, 1, 32'h0401, 1, 1);
+    push_beat(17'h10C, 1, 32'h0500, 1, 0);
+    push_beat(17'h100, 0, 0, 0, 0);
+    push_beat(17'h104, 0, 0, 1, 0);
+    push_beat(17'h108, 0, 0, 1, 2);
+    push_beat(17'h10C, 0, 0, 1, 0);
+    run_queue();
+    if (model[15'h40] != 32'h0203 || model[15'h43] != 32'h0500) fail("burst model");
+    check_outputs();
+
+    // write then read of the same word, back to back, for every kind; then two
+    // writes of different words followed by reads of both
+    for (int round = 0; round < 20; round++) begin
+      foreach (kinds[index]) begin
+        push(kinds[index], 1, 2, $urandom);
+        push(kinds[index], 0, 2, 0);
+      end
+      for (int pair = 0; pair < 8; pair++) begin
+        logic [16:0] other = kinds[$urandom_range(kinds.size() - 1)];
+        address = kinds[$urandom_range(kinds.size() - 1)];
+        push(address, 1, 2, $urandom);
+        push(other, 1, 2, $urandom);
+        push(address, 0, 2, 0);
+        push(other, 0, 2, 0);
+      end
+      run_queue();
+    end
+    check_outputs();
+
+    // registers right before and after table and map accesses
+    for (int round = 0; round < 40; round++) begin
+      bit table_side = round % 2;
+      logic [16:0] window = table_side ? 17'h10000 + 17'(4 * $urandom_range(4095)) : 17'h800 + 17'(4 * $urandom_range(127));
+      address = kinds[$urandom_range(kinds.size() - 1)];
+      data = $urandom;
+      push(address, 1, 2, $urandom);
+      push(window, 1, 2, data);
+      push(address, 0, 2, 0);
+      push_read_check(window, data, 32'hFFFF_FFFF);
+      push(address, 1, 2, $urandom);
+      push(address, 0, 2, 0);
+      if (table_side) table_memory[window[13:2]] = data;
+      else map_memory[window[8:2]] = data;
+      run_queue();
+    end
+
+    // tx packets of queue 1 count every cycle while the counter is read,
+    // written and read again
+    address = 17'h218;
+    base = model[15'h86];
+    fork
+      begin
+        repeat (200) begin
+          @(negedge clk);
+          ev_tx_packet[1] = 1'b1;
+          event_cycles.push_back(edges);
+        end
+        @(negedge clk);
+        ev_tx_packet[1] = 1'b0;
+      end
+      begin
+        repeat (40) @(negedge clk);
+        first = done_log.size();
+        push_read_check(address, 0, 0);
+        push(address, 1, 2, 32'd5000);
+        push_read_check(address, 0, 0);
+        run_queue();
+      end
+    join
+    repeat (3) @(negedge clk);
+    push_read_check(address, 0, 0);
+    run_queue();
+    read_first = done_log[first];
+    written = done_log[first + 1];
+    read_second = done_log[first + 2];
+    first_data = done_data[first];
+    second_data = done_data[first + 2];
+    final_data = done_data[first + 3];
+    seen = 0;
+    foreach (event_cycles[index]) if (event_cycles[index] < read_first.address_cycle) seen++;
+    if (first_data != 32'(base + seen))
+      fail($sformatf("counter read before the write %0d, expected %0d", first_data, base + seen));
+    seen = 0;
+    foreach (event_cycles[index]) if (event_cycles[index] >= written.address_cycle && event_cycles[index] < read_second.address_cycle) seen++;
+    if (second_data != 32'(5000 + seen))
+      fail($sformatf("counter read after the write %0d, expected %0d", second_data, 5000 + seen));
+    seen = 0;
+    foreach (event_cycles[index]) if (event_cycles[index] >= written.address_cycle) seen++;
+    if (final_data != 32'(5000 + seen))
+      fail($sformatf("counter after the events %0d, expected %0d", final_data, 5000 + seen));
+    if (written.address_cycle != read_first.address_cycle + 1 || read_second.address_cycle != written.address_cycle + 1)
+      fail("counter transfers not back to back");
+    model[15'h86] = final_data;
+    read_all();
+  endtask
+
   // random mix of everything with idle cycles
   task automatic test_random();
     idle_percent = 30;
@@ -668,6 +820,7 @@ module swp_ahb_regs_tb;
     test_counters();
     test_ecc_clear();
     test_status();
+    test_pipeline();
     test_random();
 
     // reset in mid-traffic, then a write in the first cycle after it

@@ -219,6 +219,43 @@ module swp_lookup_tb;
     repeat (20) @(negedge clk);
     $display("FIGURE access_cycles_under_load %0d", worst);
 
+    // a header every cycle: two table reads in a row, and a word write with its
+    // read back, finish without an idle cycle (the queue drains in two idle
+    // cycles after each pair); every word read must be its own
+    idle_percent = 0;
+    traffic = 1;
+    repeat (8) @(negedge clk);
+    worst = 0;
+    for (int n = 0; n < 40; n++) begin
+      int w;
+      w = 128 + $urandom % 128;
+      for (int k = 0; k < 2; k++) begin
+        int v;
+        v = (w + 17 * k) % 256;
+        table_access(0, v, '0, 4'h0, data, cycles);
+        if (data != {entry[4*v+3], entry[4*v+2], entry[4*v+1], entry[4*v]})
+          fail($sformatf("table read %0d of word %0d at line rate returned %h", k, v, data));
+        if (cycles > worst) worst = cycles;
+      end
+      traffic = 0;
+      repeat (2) @(negedge clk);
+      traffic = 1;
+      entry[4*w+0] = 8'($urandom);
+      entry[4*w+2] = 8'($urandom);
+      table_access(1, w, {entry[4*w+3], entry[4*w+2], entry[4*w+1], entry[4*w]}, 4'hF, data, cycles);
+      if (cycles > worst) worst = cycles;
+      table_access(0, w, '0, 4'h0, data, cycles);
+      if (data != {entry[4*w+3], entry[4*w+2], entry[4*w+1], entry[4*w]})
+        fail($sformatf("table read of word %0d after its write at line rate returned %h", w, data));
+      if (cycles > worst) worst = cycles;
+      traffic = 0;
+      repeat (2) @(negedge clk);
+      traffic = 1;
+    end
+    traffic = 0;
+    repeat (20) @(negedge clk);
+    $display("FIGURE access_cycles_at_line_rate %0d", worst);
+
     // ECC: a single flipped data bit is corrected, a double flip sends lookups to the default port
     cfg_ecc_flip = 39'(1) << 9;
     table_access(1, 300, 32'h0102_0304, 4'hF, data, cycles);
