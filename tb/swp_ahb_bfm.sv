@@ -54,10 +54,19 @@ module swp_ahb_bfm
     endcase
   endfunction
 
+  // The master drives its outputs only between clock edges. Verilator lets a
+  // value that a task assigns right after a rising edge reach flip-flops at that
+  // same edge, so each change waits for the falling edge.
+  task automatic to_falling_edge();
+    if (clk)
+      @(negedge clk);
+  endtask
+
   // one transfer, alone on the bus
   task automatic transfer(input bit write, input logic [31:0] address, input logic [2:0] size,
                           input logic [31:0] wdata, output logic [31:0] rdata, output bit error, output int waits_seen);
     int waits = 0;
+    to_falling_edge();
     ahb_hsel <= 1;
     ahb_haddr <= address;
     ahb_htrans <= NONSEQ;
@@ -73,6 +82,7 @@ module swp_ahb_bfm
         break;
       end
     end
+    to_falling_edge();
     ahb_htrans <= IDLE;
     ahb_hsel <= 0;
     ahb_hwdata <= lanes(address, size, wdata);
@@ -102,6 +112,7 @@ module swp_ahb_bfm
     int waits;
     ahb_transfer_t list[$] = request.list;
     for (int i = 0; i <= n; i++) begin
+      to_falling_edge();
       if (i < n) begin
         ahb_hsel <= (list[i].trans != IDLE);
         ahb_haddr <= list[i].address;
@@ -131,6 +142,12 @@ module swp_ahb_bfm
       end
     end
   endtask
+
+  // +trace_from and +trace_to print the bus at each edge of those cycles
+  always @(posedge clk)
+    if (tracing())
+      $display("trace %0d ahb htrans %b haddr %h hwrite %b hsize %0d hwdata %h | hreadyout %b hresp %b hrdata %h", cycle,
+               ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hreadyout, ahb_hresp, ahb_hrdata);
 
   // requests start at a falling edge, so a request posted at a rising edge has its
   // first address phase sampled at the next rising edge

@@ -163,6 +163,32 @@ module swp_pcs_bfm
     fc_cmd_force.push_back(forced);
   endfunction
 
+  // the packet to send next: the queue's head, or with per-VL queues the first
+  // packet of any VL whose oldest packet has credit
+  function automatic int next_sendable();
+    logic [15:0] held;
+    bit open_now;
+    held = '0;
+    open_now = link_open && (cycle - link_open_since >= SETTLE_CYCLES) && link_up;
+    foreach (rx_send_q[i]) begin
+      int v;
+      v = int'(rx_send_q[i].vl);
+      if (!held[v]) begin
+        if ((open_now || rx_send_q[i].ignore_credits) && may_send(rx_send_q[i]))
+          return i;
+        held[v] = 1;
+      end
+      if (!partner_per_vl)
+        return -1;
+    end
+    return -1;
+  endfunction
+
+  // nothing sent for a while although packets wait
+  function automatic bit stalled(int cycles);
+    return current == null && rx_send_q.size() > 0 && stall_count >= cycles;
+  endfunction
+
   function automatic bit idle();
     return current == null && rx_send_q.size() == 0;
   endfunction
@@ -269,14 +295,19 @@ module swp_pcs_bfm
     pcs_rx_eop <= 0;
     pcs_rx_err <= 0;
     if (current == null && rx_send_q.size() > 0) begin
-      next = rx_send_q[0];
+      int pick;
+      pick = next_sendable();
+      next = rx_send_q[(pick < 0) ? 0 : pick];
       if (gap_count < next.gap_before) begin
         gap_count++;
-      end else if ((settled || next.ignore_credits) && may_send(next)) begin
-        current = rx_send_q.pop_front();
+      end else if (pick >= 0) begin
+        current = next;
+        rx_send_q.delete(pick);
         block_index = 0;
         gap_count = 0;
         stall_count = 0;
+        if (current.vl < 4'(NUM_VLS) && !current.ignore_credits)
+          current.credit_at_send = credit_left(int'(current.vl));
         classify_rx(current, cycle + 1);
       end else begin
         stall_count++;
@@ -302,6 +333,11 @@ module swp_pcs_bfm
 
   // ---------------------------------------------------------------
   // partner receiver: flow control from the tile, its buffer, the scoreboard of pcs_tx
+
+  always @(posedge clk)
+    if (tracing() && pcs_tx_valid)
+      $display("trace %0d pcs_tx sop %b eop %b bytes %0d bad %b data %h..", cycle, pcs_tx_sop, pcs_tx_eop, pcs_tx_bytes,
+               pcs_tx_bad, pcs_tx_data[511:448]);
 
   always @(posedge clk) begin
     bit tx_boundary;

@@ -189,6 +189,18 @@ module swp_port_tb;
       waited++;
     end
     wait_cycles(4);
+
+    // a packet sent within the advertised credit is never dropped
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      swp_packet_queue waiting = rx_expect_q[q];
+      foreach (waiting.items[i]) begin
+        swp_packet lost = waiting.items[i];
+        if (lost.credit_at_send >= 0 && lost.t_req < 0)
+          fail("rx_no_drop_within_credit", $sformatf("packet %0d VL %0d of %0d blocks, sent at %0d with %0d credits, never requested",
+               lost.id, lost.vl, lost.exp_len, lost.t_sop, lost.credit_at_send));
+      end
+    end
+    note_check("rx_no_drop_within_credit");
     if (!all_quiet() && rx_send_q.size() > 0) begin
       swp_packet head = rx_send_q[0];
       if (head.vl < 4'(NUM_VLS))
@@ -287,6 +299,28 @@ module swp_port_tb;
     check(pending == '0, name, $sformatf("region change still pending (%b) after %0d cycles", pending, limit));
   endtask
 
+  // the partner stops once every VL with packets waiting has spent its credit
+  task automatic wait_partner_stall(input int limit);
+    int waited = 0;
+    u_pcs.stall_count = 0;
+    while (!(u_pcs.idle() || u_pcs.stalled(40)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(60);
+  endtask
+
+  function automatic int credit_advertised(int v);
+    return int'(pcs_fc_tx_fccl[CREDIT_WIDTH * v +: CREDIT_WIDTH] - 12'(u_pcs.fctbs_of(v)));
+  endfunction
+
+  // an idle data VL advertises exactly the free rows of either ring less the spare row
+  task automatic check_idle_credit(input int v, input string name);
+    check(credit_advertised(v) == region_credit(v), name,
+          $sformatf("idle VL %0d with %0d rows advertises %0d blocks, expected %0d", v, region_rows(v),
+          credit_advertised(v), region_credit(v)));
+  endtask
+
   // table words that traffic uses, spread over both macros and the word addresses
   // both macros are written at each word address, since every lookup reads both
   task automatic program_table(input int words);
@@ -321,10 +355,13 @@ module swp_port_tb;
     end
   endtask
 
+  // rst_n changes a quarter period after an edge, so that no flip-flop can take
+  // the new level at that edge
   task automatic apply_reset();
     in_reset = 1;
     rst_n <= 0;
     wait_cycles(8);
+    #(period_ns / 4.0);
     rst_n <= 1;
     in_reset = 0;
     wait_cycles(2);
@@ -371,7 +408,7 @@ module swp_port_tb;
   endtask
 
   // Buffer layouts. EVEN gives every data VL 28 rows and the last one the rest; LARGE
-  // gives VL0 room for the largest packet and the others 24 rows. VL0 gives its rows up
+  // gives VL0 the 67 rows that the largest packet needs and the others 24 rows. VL0 gives its rows up
   // first: a shrink waits until the partner has spent the credit already
   // advertised, so VL0 carries filler traffic until it applies, and only then do
   // the other VLs take the freed rows.
@@ -387,8 +424,8 @@ module swp_port_tb;
         first_row[q] = 28 * q;
         last_row[q] = (q == NUM_VLS - 1) ? BUFFER_ROWS - VL15_RESET_ROWS - 1 : 28 * q + 27;
       end else begin
-        first_row[q] = (q == 0) ? 0 : 80 + 24 * (q - 1);
-        last_row[q] = (q == 0) ? 79 : 103 + 24 * (q - 1);
+        first_row[q] = (q == 0) ? 0 : MAX_PACKET_BLOCKS + 1 + 24 * (q - 1);
+        last_row[q] = (q == 0) ? MAX_PACKET_BLOCKS : MAX_PACKET_BLOCKS + 24 + 24 * (q - 1);
       end
     end
     write_region(0, first_row[0], last_row[0]);

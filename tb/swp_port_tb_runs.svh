@@ -185,12 +185,25 @@
     bytes_to_blocks(p);
   endfunction
 
+  task automatic wait_quiet_send(input int limit);
+    int waited = 0;
+    while (!u_pcs.idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic run_rxerrors();
     swp_packet p;
     int capacity;
+    int sent_before;
+    int either_total;
     require("rx_data");
     require("rx_bad");
     require("rx_full_credit_use");
+    require("rx_idle_credit");
+    require("rx_vl15_limit");
+    require("rx_no_drop_within_credit");
     require("rx_overrun_drop");
     require("counters");
     cycle_limit = 16000;
@@ -250,45 +263,60 @@
     p.gap_before = 2;
     wait_quiet(3000, "drain");
 
-    // credit overrun: fill VL 2 toward a blocked output, then one packet more
+    // credit overrun: fill VL 2 toward a blocked output until the partner has no
+    // credit left, then one packet more
     rx_vl_blocked[2] = 1;
-    capacity = region_blocks(2);
+    check_idle_credit(2, "rx_idle_credit");
+    capacity = 2 * region_rows(2);
+    sent_before = rx_accepted;
     for (int i = 0; i < capacity; i++)
       void'(rx_packet(2, 1, 1));
-    begin
-      int waited = 0;
-      while (!u_pcs.idle() && waited < 2000) begin
-        @(posedge clk);
-        waited++;
-      end
-    end
-    wait_cycles(60);
-    check(u_pcs.idle() && u_pcs.credit_left(2) == 0, "rx_full_credit_use",
-          $sformatf("VL 2 range of %0d blocks: %0d credits left, %0d packets unsent", capacity,
-          u_pcs.credit_left(2), rx_send_q.size()));
+    wait_partner_stall(2000);
+    check(u_pcs.credit_left(2) == 0 && rx_accepted - sent_before >= region_credit(2) &&
+          rx_accepted - sent_before <= 2 * region_rows(2) - 2, "rx_full_credit_use",
+          $sformatf("VL 2 range of %0d rows took %0d one-block packets and advertises %0d more, expected %0d..%0d and none",
+          region_rows(2), rx_accepted - sent_before, u_pcs.credit_left(2), region_credit(2), 2 * region_rows(2) - 2));
+    rx_send_q.delete();
 
-    // the packet beyond the credit is an overrun only when the range is full
-    if (u_pcs.idle()) begin
+    // the packet beyond the credit is an overrun only when no credit is left
+    if (u_pcs.credit_left(2) == 0) begin
       p = make_packet(4'd2, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
       p.ignore_credits = 1;
       p.expect_overrun = 1;
       rx_send_q.push_back(p);
       note_check("rx_overrun_drop");
-    end else begin
-      rx_send_q.delete();
     end
 
-    // VL15 has no credits: a full range drops the packet
+    // VL15 has no credits. Its eight rows take at least seven one-block packets, in
+    // whichever bank each goes, and at most thirteen; later ones are dropped whole.
+    // The gaps let each packet be written before the next header is checked.
     rx_vl_blocked[15] = 1;
-    for (int i = 0; i < region_blocks(VL15_INDEX); i++)
-      void'(rx_packet(15, 1, 1));
-    p = make_packet(4'd15, 4'd0, 16'(random_lid()), random_pktlen(1, 1));
-    p.expect_overrun = 1;
-    rx_send_q.push_back(p);
+    rx_either_accepted = 0;
+    for (int i = 0; i < 2 * region_rows(VL15_INDEX) - 1; i++) begin
+      p = make_packet(4'd15, 4'd0, 16'(lid_pool[0]), MIN_PKTLEN);
+      p.gap_before = 8;
+      p.overrun_either = (i >= region_credit(VL15_INDEX) && i < 2 * region_rows(VL15_INDEX) - 3);
+      p.expect_overrun = (i >= 2 * region_rows(VL15_INDEX) - 3);
+      rx_send_q.push_back(p);
+    end
+    wait_quiet_send(2000);
     wait_cycles(200);
     rx_vl_blocked[2] = 0;
     rx_vl_blocked[15] = 0;
     wait_quiet(3000, "drain");
+    either_total = 2 * region_rows(VL15_INDEX) - 3 - region_credit(VL15_INDEX);
+    $display("VL15 range of %0d rows took %0d one-block packets", region_rows(VL15_INDEX),
+             region_credit(VL15_INDEX) + rx_either_accepted);
+    rx_packets_low[VL15_INDEX] += rx_either_accepted;
+    rx_packets_high[VL15_INDEX] += rx_either_accepted;
+    rx_blocks_low[VL15_INDEX] += rx_either_accepted;
+    rx_blocks_high[VL15_INDEX] += rx_either_accepted;
+    error_low[ERR_CREDIT_OVERRUN] += either_total - rx_either_accepted;
+    error_high[ERR_CREDIT_OVERRUN] += either_total - rx_either_accepted;
+    check(rx_either_accepted <= either_total && rx_either_q[VL15_INDEX].size() == either_total - rx_either_accepted,
+          "rx_vl15_limit", $sformatf("VL15 took %0d of the %0d packets that may fit; %0d left unmatched", rx_either_accepted,
+          either_total, rx_either_q[VL15_INDEX].size()));
+    rx_either_q[VL15_INDEX].clear();
 
     // a mix with errors sprinkled in
     for (int i = 0; i < 120; i++) begin
@@ -389,9 +417,9 @@
 
     // pipelined: a read right behind a write of the same register, and an INCR4 burst with BUSY
     list.delete();
-    list.push_back('{1, count_address(5, 0), 3'd2, 32'hA5A5_0001, 2'b10, 3'd0});
-    list.push_back('{0, count_address(5, 0), 3'd2, 32'h0, 2'b10, 3'd0});
-    list.push_back('{1, count_address(5, 0), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, count_address(NUM_VLS - 1, 0), 3'd2, 32'hA5A5_0001, 2'b10, 3'd0});
+    list.push_back('{0, count_address(NUM_VLS - 1, 0), 3'd2, 32'h0, 2'b10, 3'd0});
+    list.push_back('{1, count_address(NUM_VLS - 1, 0), 3'd2, 32'h0, 2'b10, 3'd0});
     list.push_back('{1, REG_PACE, 3'd2, 32'd200, 2'b10, 3'd0});
     list.push_back('{0, REG_PACE, 3'd2, 32'h0, 2'b10, 3'd0});
     list.push_back('{1, REG_MAP + 32'd40, 3'd2, 32'h0123_4567, 2'b10, 3'd0});
@@ -400,6 +428,8 @@
     list.push_back('{0, REG_TABLE + 32'(test_lid), 3'd2, 32'h0, 2'b10, 3'd0});
     list.push_back('{1, REG_PACE, 3'd2, 32'd256, 2'b10, 3'd0});
     ahb_transfers(list, results, errors);
+    foreach (errors[i])
+      check(!errors[i], "ahb_okay", $sformatf("pipelined transfer %0d answered ERROR", i));
     check(results[1] == 32'hA5A5_0001, "ahb_read_after_write", $sformatf("counter read behind write returned %h", results[1]));
     check(results[4] == 32'd200, "ahb_read_after_write", $sformatf("PACE read behind write returned %h", results[4]));
     check(results[6] == 32'h0123_4567, "ahb_read_after_write", $sformatf("map read behind write returned %h", results[6]));
@@ -519,11 +549,15 @@
     list.push_back('{1, count_address(1, 2), 3'd2, 32'd5000, 2'b10, 3'd0});
     ahb_transfers(list, results, errors);
     wait_quiet(2000, "drain");
+
+    // Each read sees the events before its address phase and the write behind it
+    // replaces every event up to its own address phase, so the events of those two
+    // cycles, one at most in each, are in neither figure.
     reg_read(count_address(0, 0), final_value);
-    check((results[0] - first) + (final_value - 32'd1000) inside {[32'd299 : 32'd300]}, "counter_write_while_counting",
+    check((results[0] - first) + (final_value - 32'd1000) inside {[32'd298 : 32'd300]}, "counter_write_while_counting",
           $sformatf("rx packets: %0d first, %0d read, 1000 written, %0d after, 300 events", first, results[0], final_value));
     reg_read(count_address(1, 2), final_value);
-    check(results[2] + (final_value - 32'd5000) inside {[32'd299 : 32'd300]}, "counter_write_while_counting",
+    check(results[2] + (final_value - 32'd5000) inside {[32'd298 : 32'd300]}, "counter_write_while_counting",
           $sformatf("tx packets: %0d read, 5000 written, %0d after, 300 events", results[2], final_value));
     sync_counter_model();
 
@@ -581,7 +615,7 @@
       end
       if (phase == 1) begin
         list.push_back('{1, REG_TABLE + 32'(test_lid), 3'd2, 32'h0102_0304, 2'b10, 3'd0});
-        list.push_back('{1, REG_TABLE + 32'(test_lid + 1), 3'd0, 32'h0000_0900, 2'b10, 3'd0});
+        list.push_back('{1, REG_TABLE + 32'(test_lid + 1), 3'd0, 32'h0000_0009, 2'b10, 3'd0});
         list.push_back('{0, REG_TABLE + 32'(test_lid), 3'd2, 32'h0, 2'b10, 3'd0});
       end
       ahb_transfers(list, results, errors);
@@ -699,6 +733,7 @@
     force_rxgnt_tag = '0;
     u_pcs.request_fc(0, 12'd2000, cycle + 1, 1);
     @(posedge clk);
+    #(period_ns / 4.0);
     rst_n <= 1;
     fork
       begin
@@ -865,19 +900,26 @@
     require("rx_full_credit_use");
     require("rx_one_vl_rate");
     require("region_pending_busy");
-    require("region_capacity");
+    require("region_pending_timing");
+    require("region_pending_clear");
     require("region_fccl_hold");
+    require("rx_idle_credit");
+    require("rx_no_drop_within_credit");
     require("rx_data");
-    require("rx_reset_layout_large");
     cycle_limit = 24000;
     bring_up(LAYOUT_RESET);
 
-    // the reset layout takes the largest packets on VL0 at once
+    // the reset layout: VL0 advertises all its rows but the spare one, the empty VLs nothing
+    wait_cycles(40);
+    for (int v = 0; v < NUM_VLS; v++)
+      check_idle_credit(v, "rx_idle_credit");
     for (int i = 0; i < 4; i++)
       rx_send_q.push_back(make_packet(4'd0, 4'($urandom), 16'(random_lid()), pktlen_for_blocks(MAX_PACKET_BLOCKS)));
     wait_quiet(2000, "drain");
-    check(rx_delivered >= 4, "rx_reset_layout_large", $sformatf("%0d of 4 largest packets delivered", rx_delivered));
     configure_layout(LAYOUT_EVEN);
+    wait_cycles(40);
+    for (int v = 0; v < NUM_VLS; v++)
+      check_idle_credit(v, "rx_idle_credit");
 
     // random VL interleave at full load both ways, grants in random order
     rx_grant_mode = 1;
@@ -902,45 +944,43 @@
     wait_quiet(3000, "drain");
 
     // alternating VLs, one toward a blocked output: no loss and every credit used
+    partner_per_vl = 1;
     rx_vl_blocked[NUM_VLS - 2] = 1;
-    for (int i = 0; i < region_blocks(NUM_VLS - 2); i++) begin
+    for (int i = 0; i < 2 * region_rows(NUM_VLS - 2); i++) begin
       void'(rx_packet(NUM_VLS - 2, 1, 1));
       void'(rx_packet(NUM_VLS - 1, 1, 1));
     end
+    wait_partner_stall(2000);
     begin
-      int waited = 0;
-      while (!u_pcs.idle() && waited < 2000) begin
-        @(posedge clk);
-        waited++;
-      end
+      int stored = u_xbar.outstanding_count(NUM_VLS - 2) + rx_expect_q[NUM_VLS - 2].size();
+      check(u_pcs.credit_left(NUM_VLS - 2) == 0 && stored >= region_credit(NUM_VLS - 2) &&
+            stored <= 2 * region_rows(NUM_VLS - 2) - 2, "rx_full_credit_use",
+            $sformatf("VL %0d: %0d credits left, %0d packets stored, %0d rows", NUM_VLS - 2, u_pcs.credit_left(NUM_VLS - 2),
+            stored, region_rows(NUM_VLS - 2)));
     end
-    wait_cycles(60);
-    check(u_pcs.idle() && u_pcs.credit_left(NUM_VLS - 2) == 0, "rx_full_credit_use",
-          $sformatf("VL %0d: %0d credits left, %0d packets unsent", NUM_VLS - 2, u_pcs.credit_left(NUM_VLS - 2), rx_send_q.size()));
     rx_send_q.delete();
     rx_vl_blocked[NUM_VLS - 2] = 0;
     wait_quiet(3000, "drain");
 
-    // the whole buffer in one-block packets toward blocked outputs, then drained
+    // the whole buffer in one-block packets toward blocked outputs, then drained;
+    // VL15 takes the seven packets that fit in any case
     rx_grant_enable = 0;
-    for (int q = 0; q < NUM_QUEUES; q++)
-      for (int i = 0; i < region_blocks(q); i++)
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int count = (q == VL15_INDEX) ? region_credit(q) : 2 * region_rows(q);
+      for (int i = 0; i < count; i++)
         rx_send_q.push_back(make_packet(vl_of_queue(q), 4'($urandom), 16'(random_lid()), random_pktlen(1, 1)));
-    rx_send_q.shuffle();
-    begin
-      int waited = 0;
-      while (!u_pcs.idle() && waited < 3000) begin
-        @(posedge clk);
-        waited++;
-      end
     end
-    wait_cycles(60);
+    rx_send_q.shuffle();
+    wait_partner_stall(3000);
     for (int v = 0; v < NUM_VLS; v++)
-      check(u_pcs.idle() && u_pcs.credit_left(v) == 0, "rx_full_credit_use",
-            $sformatf("full buffer: VL %0d has %0d credits left, %0d packets unsent", v, u_pcs.credit_left(v), rx_send_q.size()));
+      check(u_pcs.credit_left(v) == 0 && u_xbar.outstanding_count(v) + rx_expect_q[v].size() >= region_credit(v) &&
+            u_xbar.outstanding_count(v) + rx_expect_q[v].size() <= 2 * region_rows(v) - 2,
+            "rx_full_credit_use", $sformatf("full buffer: VL %0d has %0d credits left, %0d packets stored, %0d rows",
+            v, u_pcs.credit_left(v), u_xbar.outstanding_count(v) + rx_expect_q[v].size(), region_rows(v)));
     rx_send_q.delete();
     rx_grant_enable = 1;
     wait_quiet(3000, "drain");
+    partner_per_vl = 0;
 
     // grants out of request order, one input VL toward two outputs
     rx_grant_mode = 2;
@@ -979,8 +1019,45 @@
   endtask
 
   // a range change, with FCCL held for as long as STATUS shows it pending
+  // A REGION write followed at once by STATUS reads, so that the reads' data
+  // phases fall one to four cycles after the write's. Returns the pending bits
+  // that those reads saw and the edge that ended the write's data phase.
+  task automatic write_region_then_status(input int q, input int first_row, input int last_row,
+                                          output logic [NUM_QUEUES-1:0] seen[4], output longint write_edge);
+    ahb_transfer_t list[$];
+    logic [31:0] results[$];
+    bit errors[$];
+    list.push_back('{1, region_address(q), 3'd2, {16'd0, 8'(last_row), 8'(first_row)}, 2'b10, 3'd0});
+    for (int k = 0; k < 4; k++)
+      list.push_back('{0, REG_STATUS, 3'd2, 32'h0, 2'b10, 3'd0});
+    ahb_transfers(list, results, errors);
+    write_edge = cycle - 4;
+    for (int k = 0; k < 4; k++)
+      seen[k] = results[k + 1][NUM_QUEUES-1:0];
+    foreach (errors[i])
+      check(!errors[i], "ahb_okay", $sformatf("REGION write and STATUS reads: transfer %0d answered ERROR", i));
+    region_first[q] = first_row;
+    region_last[q] = last_row;
+    expect_read(region_address(q), {16'd0, 8'(last_row), 8'(first_row)}, "reg_read_write");
+  endtask
+
+  // a write of the range in force never shows as pending
+  task automatic rewrite_region(input int q);
+    logic [NUM_QUEUES-1:0] seen[4];
+    longint write_edge;
+    write_region_then_status(q, region_first[q], region_last[q], seen, write_edge);
+    for (int k = 0; k < 4; k++)
+      check(!seen[k][q], "region_pending_timing",
+            $sformatf("VL %0d pending in a read %0d cycles after a write of the range in force", q, k + 1));
+  endtask
+
+  // A range change. Its STATUS bit reads high from the third cycle after the
+  // write's data phase and stays high until the range is in force; FCCL holds
+  // for as long as it reads high, and from then on the partner holds no more
+  // credit than the new range gives.
   task automatic region_change(input int q, input int first_row, input int last_row, input bit expect_pending);
     logic [NUM_QUEUES-1:0] pending;
+    logic [NUM_QUEUES-1:0] seen[4];
     longint write_edge;
     longint read_edge;
     int reference;
@@ -989,12 +1066,22 @@
     fccl_trace_edge.delete();
     region_watch_vl = q;
     region_watch = 1;
-    write_region(q, first_row, last_row);
-    write_edge = cycle;
-    read_pending(pending);
-    read_edge = cycle;
+    write_region_then_status(q, first_row, last_row, seen, write_edge);
+    read_edge = write_edge + 4;
+    for (int k = 0; k < 4; k++) begin
+      bit expected = (k + 1 >= PENDING_READ_DELAY);
+      if (k + 1 == PENDING_READ_DELAY || (expected && expect_pending))
+        check(seen[k][q], "region_pending_timing",
+              $sformatf("VL %0d not pending in a read %0d cycles after the REGION write (data phase ended at %0d)", q,
+              k + 1, write_edge));
+      if (!expected)
+        check(!seen[k][q], "region_pending_timing",
+              $sformatf("VL %0d pending in a read %0d cycles after the REGION write (data phase ended at %0d), before the third",
+              q, k + 1, write_edge));
+    end
     if (expect_pending)
-      check(pending[q], "region_pending_busy", $sformatf("range change of VL %0d applied while its rings hold data", q));
+      check(seen[3][q], "region_pending_busy", $sformatf("range change of VL %0d applied while its rings hold data", q));
+    pending = seen[3];
     while (pending[q] && waited < 3000) begin
       reference = -1;
       foreach (fccl_trace[i]) begin
@@ -1006,25 +1093,36 @@
                 fccl_trace[i], fccl_trace_edge[i]));
         end
       end
-      wait_cycles(16);
-      waited += 16;
+      wait_cycles(8);
+      waited += 8;
       read_pending(pending);
       read_edge = cycle;
     end
     region_watch = 0;
     check(!pending[q], "region_apply", $sformatf("VL %0d range change pending after %0d cycles", q, waited));
+
+    // once clear it stays clear, and the credit fits the new range
+    for (int k = 0; k < 12; k++) begin
+      int advertised = credit_advertised(q);
+      if (advertised >= 2048)
+        advertised -= 4096;
+      check(advertised <= region_credit(q), "region_pending_clear",
+            $sformatf("VL %0d advertises %0d blocks at %0d, after its change to %0d rows read as applied", q, advertised,
+            cycle, region_rows(q)));
+      wait_cycles(4);
+    end
+    read_pending(pending);
+    check(!pending[q], "region_pending_clear", $sformatf("VL %0d pending again after its change read as applied", q));
   endtask
 
   task automatic check_region_capacity(input int q);
-    logic [11:0] advertised;
     wait_cycles(120);
-    advertised = pcs_fc_tx_fccl[CREDIT_WIDTH * q +: CREDIT_WIDTH] - 12'(u_pcs.fctbs_of(q));
-    check(int'(advertised) == region_blocks(q), "region_capacity",
-          $sformatf("idle VL %0d advertises %0d blocks, its range holds %0d", q, advertised, region_blocks(q)));
+    check_idle_credit(q, "rx_idle_credit");
   endtask
 
   task automatic run_region_changes();
     check_region_capacity(2);
+    rewrite_region(2);
 
     // VL1 gives up its lower rows while idle; the partner must spend the credit first
     fork
@@ -1248,7 +1346,7 @@
     require("link_closed_drop");
     require("link_status");
     require("tx_credit_2048");
-    require("rx_abr_exact");
+    require("rx_idle_credit");
     require("tx_no_head_blocking");
     require("tx_vl15_no_credit");
     require("partner_no_overrun");
@@ -1337,10 +1435,7 @@
 
       // flow-control packets at packet starts must leave ABR exact
       wait_cycles(100);
-      for (int v = 0; v < NUM_VLS; v++) begin
-        logic [11:0] advertised = pcs_fc_tx_fccl[CREDIT_WIDTH * v +: CREDIT_WIDTH] - 12'(u_pcs.fctbs_of(v));
-        check(int'(advertised) == region_blocks(v), "rx_abr_exact",
-              $sformatf("idle VL %0d advertises %0d blocks, its range holds %0d", v, advertised, region_blocks(v)));
-      end
+      for (int v = 0; v < NUM_VLS; v++)
+        check_idle_credit(v, "rx_idle_credit");
     end
   endtask

@@ -12,11 +12,14 @@ package swp_ref_pkg;
   localparam int TX_PAUSE_BLOCKS = MAX_PACKET_BLOCKS + TX_LATENCY_BLOCKS + 12;
   localparam int REQ_LATENCY_LIMIT = 8;
   localparam int MIN_PKTLEN = 6;
-  localparam int VL15_RESET_ROWS = 4;
+  localparam int VL15_RESET_ROWS = 8;
   localparam int HP_LIMIT_UNIT_BLOCKS = 64;
 
   // the output register loads D edges after the grant is captured, so the crossbar sees the block at D + 1
   localparam int RX_GRANT_TO_DATA = 5;
+
+  // the STATUS pending bit of a range change reaches a read whose data phase is this many cycles after the write's
+  localparam int PENDING_READ_DELAY = 3;
 
   // register map
   localparam logic [31:0] REG_ID = 32'h0000_0000;
@@ -155,6 +158,8 @@ package swp_ref_pkg;
     longint t_grant = -1;
     longint t_first = -1;
     int tag = -1;
+    int credit_at_send = -1;
+    bit overrun_either;
 
     // transmit side
     int src;
@@ -359,10 +364,15 @@ package swp_ref_pkg;
     region_last[VL15_INDEX] = BUFFER_ROWS - 1;
   endfunction
 
-  function automatic int region_blocks(int q);
+  function automatic int region_rows(int q);
     if (region_last[q] < region_first[q])
       return 0;
-    return 2 * (region_last[q] - region_first[q] + 1);
+    return region_last[q] - region_first[q] + 1;
+  endfunction
+
+  // admit limit of an empty range: the free rows of either ring less the spare row
+  function automatic int region_credit(int q);
+    return (region_rows(q) > 0) ? region_rows(q) - 1 : 0;
   endfunction
 
   function automatic int lookup_port(logic [15:0] dlid);
@@ -416,6 +426,8 @@ package swp_ref_pkg;
 
   swp_packet rx_send_q[$];
   swp_packet_queue rx_expect_q[NUM_QUEUES];
+  swp_packet_queue rx_either_q[NUM_QUEUES];
+  int rx_either_accepted;
   swp_packet rx_grant_q[$];
   swp_packet rx_dropped[$];
   int rx_delivered;
@@ -440,6 +452,7 @@ package swp_ref_pkg;
 
   // knobs of the partner model
   bit partner_obey_credits = 1;
+  bit partner_per_vl;
   bit partner_manual_fccl;
   logic [11:0] manual_fccl[NUM_VLS];
   bit manual_fccl_on[NUM_VLS];
@@ -484,6 +497,8 @@ package swp_ref_pkg;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (rx_expect_q[q] == null)
         rx_expect_q[q] = new;
+      if (rx_either_q[q] == null)
+        rx_either_q[q] = new;
       if (tx_source_q[q] == null)
         tx_source_q[q] = new;
       if (tx_tile_q[q] == null)
@@ -571,6 +586,11 @@ package swp_ref_pkg;
       p.exp_blocks.push_back(i < delivered ? p.blocks[i] : block_t'(0));
     p.exp_last_bytes = last_bytes_of(int'(p.pktlen));
     p.check_last_bytes = !p.length_error;
+    // the counters of a packet that may fit or be dropped follow once the crossbar has seen its request or not
+    if (p.overrun_either) begin
+      rx_either_q[q].push(p);
+      return;
+    end
     rx_packets_low[q]++;
     rx_packets_high[q]++;
     rx_blocks_low[q] += p.length_error ? 0 : wire_count;

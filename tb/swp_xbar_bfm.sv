@@ -55,7 +55,6 @@ module swp_xbar_bfm
   swp_packet rx_current;
   int rx_index;
   longint rx_last_edge;
-  int learned_d;
   int max_req_latency;
   longint reqs_seen;
   longint req_edges[$];
@@ -94,7 +93,6 @@ module swp_xbar_bfm
     rx_current = null;
     tx_current = null;
     rx_last_edge = -10;
-    learned_d = -1;
     max_req_latency = 0;
     reqs_seen = 0;
     tx_captured = 0;
@@ -117,6 +115,7 @@ module swp_xbar_bfm
       for (int t = 0; t < RX_TAGS; t++)
         outstanding[q][t] = null;
       rx_expect_q[q].clear();
+      rx_either_q[q].clear();
       tx_tile_q[q].clear();
       tx_credit[q] = TX_QUEUE_DEPTH;
     end
@@ -133,10 +132,11 @@ module swp_xbar_bfm
     tx_granted_total = tx_captured;
   endfunction
 
+  // requests not yet granted
   function automatic int outstanding_count(int q);
     int count = 0;
     for (int t = 0; t < RX_TAGS; t++)
-      if (outstanding[q][t] != null)
+      if (outstanding[q][t] != null && outstanding[q][t].t_grant < 0)
         count++;
     return count;
   endfunction
@@ -185,11 +185,17 @@ module swp_xbar_bfm
       q = queue_of(xbar_rxreq_vl);
       if (q >= NUM_QUEUES) begin
         q = 0;
-      end else if (rx_expect_q[q].size() == 0) begin
+      end else if (rx_expect_q[q].size() == 0 && rx_either_q[q].size() == 0) begin
         fail("rx_request", $sformatf("request VL %0d tag %0d port %0d with no packet expected",
              xbar_rxreq_vl, xbar_rxreq_tag, xbar_rxreq_port));
       end else begin
-        p = rx_expect_q[q].pop();
+        swp_packet previous;
+        if (rx_expect_q[q].size() > 0) begin
+          p = rx_expect_q[q].pop();
+        end else begin
+          p = rx_either_q[q].pop();
+          rx_either_accepted++;
+        end
         p.t_req = cycle;
         p.tag = int'(xbar_rxreq_tag);
         if (tracing())
@@ -210,8 +216,12 @@ module swp_xbar_bfm
         p.exp_ovl = int'(xbar_rxreq_ovl);
         check(int'(xbar_rxreq_len) == p.exp_len, "rx_request",
               $sformatf("packet %0d length %0d expected %0d", p.id, xbar_rxreq_len, p.exp_len));
-        check(outstanding[q][xbar_rxreq_tag] == null, "rx_tag_unique",
-              $sformatf("VL %0d tag %0d reused while outstanding", xbar_rxreq_vl, xbar_rxreq_tag));
+        // a tag may return once the tile has captured the grant of its earlier request
+        previous = outstanding[q][xbar_rxreq_tag];
+        check(previous == null || (previous.t_grant >= 0 && previous.t_grant < cycle), "rx_tag_unique",
+              $sformatf("VL %0d tag %0d of packet %0d reused while packet %0d, requested at %0d, is not granted",
+              xbar_rxreq_vl, xbar_rxreq_tag, p.id, (previous == null) ? -1 : previous.id,
+              (previous == null) ? -1 : previous.t_req));
         outstanding[q][xbar_rxreq_tag] = p;
         ready_q.push_back(p);
         ready_edge.push_back(cycle + rx_loop_delay);
@@ -276,6 +286,14 @@ module swp_xbar_bfm
   // ---------------------------------------------------------------
   // receive side: packet data, in grant order and back to back
 
+  // a granted packet starts D + 1 edges after the grant is captured, or right after the previous packet
+  function automatic longint first_block_due(swp_packet p);
+    longint due = p.t_grant + RX_GRANT_TO_DATA + 1;
+    if (rx_last_edge + 1 > due)
+      due = rx_last_edge + 1;
+    return due;
+  endfunction
+
   always @(posedge clk) begin
     if (in_reset) begin
       rx_current = null;
@@ -291,19 +309,10 @@ module swp_xbar_bfm
           if (tracing())
             $display("trace %0d data first block of packet %0d", cycle, rx_current.id);
           rx_current.t_first = cycle;
-          if (learned_d < 0 && rx_last_edge + 1 < rx_current.t_grant) begin
-            learned_d = int'(cycle - rx_current.t_grant);
-            check(learned_d == RX_GRANT_TO_DATA + 1, "rx_grant_to_data",
-                  $sformatf("first block seen %0d edges after the grant, specified D = %0d", learned_d, RX_GRANT_TO_DATA));
-          end
-          if (learned_d >= 0) begin
-            due = rx_current.t_grant + learned_d;
-            if (rx_last_edge + 1 > due)
-              due = rx_last_edge + 1;
-            check(cycle == due, "rx_grant_to_data",
-                  $sformatf("packet %0d VL %0d tag %0d first block at %0d, due at %0d (grant %0d, previous end %0d, D %0d)",
-                  rx_current.id, rx_current.vl, rx_current.tag, cycle, due, rx_current.t_grant, rx_last_edge, learned_d));
-          end
+          due = first_block_due(rx_current);
+          check(cycle == due, "rx_grant_to_data",
+                $sformatf("packet %0d VL %0d tag %0d first block at %0d, due at %0d (grant captured %0d, previous end %0d)",
+                rx_current.id, rx_current.vl, rx_current.tag, cycle, due, rx_current.t_grant, rx_last_edge));
         end
       end else begin
         check(!xbar_rxd_sop, "rx_framing", $sformatf("sop inside packet %0d", rx_current.id));
@@ -335,7 +344,8 @@ module swp_xbar_bfm
           check(xbar_rxd_bad == rx_current.exp_bad, "rx_bad",
                 $sformatf("packet %0d bad %0b expected %0b (vcrc %0b length %0b pcs error block %0d)", rx_current.id,
                 xbar_rxd_bad, rx_current.exp_bad, rx_current.vcrc_error, rx_current.length_error, rx_current.err_block));
-          outstanding[queue_of(rx_current.vl)][rx_current.tag] = null;
+          if (outstanding[queue_of(rx_current.vl)][rx_current.tag] == rx_current)
+            outstanding[queue_of(rx_current.vl)][rx_current.tag] = null;
           rx_delivered++;
           rx_last_edge = cycle;
           rx_current = null;
@@ -345,6 +355,10 @@ module swp_xbar_bfm
       end
     end else if (rx_current != null) begin
       fail("rx_back_to_back", $sformatf("gap inside packet %0d at block %0d on xbar_rxd", rx_current.id, rx_index));
+    end else if (rx_grant_q.size() > 0 && !init_busy) begin
+      if (cycle == first_block_due(rx_grant_q[0]))
+        fail("rx_grant_to_data", $sformatf("packet %0d VL %0d tag %0d granted at %0d has not started at %0d",
+             rx_grant_q[0].id, rx_grant_q[0].vl, rx_grant_q[0].tag, rx_grant_q[0].t_grant, cycle));
     end
   end
 
@@ -445,6 +459,11 @@ module swp_xbar_bfm
     end
     if (xbar_txd_valid)
       tx_captured++;
+    if (tracing() && xbar_txgnt_valid)
+      $display("trace %0d transmit grant VL %0d source %0d", cycle, xbar_txgnt_vl, xbar_txgnt_src);
+    if (tracing() && xbar_txd_valid)
+      $display("trace %0d xbar_txd sop %b eop %b bytes %0d data %h..", cycle, xbar_txd_sop, xbar_txd_eop, xbar_txd_bytes,
+               xbar_txd_data[511:448]);
   end
 
   // ---------------------------------------------------------------
@@ -464,6 +483,8 @@ module swp_xbar_bfm
       if (tx_current != null) begin
         int last;
         last = tx_current.blocks.size() - 1;
+        if (tracing())
+          $display("trace %0d crossbar presents packet %0d block %0d of %0d", cycle, tx_current.id, tx_index, last + 1);
         xbar_txd_valid <= 1;
         xbar_txd_data <= tx_current.blocks[tx_index];
         xbar_txd_sop <= (tx_index == 0);
