@@ -588,10 +588,13 @@ Offset      ERRORS                    Event
 ==========  ========================  ==================================================
 
 Counters are 32 bits and wrap, and each counts at most one event per cycle. A
-write replaces, in its byte lanes, the count of every event up to the write's
-address-phase cycle, and an event in its data-phase cycle is added on top. A
-read returns the count of the events before its address-phase cycle. No event
-is lost to an AHB access.
+read returns the count of the events before its address-phase cycle. A
+full-word write loads the written value, and the events from its address-phase
+cycle on are added on top. A byte or halfword write replaces its lanes of the
+count, which includes an event of its address-phase cycle, and an event in its
+data-phase cycle is added on top. A read followed at once by a write of the
+same counter therefore loses at most the one event of the read's address-phase
+cycle.
 
 Forwarding table and map
 ------------------------
