@@ -1,0 +1,94 @@
+# Rivanna-SWP build: flow stages, checks and the formal models
+
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT   := $(CURDIR)
+BUILD     := $(PROJECT)/build
+NUM_CORES ?= 8
+
+# ASAP7 maps flops to DFFHQx4 and DFFLQx4, which have no scan twin. The platform
+# overwrites DONT_USE_CELLS, so the full list goes on the command line.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+FLOW_VARIANT ?= base
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(BUILD)/flow \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
+SIGNOFF  = signoff/swp_port.toml
+
+.PHONY: synth floorplan place report-place layout-image cts route final early check-floorplan ci trial-synth model bench clean-flow
+
+# flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# placed timing at both corners and the worst setup paths
+report-place:
+	$(ORFS) SWP_DB=$(RESULTS)/3_place.odb SWP_SDC=$(RESULTS)/3_place.sdc \
+		RUN_LOG_NAME_STEM=3_report_paths run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_paths.tcl
+
+# picture of the placed design for the run records
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach m,fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64,$(PLATFORM_LEF)/$(m).lef)
+layout-image:
+	echo 'read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def' > $(RESULTS)/write_def.tcl
+	openroad -no_init -no_splash -exit $(RESULTS)/write_def.tcl
+	SWP_LEFS="$(IMAGE_LEFS)" SWP_DEF=$(RESULTS)/3_place.def SWP_IMAGE=$(PROJECT)/runs/swp_port_place.png \
+		klayout -zz -r $(PROJECT)/flow/scripts/layout_image.py
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# checks on the placed design
+early: place
+	signoff run $(SIGNOFF) -j 4 --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	cd $(RESULTS) && openroad -exit -no_init -threads 4 \
+		$(PROJECT)/flow/scripts/check_floorplan.tcl
+
+# landing checks
+ci: bench early check-floorplan
+
+# Synthesis of a copy of the RTL with NUM_VLS set to VLS, for sizing the tile.
+VLS ?= 8
+TRIAL_RTL = $(BUILD)/trial/vls$(VLS)
+trial-synth:
+	rm -rf $(TRIAL_RTL) && mkdir -p $(TRIAL_RTL)
+	cp rtl/*.sv $(TRIAL_RTL)/
+	sed -i 's/localparam int NUM_VLS = [0-9]*;/localparam int NUM_VLS = $(VLS);/' $(TRIAL_RTL)/swp_pkg.sv
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(BUILD)/flow \
+		FLOW_VARIANT=vls$(VLS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+		SWP_RTL_DIR=$(TRIAL_RTL) $(BUILD)/flow/results/asap7/swp_port/vls$(VLS)/1_2_yosys.v
+	grep -E "cells$$|Chip area" $(BUILD)/flow/reports/asap7/swp_port/vls$(VLS)/synth_stat.txt
+
+# formal models and the bench
+model:
+	$(MAKE) -C formal
+
+bench:
+	signoff run $(SIGNOFF) -j 4 --only lock,design,bench --out build/signoff_bench
+
+clean-flow:
+	rm -rf $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT) \
+		$(BUILD)/flow/logs/asap7/swp_port/$(FLOW_VARIANT) \
+		$(BUILD)/flow/reports/asap7/swp_port/$(FLOW_VARIANT) \
+		$(BUILD)/flow/objects/asap7/swp_port/$(FLOW_VARIANT)

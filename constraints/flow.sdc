@@ -1,0 +1,12 @@
+# swp_port constraints for placement and repair: functional clocks with the test controls free
+# The flow reads a copy of this file from its results folder, so the parts are found by SWP_CONSTRAINTS.
+# write_sdc drops the derates, so flow/scripts/parasitics.tcl sources them again at every stage.
+set clk_period 1111
+set tck_period 20000
+source [file join $::env(SWP_CONSTRAINTS) swp_port_clocks.sdc]
+source [file join $::env(SWP_CONSTRAINTS) swp_port_derates.sdc]
+source [file join $::env(SWP_CONSTRAINTS) swp_port_ports.sdc]
+
+# Test controls are timed as fabric inputs here, so that shift paths and the
+# scan enable tree are repaired too. The mode files hold them by case analysis.
+set_input_delay {*}$fabric 0 [get_ports {test_mode scan_en test_mbist}]

@@ -1,0 +1,15 @@
+# swp_port functional mode
+set clk_period 1111
+set tck_period 20000
+set constraints_dir [file dirname [file normalize [info script]]]
+source [file join $constraints_dir swp_port_clocks.sdc]
+source [file join $constraints_dir swp_port_derates.sdc]
+
+# Scan test is off: macro outputs are read directly and the reset synchronizers act.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off: clock gates and scan flops take their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+# The memories belong to the logic, not to the BIST engine.
+set_case_analysis 0 [get_ports test_mbist]
+
+source [file join $constraints_dir swp_port_ports.sdc]

@@ -1,0 +1,79 @@
+# swp_port on ASAP7, OpenROAD-flow-scripts settings by stage
+
+PROJECT_DIR           := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR              := $(PROJECT_DIR)/flow
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = swp_port
+export DESIGN_NICKNAME = swp_port
+
+# design sources
+# A trial build may point SWP_RTL_DIR at a copy of rtl/ with other sizes.
+SWP_RTL_DIR           ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES   = $(SWP_RTL_DIR)/swp_pkg.sv \
+                         $(filter-out $(SWP_RTL_DIR)/swp_pkg.sv,$(sort $(wildcard $(SWP_RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+export SWP_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export SWP_FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+
+# macros
+SWP_MACROS             = fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(SWP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SWP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# cell flavours and corners
+# LVT comes first, so flops and clock buffers are LVT; SLVT is held to its share
+# by flow/scripts/vt_share.tcl after each repair.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export SWP_SLVT_SHARE  = 0.28
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at SS.
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+# The 512-entry descriptor and bank tag arrays are flip-flops by design.
+export SYNTH_MEMORY_MAX_BITS = 32768
+
+# floorplan
+# The outline is 5:1 with macros and cells filling 52% of the core.
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.2
+export CORE_MARGIN       = 2
+export FOOTPRINT_TCL     = $(FLOW_DIR)/pins.tcl
+# Scan flops go in before the core is sized, so that the 52% counts them.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL       = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL      = $(FLOW_DIR)/bumps.tcl
+
+# placement
+export PLACE_DENSITY      = 0.56
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL   = $(FLOW_DIR)/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# timing repair at both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# The stock metric reports take minutes a stage at this size; report-place gives the figures.
+export SKIP_REPORT_METRICS = 1
+
+# every stage: wire parasitics, upper layer resistance and the derates
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl

@@ -1,0 +1,9 @@
+run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
+001,2026-12-20,ea07d53+tree,place,165.2,0.0,-28.5,,,,"bring-up netlist of the ports and macros, scripts only (001_floorplan_bringup.rst)"
+002a,2026-12-20,049dbc0+tree,synth,,,,,,25037,"NUM_VLS 8, 187787 cells, 38375 flops"
+002b,2026-12-20,049dbc0+tree,synth,,,,,,21150,"NUM_VLS 4, 157046 cells, 34061 flops"
+003a,2026-12-20,9da7430+tree,floorplan,,,,,,28050,"NUM_VLS 8, core 667.1 x 133.1 um, 52.4%"
+003b,2026-12-20,9da7430+tree,global_place,-622.4,-1824399.1,-9.5,0.20,,29480,"GPL-0324 divergence, reverted to iteration 508"
+003c,2026-12-20,9da7430+tree,place,-373.6,-1197965.2,-9.5,0.20,,29428,"setup repair on worst 10%, SLVT 4.5%, 195885 cells"
+004a,2026-12-20,07066ff,synth,,,,,,21147,"NUM_VLS 4 as committed, 156916 cells, 34062 flops"
+004b,2026-12-20,07066ff,global_place,-313.1,-935828.9,,0.20,,25043,"after repair_design, before setup repair; GPL divergence, reverted to iteration 409"
