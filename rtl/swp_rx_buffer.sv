@@ -182,30 +182,29 @@ module swp_rx_buffer
   logic [7:0]    limit_next [NQ];
   logic [NQ-1:0] ring_empty;
 
+  // The admit limit is kept as running rooms per ring and for the positions, so that it is a
+  // three-way minimum of registers. Space released in one cycle enters the rooms in the next,
+  // which only holds the limit low for a cycle.
+  logic signed [CW+1:0] row_room [NQ][2];
+  logic signed [PW+1:0] position_room [NQ];
+  logic [CW-1:0]        freed_rows [NQ][2];
+  logic [PW:0]          freed_positions [NQ];
+  logic [LW-1:0]        given_back [NQ];
+
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      logic [CW-1:0] free_rows [2];
-      logic [CW-1:0] fewer;
-      logic signed [CW+1:0] row_limit;
-      logic signed [PW+2:0] position_limit;
+      logic signed [PW+1:0] fewer;
       for (int b = 0; b < 2; b++) begin
         used[q][b] = (tail[q][b] >= release_row[q][b]) ? CW'(tail[q][b]) - CW'(release_row[q][b])
                                                        : CW'(tail[q][b]) - CW'(release_row[q][b]) + row_count[q];
-        free_rows[b] = row_count[q] - used[q][b];
       end
       positions_used[q] = (position_tail[q] >= release_point[q]) ? (PW+1)'(position_tail[q]) - (PW+1)'(release_point[q])
                           : (PW+1)'(position_tail[q]) - (PW+1)'(release_point[q]) + {row_count[q], 1'b0};
-      fewer = (free_rows[0] < free_rows[1]) ? free_rows[0] : free_rows[1];
 
-      // one spare row per ring and one spare position, so that a full ring never reads as empty
-      row_limit = $signed({2'b00, fewer}) - $signed((CW+2)'(1)) - $signed({3'b000, reserve[q]});
-      position_limit = $signed({2'b00, row_count[q], 1'b0}) - $signed({2'b00, positions_used[q]}) - $signed((PW+3)'(1));
-      if (row_limit <= 0 || position_limit <= 0)
-        limit_next[q] = '0;
-      else if (position_limit < (PW+3)'(row_limit))
-        limit_next[q] = 8'(position_limit);
-      else
-        limit_next[q] = 8'(row_limit);
+      fewer = (row_room[q][0] < row_room[q][1]) ? (PW+2)'(row_room[q][0]) : (PW+2)'(row_room[q][1]);
+      if (position_room[q] < fewer)
+        fewer = position_room[q];
+      limit_next[q] = (fewer <= 0) ? '0 : 8'(fewer);
 
       ring_empty[q] = release_point[q] == position_tail[q] && release_row[q][0] == tail[q][0]
                       && release_row[q][1] == tail[q][1] && reserve[q] == '0;
@@ -241,6 +240,7 @@ module swp_rx_buffer
   logic [RW-1:0] c_last;
   logic          c_bank;
   logic          c_end;
+  logic          c_final;
 
   logic          c_last_issue;
   logic          n_to_c;
@@ -249,14 +249,37 @@ module swp_rx_buffer
   logic [PW-1:0] tag_address;
   logic [NQ-1:0] reader_holds;
 
-  assign c_last_issue = c_valid && c_remaining == LW'(1);
+  assign c_last_issue = c_valid && c_final;
   assign n_to_c = n_valid && (!c_valid || c_last_issue);
   assign n_take = read_valid && (!n_valid || n_to_c);
   assign read_ready = !n_valid || n_to_c;
   assign reading = c_valid && !c_pad;
 
-  // one tag read a cycle: the next block of the current packet, or the first of the next packet
-  assign tag_address = (!c_valid || c_last_issue) ? n_position : c_next;
+  // One tag read a cycle: the next block of the current packet, or the first of the next packet.
+  // The address is registered, from the values the stages take at the same edge.
+  logic [PW-1:0] n_position_next;
+  logic [PW-1:0] c_next_next;
+  logic          c_valid_next;
+  logic          c_final_next;
+
+  always_comb begin
+    n_position_next = n_take ? read_position : n_position;
+    c_valid_next = n_to_c || (c_valid && !c_last_issue);
+    if (n_to_c) begin
+      c_next_next = step_position(n_position, n_first, n_last);
+      c_final_next = n_len == LW'(1);
+    end else if (c_valid) begin
+      c_next_next = step_position(c_next, c_first, c_last);
+      c_final_next = c_remaining == LW'(2);
+    end else begin
+      c_next_next = c_next;
+      c_final_next = c_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_address <= (!c_valid_next || c_final_next) ? n_position_next : c_next_next;
+  end
 
   logic [1:0] tag_read;
 
@@ -370,13 +393,86 @@ module swp_rx_buffer
   // ---------------------------------------------------------------------------------------------
   // ring bookkeeping, releases and range changes
 
+  // rows and positions a release frees, counted into the rooms a cycle later
+  logic [CW-1:0] freed_rows_next [NQ][2];
+  logic [PW:0]   freed_positions_next [NQ];
+
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      apply[q] = region_pending[q] && config_differs[q] && credit_fits[q] && ring_empty[q]
-                 && !queue_busy[q] && !reader_holds[q]
-                 && !(accept_valid && accept_queue == 4'(q))
-                 && !(write_valid && write_queue == 4'(q));
+      logic          taken;
+      logic          moving;
+      logic [RW-1:0] row [2];
+      logic [PW-1:0] position;
+      taken = release_valid && release_queue == 4'(q);
+      moving = taken || (!queue_busy[q] && !reader_holds[q]);
+      row[0] = taken ? release_row0 : tail[q][0];
+      row[1] = taken ? release_row1 : tail[q][1];
+      position = taken ? release_position : position_tail[q];
+      for (int b = 0; b < 2; b++) begin
+        if (!moving)
+          freed_rows_next[q][b] = '0;
+        else if (row[b] >= release_row[q][b])
+          freed_rows_next[q][b] = CW'(row[b]) - CW'(release_row[q][b]);
+        else
+          freed_rows_next[q][b] = CW'(row[b]) - CW'(release_row[q][b]) + row_count[q];
+      end
+      if (!moving)
+        freed_positions_next[q] = '0;
+      else if (position >= release_point[q])
+        freed_positions_next[q] = (PW+1)'(position) - (PW+1)'(release_point[q]);
+      else
+        freed_positions_next[q] = (PW+1)'(position) - (PW+1)'(release_point[q]) + {row_count[q], 1'b0};
     end
+  end
+
+  // The sums come from registers, and the late accept picks one. A write hands back one block
+  // to the other ring, and the blocks a short packet gives back enter both rings a cycle later.
+  logic [7:0]           reserve_next [NQ];
+  logic signed [CW+1:0] row_room_next [NQ][2];
+  logic signed [PW+1:0] position_room_next [NQ];
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      logic                 accepted;
+      logic                 written;
+      logic [7:0]           reserve_written;
+      logic signed [PW+1:0] positions_freed;
+      accepted = accept_valid && accept_queue == 4'(q);
+      written = write_valid && write_queue == 4'(q);
+      reserve_written = reserve[q] - (written ? 8'(write_count) : 8'd0);
+      reserve_next[q] = accepted ? reserve_written + 8'(accept_len) : reserve_written;
+      for (int b = 0; b < 2; b++) begin
+        logic signed [CW+1:0] grown;
+        grown = row_room[q][b] + $signed({2'b00, freed_rows[q][b]}) + $signed({4'b0000, given_back[q]})
+                + $signed((CW+2)'(written && write_bank != 1'(b)));
+        row_room_next[q][b] = accepted ? grown - $signed((CW+2)'(accept_len)) : grown;
+      end
+      positions_freed = position_room[q] + $signed({1'b0, freed_positions[q]});
+      position_room_next[q] = accepted ? positions_freed - $signed((PW+2)'(accept_len)) : positions_freed;
+    end
+  end
+
+  // A range change is armed in the cycle where the queue is empty and idle with no accept or
+  // write, and applies in the next. The armed cycle holds the admit limit at zero, so no accept
+  // can meet the change, and the late accept drives a single flop instead of the ring state.
+  logic [NQ-1:0] apply_armed;
+  logic [NQ-1:0] arm;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++) begin
+      arm[q] = region_pending[q] && config_differs[q] && credit_fits[q] && ring_empty[q]
+               && !queue_busy[q] && !reader_holds[q]
+               && !(accept_valid && accept_queue == 4'(q))
+               && !(write_valid && write_queue == 4'(q));
+      apply[q] = apply_armed[q] && region_pending[q] && config_differs[q] && credit_fits[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      apply_armed <= '0;
+    else
+      apply_armed <= arm;
   end
 
   always_ff @(posedge clk) begin
@@ -391,6 +487,13 @@ module swp_rx_buffer
         reserve[q] <= '0;
         prefer1[q] <= 1'b0;
         limit[q] <= (config_count[q] > CW'(1)) ? 8'(config_count[q] - CW'(1)) : '0;
+        for (int b = 0; b < 2; b++) begin
+          row_room[q][b] <= $signed({2'b00, config_count[q]}) - (CW+2)'(1);
+          freed_rows[q][b] <= '0;
+        end
+        position_room[q] <= $signed({1'b0, config_count[q], 1'b0}) - (PW+2)'(1);
+        freed_positions[q] <= '0;
+        given_back[q] <= '0;
       end else begin
         if (accept_valid && accept_queue == 4'(q))
           position_tail[q] <= accept_next;
@@ -398,9 +501,7 @@ module swp_rx_buffer
           if (write_valid && write_queue == 4'(q) && write_bank == 1'(b))
             tail[q][b] <= next_row(tail[q][b], first_row[q], last_row[q]);
         end
-        reserve[q] <= reserve[q]
-                      + ((accept_valid && accept_queue == 4'(q)) ? 8'(accept_len) : 8'd0)
-                      - ((write_valid && write_queue == 4'(q)) ? 8'(write_count) : 8'd0);
+        reserve[q] <= reserve_next[q];
 
         // release up to the oldest live packet, or everything once the queue holds none
         if (release_valid && release_queue == 4'(q)) begin
@@ -413,8 +514,13 @@ module swp_rx_buffer
           release_row[q][1] <= tail[q][1];
         end
 
-        prefer1[q] <= used[q][1] < used[q][0];
-        limit[q] <= limit_next[q];
+        prefer1[q] <= row_room[q][1] > row_room[q][0];
+        limit[q] <= arm[q] ? '0 : limit_next[q];
+        freed_rows[q] <= freed_rows_next[q];
+        freed_positions[q] <= freed_positions_next[q];
+        given_back[q] <= (write_valid && write_queue == 4'(q)) ? write_count - LW'(1) : '0;
+        position_room[q] <= position_room_next[q];
+        row_room[q] <= row_room_next[q];
       end
     end
   end
@@ -516,6 +622,7 @@ module swp_rx_buffer
       c_row[0] <= n_row[0];
       c_row[1] <= n_row[1];
       c_remaining <= n_len;
+      c_final <= n_len == LW'(1);
       c_sop <= 1'b1;
       c_pad <= 1'b0;
       c_first <= n_first;
@@ -524,6 +631,7 @@ module swp_rx_buffer
       c_position <= c_next;
       c_next <= step_position(c_next, c_first, c_last);
       c_remaining <= c_remaining - LW'(1);
+      c_final <= c_remaining == LW'(2);
       c_sop <= 1'b0;
 
       // blocks after the end mark of a short packet are zero padding
@@ -575,16 +683,21 @@ module swp_rx_buffer
       out_data[7:0] = '0;
   end
 
+  // framing outputs are reset so that no control pin is unknown after reset
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       xbar_rxd_valid <= 1'b0;
-    else
+      xbar_rxd_sop <= 1'b0;
+      xbar_rxd_eop <= 1'b0;
+      xbar_rxd_bad <= 1'b0;
+    end else begin
       xbar_rxd_valid <= macro_meta.valid;
+      xbar_rxd_sop <= macro_meta.sop;
+      xbar_rxd_eop <= macro_meta.eop;
+      xbar_rxd_bad <= macro_meta.bad;
+    end
     xbar_rxd_data <= out_data;
-    xbar_rxd_sop <= macro_meta.sop;
-    xbar_rxd_eop <= macro_meta.eop;
     xbar_rxd_bytes <= (macro_meta.eop && !macro_meta.pad) ? bank_rdata[macro_meta.bank][BYTES_WIDTH-1:0] : '0;
-    xbar_rxd_bad <= macro_meta.bad;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -598,6 +711,12 @@ module swp_rx_buffer
     if (rst_n && accept_valid)
       assert (positions_used[accept_queue] + (PW+1)'(accept_len) < {row_count[accept_queue], 1'b0})
         else $error("accept beyond the position ring of queue %0d", accept_queue);
+    if (rst_n && accept_valid)
+      assert ((apply & (NQ'(1) << accept_queue)) == '0)
+        else $error("range change of queue %0d meets an accept", accept_queue);
+    if (rst_n && write_valid)
+      assert ((apply & (NQ'(1) << write_queue)) == '0)
+        else $error("range change of queue %0d meets a write", write_queue);
   end
 
 endmodule

@@ -100,6 +100,7 @@ module swp_rx_queue
   localparam int RW = ROW_WIDTH;
   localparam int LW = LEN_WIDTH;
   localparam int TW = TAG_WIDTH;
+  localparam int QW = $clog2(NQ);
   localparam int SLOTS = NQ * RX_TAGS;
   localparam int SLOT_WIDTH = $clog2(SLOTS);
   localparam int PAIR_DEPTH = 8;
@@ -153,6 +154,21 @@ module swp_rx_queue
     return decoded;
   endfunction
 
+  // a count that steps up and down in one cycle; both sums come from the register, so the late
+  // events only pick one
+  function automatic logic [PW:0] step_count(logic [PW:0] count, logic up, logic down);
+    logic [PW:0] more;
+    logic [PW:0] less;
+    more = count + (PW+1)'(1);
+    less = count - (PW+1)'(1);
+    if (up && !down)
+      return more;
+    else if (down && !up)
+      return less;
+    else
+      return count;
+  endfunction
+
   logic [PW:0] region_positions [NQ];
 
   always_comb begin
@@ -177,13 +193,46 @@ module swp_rx_queue
 
   logic                  head_accept;
   logic [3:0]            head_queue;
+  logic [NQ-1:0]         head_select;
   logic [LW-1:0]         head_len;
   start_t                head_start;
   logic                  packet_valid;
 
-  assign {head_accept, head_queue, head_len} = decide_fifo[decide_read];
-  assign head_start = start_fifo[start_read];
   assign packet_valid = result_valid && head_accept;
+
+  logic [NQ-1:0]         decide_select;
+  logic                  stored_accept;
+  logic [3:0]            stored_decide_queue;
+  logic [LW-1:0]         stored_len;
+  logic [PAIR_WIDTH-1:0] decide_read_next;
+  logic [PAIR_WIDTH-1:0] start_read_next;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++)
+      decide_select[q] = decide_queue == 4'(q);
+  end
+
+  assign decide_read_next = result_valid ? decide_read + 1'b1 : decide_read;
+  assign {stored_accept, stored_decide_queue, stored_len} = decide_fifo[decide_read_next];
+  assign start_read_next = packet_valid ? start_read + 1'b1 : start_read;
+
+  // The heads of both queues are registers that follow the read pointers, so a result meets
+  // its decision and start without a read of the queue. A write to the head's place in the same
+  // cycle passes straight into it.
+  always_ff @(posedge clk) begin
+    if (decide_valid && decide_write == decide_read_next) begin
+      {head_accept, head_queue, head_len} <= {decide_accept, decide_queue, decide_len};
+      head_select <= decide_select;
+    end else begin
+      {head_accept, head_queue, head_len} <= {stored_accept, stored_decide_queue, stored_len};
+      for (int q = 0; q < NQ; q++)
+        head_select[q] <= stored_decide_queue == 4'(q);
+    end
+    if (start_valid && start_write == start_read_next)
+      head_start <= '{position: start_position, next: start_next, row0: start_row0, row1: start_row1};
+    else
+      head_start <= start_fifo[start_read_next];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,12 +243,10 @@ module swp_rx_queue
     end else begin
       if (decide_valid)
         decide_write <= decide_write + 1'b1;
-      if (result_valid)
-        decide_read <= decide_read + 1'b1;
+      decide_read <= decide_read_next;
       if (start_valid)
         start_write <= start_write + 1'b1;
-      if (packet_valid)
-        start_read <= start_read + 1'b1;
+      start_read <= start_read_next;
     end
     if (decide_valid)
       decide_fifo[decide_write] <= {decide_accept, decide_queue, decide_len};
@@ -210,18 +257,22 @@ module swp_rx_queue
   // ---------------------------------------------------------------------------------------------
   // tags and slots
 
-  logic [1:0]        slot_state [NQ][RX_TAGS];
-  logic [TW:0]       free_tags [NQ];
-  logic [TW-1:0]     allocate_tag [NQ];
-  slot_t             slot [SLOTS];
+  logic [1:0]         slot_state [NQ][RX_TAGS];
+  logic [TW:0]        free_tags [NQ];
+  logic [RX_TAGS-1:0] allocate_select [NQ];
+  logic [NQ-1:0]      tag_free;
+  slot_t              slot [SLOTS];
 
+  // lowest free tag of each queue, one-hot
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
-      allocate_tag[q] = '0;
-      for (int t = RX_TAGS - 1; t >= 0; t--) begin
-        if (slot_state[q][t] == SLOT_FREE)
-          allocate_tag[q] = TW'(t);
+      logic below;
+      below = 1'b0;
+      for (int t = 0; t < RX_TAGS; t++) begin
+        allocate_select[q][t] = slot_state[q][t] == SLOT_FREE && !below;
+        below = below || slot_state[q][t] == SLOT_FREE;
       end
+      tag_free[q] = below;
     end
   end
 
@@ -235,11 +286,15 @@ module swp_rx_queue
 
   logic          walk_valid;
   logic [3:0]    walk_queue;
+  logic [NQ-1:0] walk_select;
   logic [PW-1:0] walk_address;
+  logic [PW-1:0] walk_fields_address;
+  logic [PW-1:0] walk_next;
   entry_t        walk_entry;
 
   logic          candidate_valid;
   logic [3:0]    candidate_queue;
+  logic [NQ-1:0] candidate_select;
   logic [PW-1:0] candidate_position;
   entry_t        candidate;
   logic [PW:0]   candidate_span;
@@ -250,29 +305,52 @@ module swp_rx_queue
   logic          direct;
   logic          park;
   entry_t        park_entry;
-  logic [NQ-1:0] walk_wanted;
+  logic [NQ-1:0] fire_select;
   logic          walk_choose;
   logic          walk_found;
-  logic [3:0]    walk_choice;
+  logic [NQ-1:0] walk_choice;
+  logic          walk_again;
 
-  // The parked packet is read through a tree of 2:1 selects on the address bits, which maps to
-  // half the cells of a decoded AND-OR read.
+  // The parked packet is read through trees of 2:1 selects on the address bits, which map to
+  // half the cells of a decoded AND-OR read. The next position, which the walk needs again in
+  // the following cycle, has its own tree and its own copy of the address, so that the loop
+  // drives a quarter of the selects.
+  always_comb begin
+    logic [PW-1:0] stage [BUFFER_BLOCKS];
+    for (int p = 0; p < BUFFER_BLOCKS; p++)
+      stage[p] = packet[p].next;
+    for (int level = 0; level < PW; level++) begin
+      for (int i = 0; i < (BUFFER_BLOCKS >> (level + 1)); i++)
+        stage[i] = walk_address[level] ? stage[2 * i + 1] : stage[2 * i];
+    end
+    walk_next = stage[0];
+  end
+
   always_comb begin
     entry_t stage [BUFFER_BLOCKS];
     stage = packet;
     for (int level = 0; level < PW; level++) begin
       for (int i = 0; i < (BUFFER_BLOCKS >> (level + 1)); i++)
-        stage[i] = walk_address[level] ? stage[2 * i + 1] : stage[2 * i];
+        stage[i] = walk_fields_address[level] ? stage[2 * i + 1] : stage[2 * i];
     end
     walk_entry = stage[0];
+    walk_entry.next = walk_next;
   end
-  assign candidate_issue = candidate_valid && free_tags[candidate_queue] != '0 && !init_busy;
+
+  logic [NQ-1:0] parked_none;
+
+  always_comb begin
+    for (int q = 0; q < NQ; q++)
+      parked_none[q] = parked[q] == '0;
+  end
+
+  assign candidate_issue = candidate_valid && (candidate_select & tag_free) != '0 && !init_busy;
   assign walk_fire = walk_valid && (!candidate_valid || candidate_issue);
 
   // the walker has the request register first, so a result meeting it is parked
-  assign direct = packet_valid && parked[head_queue] == '0 && free_tags[head_queue] != '0
-                  && !init_busy && !candidate_issue;
+  assign direct = packet_valid && (head_select & parked_none & tag_free) != '0 && !init_busy && !candidate_issue;
   assign park = packet_valid && !direct;
+  assign fire_select = (candidate_issue ? candidate_select : '0) | (direct ? head_select : '0);
   assign park_entry = '{port: result_port, ovl: result_ovl, next: head_start.next,
                         row0: head_start.row0, row1: head_start.row1};
 
@@ -282,33 +360,79 @@ module swp_rx_queue
                              : {1'b0, candidate.next} - {1'b0, candidate_position} + candidate_span);
 
   // Queues with unread parked packets and a tag for each packet already on its way. The walk
-  // moves on to the next such queue after the one just read, which may be the same queue.
+  // moves on to the next such queue after the one just read, which may be the same queue. The
+  // choice is worked out from registers for both outcomes of the walk, and the walk picks one late.
   always_comb begin
+    logic [NQ-1:0] wanted_hold;
+    logic [NQ-1:0] wanted_fire;
+    logic [NQ-1:0] wanted;
+    logic [NQ-1:0] choice_hold;
+    logic [NQ-1:0] choice_fire;
     for (int q = 0; q < NQ; q++) begin
-      logic [PW:0] left;
-      logic [TW:0] claimed;
-      left = unread[q] - ((walk_fire && walk_queue == 4'(q)) ? (PW+1)'(1) : '0);
-      claimed = (TW+1)'(candidate_valid && !candidate_issue && candidate_queue == 4'(q))
-                + (TW+1)'(walk_fire && walk_queue == 4'(q))
-                + (TW+1)'(candidate_issue && candidate_queue == 4'(q));
-      walk_wanted[q] = left != '0 && free_tags[q] > claimed;
+      logic [TW:0] held;
+      held = (TW+1)'(candidate_valid && candidate_select[q]);
+      wanted_hold[q] = unread[q] != '0 && free_tags[q] > held;
+      if (walk_select[q])
+        wanted_fire[q] = unread[q] > (PW+1)'(1) && free_tags[q] > held + (TW+1)'(1);
+      else
+        wanted_fire[q] = wanted_hold[q];
     end
-    walk_choose = !walk_valid || walk_fire;
-    walk_found = 1'b0;
-    walk_choice = walk_queue;
-    for (int offset = NQ; offset >= 1; offset--) begin
-      logic [3:0] q;
-      q = 4'((int'(walk_queue) + offset) % NQ);
-      if (walk_wanted[q]) begin
-        walk_found = 1'b1;
-        walk_choice = q;
+    choice_hold = '0;
+    choice_fire = '0;
+    for (int w = 0; w < NQ; w++) begin
+      logic [NQ-1:0] taken_hold;
+      logic [NQ-1:0] taken_fire;
+      logic          seen_hold;
+      logic          seen_fire;
+      taken_hold = '0;
+      taken_fire = '0;
+      seen_hold = 1'b0;
+      seen_fire = 1'b0;
+      for (int offset = 1; offset <= NQ; offset++) begin
+        taken_hold[(w + offset) % NQ] = wanted_hold[(w + offset) % NQ] && !seen_hold;
+        taken_fire[(w + offset) % NQ] = wanted_fire[(w + offset) % NQ] && !seen_fire;
+        seen_hold = seen_hold || wanted_hold[(w + offset) % NQ];
+        seen_fire = seen_fire || wanted_fire[(w + offset) % NQ];
       end
+      choice_hold = choice_hold | (walk_select[w] ? taken_hold : '0);
+      choice_fire = choice_fire | (walk_select[w] ? taken_fire : '0);
+    end
+    wanted = walk_fire ? wanted_fire : wanted_hold;
+    walk_choice = walk_fire ? choice_fire : choice_hold;
+    walk_choose = !walk_valid || walk_fire;
+    walk_found = wanted != '0;
+    walk_again = walk_fire && (walk_choice & walk_select) != '0;
+  end
+
+  logic [PW-1:0] walk_chosen;
+  logic [3:0]    walk_chosen_queue;
+
+  always_comb begin
+    walk_chosen = '0;
+    walk_chosen_queue = '0;
+    for (int q = 0; q < NQ; q++) begin
+      walk_chosen = walk_chosen | (walk_choice[q] ? walk[q] : '0);
+      walk_chosen_queue = walk_chosen_queue | (walk_choice[q] ? 4'(q) : '0);
     end
   end
 
+  // The parked entry is written a cycle after the park, from registers. The walk reads it two
+  // cycles after the park at the earliest, since a park raises the unread count only at its end.
+  logic                     store_valid;
+  logic [PW-1:0]            store_position;
+  entry_t                   store_entry;
   logic [BUFFER_BLOCKS-1:0] park_select;
 
-  assign park_select = park ? decode_position(head_start.position) : '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      store_valid <= 1'b0;
+    else
+      store_valid <= park;
+    store_position <= head_start.position;
+    store_entry <= park_entry;
+  end
+
+  assign park_select = store_valid ? decode_position(store_position) : '0;
 
   for (genvar i = 0; i < BUFFER_BLOCKS; i++) begin : g_packet
     logic   gated_clk;
@@ -322,7 +446,7 @@ module swp_rx_queue
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= park_entry;
+      value <= store_entry;
     end
 
     assign packet[i] = value;
@@ -332,23 +456,29 @@ module swp_rx_queue
     if (!rst_n) begin
       walk_valid <= 1'b0;
       walk_queue <= '0;
+      walk_select <= NQ'(1);
       candidate_valid <= 1'b0;
       for (int q = 0; q < NQ; q++) begin
         parked[q] <= '0;
         unread[q] <= '0;
       end
     end else begin
+      // the loop copy of the address loads even when nothing is found, where it is not used
+      if (walk_choose)
+        walk_address <= walk_again ? walk_next : walk_chosen;
       if (walk_choose) begin
         walk_valid <= walk_found;
         if (walk_found) begin
-          walk_queue <= walk_choice;
-          walk_address <= (walk_fire && walk_choice == walk_queue) ? walk_entry.next : walk[walk_choice];
+          walk_queue <= walk_chosen_queue;
+          walk_select <= walk_choice;
+          walk_fields_address <= walk_again ? walk_next : walk_chosen;
         end
       end
 
       if (walk_fire) begin
         candidate_valid <= 1'b1;
         candidate_queue <= walk_queue;
+        candidate_select <= walk_select;
         candidate_position <= walk_address;
         candidate <= walk_entry;
         candidate_span <= region_positions[walk_queue];
@@ -357,15 +487,11 @@ module swp_rx_queue
       end
 
       for (int q = 0; q < NQ; q++) begin
-        parked[q] <= parked[q]
-                     + ((park && head_queue == 4'(q)) ? (PW+1)'(1) : '0)
-                     - ((candidate_issue && candidate_queue == 4'(q)) ? (PW+1)'(1) : '0);
-        unread[q] <= unread[q]
-                     + ((park && head_queue == 4'(q)) ? (PW+1)'(1) : '0)
-                     - ((walk_fire && walk_queue == 4'(q)) ? (PW+1)'(1) : '0);
-        if (walk_fire && walk_queue == 4'(q))
-          walk[q] <= walk_entry.next;
-        else if (park && head_queue == 4'(q) && unread[q] == '0)
+        parked[q] <= step_count(parked[q], park && head_select[q], candidate_issue && candidate_select[q]);
+        unread[q] <= step_count(unread[q], park && head_select[q], walk_fire && walk_select[q]);
+        if (walk_fire && walk_select[q])
+          walk[q] <= walk_next;
+        else if (park && head_select[q] && unread[q] == '0)
           walk[q] <= head_start.position;
       end
     end
@@ -374,14 +500,23 @@ module swp_rx_queue
   // ---------------------------------------------------------------------------------------------
   // request register and slot fill
 
-  logic          request_fire;
-  logic [3:0]    request_queue;
-  logic [TW-1:0] request_tag;
-  slot_t         request_slot;
+  logic               request_fire;
+  logic [3:0]         request_queue;
+  logic [RX_TAGS-1:0] request_tag_select;
+  logic [TW-1:0]      request_tag;
+  slot_t              request_slot;
 
   assign request_fire = candidate_issue || direct;
   assign request_queue = candidate_issue ? candidate_queue : head_queue;
-  assign request_tag = allocate_tag[request_queue];
+
+  always_comb begin
+    request_tag_select = '0;
+    for (int q = 0; q < NQ; q++)
+      request_tag_select = request_tag_select | (fire_select[q] ? allocate_select[q] : '0);
+    request_tag = '0;
+    for (int t = 0; t < RX_TAGS; t++)
+      request_tag = request_tag | (request_tag_select[t] ? TW'(t) : '0);
+  end
 
   always_comb begin
     if (candidate_issue)
@@ -402,19 +537,13 @@ module swp_rx_queue
     xbar_rxreq_len <= request_slot.len;
   end
 
-  logic [NQ-1:0]      request_queue_select;
-  logic [RX_TAGS-1:0] request_tag_select;
-
-  assign request_queue_select = request_fire ? NQ'(1) << request_queue : '0;
-  assign request_tag_select = RX_TAGS'(1) << request_tag;
-
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic  gated_clk;
     slot_t value;
 
     swp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (request_queue_select[i / RX_TAGS] && request_tag_select[i % RX_TAGS]),
+      .enable      (fire_select[i / RX_TAGS] && allocate_select[i / RX_TAGS][i % RX_TAGS]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -429,10 +558,14 @@ module swp_rx_queue
   // ---------------------------------------------------------------------------------------------
   // grants and the grant-order queue
 
-  logic            grant_valid;
-  logic [3:0]      grant_queue;
-  logic [TW-1:0]   grant_tag;
-  logic            grant_good;
+  // The grant register and the oldest entry of the grant-order queue keep their VL and tag one-hot, so
+  // the slot read for the reader is a single AND-OR level behind registers.
+  logic                 grant_valid;
+  logic [3:0]           grant_queue;
+  logic [NQ-1:0]        grant_queue_select;
+  logic [RX_TAGS-1:0]   grant_tag_select;
+  logic [TW-1:0]        grant_tag;
+  logic                 grant_good;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -440,44 +573,60 @@ module swp_rx_queue
     else
       grant_valid <= xbar_rxgnt_valid && !init_busy && (xbar_rxgnt_vl < 4'(NUM_VLS) || xbar_rxgnt_vl == 4'd15);
     grant_queue <= (xbar_rxgnt_vl == 4'd15) ? 4'(NUM_VLS) : xbar_rxgnt_vl;
+    for (int q = 0; q < NQ; q++)
+      grant_queue_select[q] <= xbar_rxgnt_vl == queue_vl(4'(q));
     grant_tag <= xbar_rxgnt_tag;
+    grant_tag_select <= RX_TAGS'(1) << xbar_rxgnt_tag;
   end
 
   // a grant for a tag that is not waiting is ignored
-  assign grant_good = grant_valid && slot_state[grant_queue][grant_tag] == SLOT_WAIT;
+  always_comb begin
+    grant_good = 1'b0;
+    for (int q = 0; q < NQ; q++) begin
+      for (int t = 0; t < RX_TAGS; t++)
+        grant_good = grant_good || (grant_queue_select[q] && grant_tag_select[t] && slot_state[q][t] == SLOT_WAIT);
+    end
+    grant_good = grant_good && grant_valid;
+  end
 
-  logic [3+TW:0]          order [ORDER_DEPTH];
+  logic [QW+TW-1:0]       order [ORDER_DEPTH];
   logic [ORDER_WIDTH-1:0] order_write;
   logic [ORDER_WIDTH-1:0] order_read;
   logic [ORDER_WIDTH:0]   order_count;
   logic                   order_push;
   logic                   order_pop;
+  logic                   oldest_valid;
+  logic [3:0]             oldest_queue;
+  logic [NQ-1:0]          oldest_queue_select;
+  logic [RX_TAGS-1:0]     oldest_tag_select;
+  logic                   oldest_load;
+  logic [3:0]             stored_queue;
+  logic [TW-1:0]          stored_tag;
   logic                   take;
   logic [3:0]             take_queue;
-  logic [TW-1:0]          take_tag;
+  logic [NQ-1:0]          take_queue_select;
+  logic [SLOTS-1:0]       take_select;
   slot_t                  take_slot;
 
-  // an empty queue passes the grant straight to the reader
-  assign {take_queue, take_tag} = (order_count != '0) ? order[order_read] : {grant_queue, grant_tag};
-  // slot read: tag bits first, then the VL
+  // with no oldest granted packet waiting, the grant passes straight to the reader
+  assign read_valid = oldest_valid || grant_good;
+  assign take = read_valid && read_ready;
+  assign take_queue = oldest_valid ? oldest_queue : grant_queue;
+  assign take_queue_select = oldest_valid ? oldest_queue_select : grant_queue_select;
+
   always_comb begin
-    slot_t by_tag [NQ][RX_TAGS];
-    slot_t by_queue [NQ];
     for (int q = 0; q < NQ; q++) begin
       for (int t = 0; t < RX_TAGS; t++)
-        by_tag[q][t] = slot[q * RX_TAGS + t];
-      for (int level = 0; level < TW; level++) begin
-        for (int i = 0; i < (RX_TAGS >> (level + 1)); i++)
-          by_tag[q][i] = take_tag[level] ? by_tag[q][2 * i + 1] : by_tag[q][2 * i];
-      end
-      by_queue[q] = by_tag[q][0];
+        take_select[q * RX_TAGS + t] = oldest_valid ? oldest_queue_select[q] && oldest_tag_select[t]
+                                                  : grant_queue_select[q] && grant_tag_select[t];
     end
-    take_slot = by_queue[take_queue];
   end
-  assign read_valid = order_count != '0 || grant_good;
-  assign take = read_valid && read_ready;
-  assign order_pop = order_count != '0 && read_ready;
-  assign order_push = grant_good && !(order_count == '0 && read_ready);
+
+  always_comb begin
+    take_slot = '0;
+    for (int i = 0; i < SLOTS; i++)
+      take_slot = take_slot | (slot[i] & {$bits(slot_t){take_select[i]}});
+  end
 
   assign read_queue = take_queue;
   assign read_position = take_slot.position;
@@ -485,20 +634,42 @@ module swp_rx_queue
   assign read_row1 = take_slot.row1;
   assign read_len = take_slot.len;
 
+  // the oldest reloads when it is taken or empty: from the stored grants, else from a new grant
+  assign oldest_load = !oldest_valid || read_ready;
+  assign order_pop = oldest_valid && read_ready && order_count != '0;
+  assign order_push = grant_good && oldest_valid && !(read_ready && order_count == '0);
+  assign stored_queue = 4'(order[order_read][QW+TW-1:TW]);
+  assign stored_tag = order[order_read][TW-1:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      oldest_valid <= 1'b0;
     end else begin
       if (order_push)
         order_write <= order_write + 1'b1;
       if (order_pop)
         order_read <= order_read + 1'b1;
       order_count <= order_count + (ORDER_WIDTH+1)'(order_push) - (ORDER_WIDTH+1)'(order_pop);
+      if (oldest_load)
+        oldest_valid <= order_pop || (grant_good && !(!oldest_valid && read_ready));
     end
     if (order_push)
-      order[order_write] <= {grant_queue, grant_tag};
+      order[order_write] <= {QW'(grant_queue), grant_tag};
+    if (oldest_load) begin
+      if (order_pop) begin
+        oldest_queue <= stored_queue;
+        for (int q = 0; q < NQ; q++)
+          oldest_queue_select[q] <= stored_queue == 4'(q);
+        oldest_tag_select <= RX_TAGS'(1) << stored_tag;
+      end else begin
+        oldest_queue <= grant_queue;
+        oldest_queue_select <= grant_queue_select;
+        oldest_tag_select <= grant_tag_select;
+      end
+    end
   end
 
   // slot states and free tags
@@ -511,16 +682,14 @@ module swp_rx_queue
       end
     end else begin
       for (int q = 0; q < NQ; q++) begin
-        free_tags[q] <= free_tags[q]
-                        - (TW+1)'(request_fire && request_queue == 4'(q))
-                        + (TW+1)'(take && take_queue == 4'(q));
+        free_tags[q] <= (TW+1)'(step_count((PW+1)'(free_tags[q]), take && take_queue_select[q], fire_select[q]));
         for (int t = 0; t < RX_TAGS; t++) begin
           // a grant passed straight to the reader frees its slot in the same cycle
-          if (request_fire && request_queue == 4'(q) && request_tag == TW'(t))
+          if (fire_select[q] && allocate_select[q][t])
             slot_state[q][t] <= SLOT_WAIT;
-          else if (take && take_queue == 4'(q) && take_tag == TW'(t))
+          else if (take && take_select[q * RX_TAGS + t])
             slot_state[q][t] <= SLOT_FREE;
-          else if (grant_good && grant_queue == 4'(q) && grant_tag == TW'(t))
+          else if (grant_good && grant_queue_select[q] && grant_tag_select[t])
             slot_state[q][t] <= SLOT_GRANTED;
         end
       end
@@ -536,7 +705,6 @@ module swp_rx_queue
   logic [RW-1:0]        check_row0;
   logic [RW-1:0]        check_row1;
   logic [PW-1:0]        check_base;
-  logic [PW:0]          check_span;
   logic [PW-1:0]        check_other [RX_TAGS + 1];
   logic [RX_TAGS:0]     check_live;
   logic                 older;
@@ -551,7 +719,6 @@ module swp_rx_queue
     check_row0 <= launch_row0;
     check_row1 <= launch_row1;
     check_base <= release_base[launch_queue*PW +: PW];
-    check_span <= region_positions[launch_queue];
     for (int t = 0; t < RX_TAGS; t++) begin
       check_other[t] <= slot[SLOT_WIDTH'(launch_queue) * SLOT_WIDTH'(RX_TAGS) + SLOT_WIDTH'(t)].position;
       check_live[t] <= slot_state[launch_queue][t] != SLOT_FREE;
@@ -560,15 +727,17 @@ module swp_rx_queue
     check_live[RX_TAGS] <= next_valid && next_queue == launch_queue;
   end
 
-  // age is the distance from the release point, which lies at or before every live packet
-  function automatic logic [PW:0] age(logic [PW-1:0] position, logic [PW-1:0] base, logic [PW:0] span);
-    return (position >= base) ? {1'b0, position} - {1'b0, base} : {1'b0, position} - {1'b0, base} + span;
-  endfunction
-
+  // Age is the distance from the release point, which lies at or before every live packet. Of
+  // two positions on the same side of the release point the lower is older, and of two on
+  // different sides the one at or above it, so no distance is worked out.
   always_comb begin
+    logic own_above;
+    own_above = check_position >= check_base;
     older = 1'b0;
     for (int i = 0; i <= RX_TAGS; i++) begin
-      if (check_live[i] && age(check_other[i], check_base, check_span) < age(check_position, check_base, check_span))
+      logic other_above;
+      other_above = check_other[i] >= check_base;
+      if (check_live[i] && ((other_above == own_above) ? check_other[i] < check_position : other_above))
         older = 1'b1;
     end
   end
@@ -592,9 +761,7 @@ module swp_rx_queue
       if (!rst_n)
         unrequested[q] <= '0;
       else
-        unrequested[q] <= unrequested[q]
-                          + ((accept_valid && accept_queue == 4'(q)) ? (PW+1)'(1) : '0)
-                          - ((request_fire && request_queue == 4'(q)) ? (PW+1)'(1) : '0);
+        unrequested[q] <= step_count(unrequested[q], accept_valid && accept_queue == 4'(q), fire_select[q]);
     end
   end
 
@@ -638,11 +805,15 @@ module swp_rx_queue
   // The admit limit is a cycle old, so FCCL adds it to the ABR of the same cycle.
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VLS; v++) begin
+      // both sums are ready before the late accept picks one
+      logic [CREDIT_WIDTH-1:0] base;
+      base = (flow_valid[1] && flow_vl[1] == 4'(v)) ? flow_fctbs[1] : abr[v];
       if (!rst_n || !link_open)
         abr[v] <= '0;
+      else if (accept_valid && accept_queue == 4'(v))
+        abr[v] <= base + CREDIT_WIDTH'(accept_len);
       else
-        abr[v] <= ((flow_valid[1] && flow_vl[1] == 4'(v)) ? flow_fctbs[1] : abr[v])
-                  + ((accept_valid && accept_queue == 4'(v)) ? CREDIT_WIDTH'(accept_len) : '0);
+        abr[v] <= base;
       abr_delayed[v] <= abr[v];
       if (!rst_n)
         fccl[v] <= '0;

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build and run the receive unit benches with Verilator; output goes to build/rx/unit
-# RTL_DIR and OUT_DIR override the RTL folder and the output folder
+# RTL_DIR and OUT_DIR override the RTL folder and the output folder, JOBS the build threads
 cd "$(dirname "$0")/../.."
 rtl_dir=${RTL_DIR:-rtl}
 out=${OUT_DIR:-build/rx/unit}
@@ -18,7 +18,7 @@ bench() {
   top=$2
   file=$3
   shift 3
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+  verilator --binary --timing --assert -j ${JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --top-module $top \
     --Mdir $out/$name -o $name -I$rtl_dir $rtl $file > $out/$name.build.log 2>&1 || { echo "$name: build failed"; status=1; return; }
   for args in "$@"; do
     log=$out/$name.$(echo $args | tr -c 'a-z0-9\n' '_').log
