@@ -661,7 +661,7 @@ module swp_rx_buffer
   read_meta_t pin_meta;
   read_meta_t macro_meta;
 
-  assign plan_meta = '{valid: c_valid, pad: c_pad, bank: c_bank, sop: c_sop, eop: c_last_issue,
+  assign plan_meta = '{valid: c_valid, pad: c_pad, bank: c_bank, sop: c_valid && c_sop, eop: c_last_issue,
                        bad: c_last_issue && (c_pad || c_end)};
 
   always_ff @(posedge clk) begin
