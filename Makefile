@@ -85,7 +85,7 @@ model:
 	$(MAKE) -C formal
 
 bench:
-	signoff run $(SIGNOFF) -j 4 --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF) -j 4 --only lock,design,bench,mutants --out build/signoff_bench
 
 clean-flow:
 	rm -rf $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT) \

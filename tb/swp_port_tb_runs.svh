@@ -369,6 +369,29 @@
     cycle_limit = 20000;
     bring_up(LAYOUT_EVEN, 1);
 
+    // every bit of both arbitration tables holds a one and a zero
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        logic [31:0] address = (table_index == 0) ? REG_ARB_HIGH + 32'(4 * i) : REG_ARB_LOW + 32'(4 * i);
+        logic [31:0] original = (table_index == 0) ? 32'd0 : {16'd0, 8'd4, 4'd0, 4'(i % NUM_VLS)};
+        reg_write(address, 32'hFFFF_FFFF);
+        expect_read(address, 32'h0000_FF0F, "reg_read_write");
+        reg_write(address, 32'h0);
+        expect_read(address, 32'h0, "reg_read_write");
+        reg_write(address, original);
+      end
+    end
+
+    // every map word reads back as written, both halves of each row
+    for (int row = 0; row < MAP_ROWS; row++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] expected;
+        for (int s = 0; s < 8; s++)
+          expected[4 * s +: 4] = map_shadow[row][8 * half + s];
+        expect_read(REG_MAP + 32'(8 * row + 4 * half), expected, "reg_read_write");
+      end
+    end
+
     // words of both macros at the test addresses, since a lookup reads both
     ecc_counted_exactly = 1;
     test_lid = 8192 + 4 * 1999;
@@ -816,6 +839,9 @@
     int polls;
     require("tap_idcode");
     require("tap_bypass");
+    require("tap_pause");
+    require("tap_test_mode");
+    require("mbist_busy");
     require("mbist_done");
     require("mbist_pass");
     require("mbist_table_error");
@@ -828,6 +854,30 @@
     test_trst_n = 1;
     u_tap.reset_state();
     u_tap.read_idcode("tap_idcode");
+
+    // shifts through Pause-DR and Pause-IR, and an Update-IR straight after Capture-IR,
+    // which loads the captured IDCODE instruction
+    u_tap.shift_paused(0, 64'hFFFF_FFFF, 32, 13, captured);
+    check(captured[31:0] == IDCODE, "tap_pause", $sformatf("IDCODE through Pause-DR %h", captured[31:0]));
+    u_tap.shift_paused(1, 64'(TAP_BYPASS), TAP_IR_LENGTH, TAP_IR_LENGTH, captured);
+    check(captured[1:0] == 2'b01, "tap_pause", $sformatf("IR through Pause-IR captured %b", captured[TAP_IR_LENGTH-1:0]));
+    u_tap.shift_dr(64'h0000_0000_0000_05A, 9, captured);
+    check(captured[0] == 1'b0 && captured[8:1] == 8'h5A, "tap_pause", $sformatf("bypass after Pause-IR returned %b",
+          captured[8:0]));
+    u_tap.shift_paused(1, 64'd0, 0, 0, captured);
+    u_tap.shift_paused(0, 64'd0, 0, 0, captured);
+    u_tap.read_idcode("tap_pause");
+
+    // in scan test mode the test reset reaches the TAP directly
+    test_mode = 1;
+    test_trst_n = 0;
+    repeat (2) @(posedge test_tck);
+    test_trst_n = 1;
+    u_tap.reset_state();
+    u_tap.read_idcode("tap_test_mode");
+    test_mode = 0;
+    u_tap.reset_state();
+
     u_tap.instruction(TAP_BYPASS);
     u_tap.shift_dr(64'h0000_0000_0000_0A5, 9, captured);
     check(captured[0] == 1'b0 && captured[8:1] == 8'hA5, "tap_bypass", $sformatf("bypass returned %b", captured[8:0]));
@@ -837,6 +887,10 @@
     expect_error(0, REG_TABLE + 32'h10, 3'd2, "mbist_table_error");
     expect_error(1, REG_MAP + 32'h8, 3'd2, "mbist_table_error");
 
+    u_tap.instruction(TAP_MBIST_STATUS);
+    u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+    check(captured[MBIST_STATUS_BITS-1:0] == '0, "mbist_busy", $sformatf("status %b before the start",
+          captured[MBIST_STATUS_BITS-1:0]));
     u_tap.instruction(TAP_MBIST_CONTROL);
     u_tap.shift_dr(64'd1, 1, captured);
     u_tap.instruction(TAP_MBIST_STATUS);
@@ -844,9 +898,14 @@
     do begin
       u_tap.idle(50);
       u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+      if (polls == 0)
+        check(captured[1:0] == 2'b10 && captured[MBIST_STATUS_BITS-1:2] == '0, "mbist_busy",
+              $sformatf("status %b a microsecond after the start, expected busy and not done",
+              captured[MBIST_STATUS_BITS-1:0]));
       polls++;
     end while (!captured[0] && polls < 80);
-    check(captured[0], "mbist_done", $sformatf("MBIST not done after %0d polls", polls));
+    check(captured[0] && !captured[1], "mbist_done", $sformatf("MBIST status %b after %0d polls, expected done and not busy",
+          captured[1:0], polls));
     check(captured[MBIST_STATUS_BITS-1:2] == '0, "mbist_pass", $sformatf("MBIST fail flags %b", captured[MBIST_STATUS_BITS-1:2]));
 
     // the tile stays closed after BIST until the next fabric reset
@@ -1051,7 +1110,7 @@
             $sformatf("VL %0d pending in a read %0d cycles after a write of the range in force", q, k + 1));
   endtask
 
-  // A range change. Its STATUS bit reads high from the third cycle after the
+  // A range change. Its STATUS bit reads high from the fourth cycle after the
   // write's data phase and stays high until the range is in force; FCCL holds
   // for as long as it reads high, and from then on the partner holds no more
   // credit than the new range gives.
@@ -1076,7 +1135,7 @@
               k + 1, write_edge));
       if (!expected)
         check(!seen[k][q], "region_pending_timing",
-              $sformatf("VL %0d pending in a read %0d cycles after the REGION write (data phase ended at %0d), before the third",
+              $sformatf("VL %0d pending in a read %0d cycles after the REGION write (data phase ended at %0d), before the fourth",
               q, k + 1, write_edge));
     end
     if (expect_pending)
@@ -1210,9 +1269,9 @@
     wait_cycles(200);
     start = cycle;
     blocks_start = u_xbar.tx_granted_total;
-    wait_cycles(1000);
+    wait_cycles(1200);
     rate = real'(u_xbar.tx_granted_total - blocks_start) / real'(cycle - start);
-    check(rate > 0.47 && rate < 0.53, "tx_pacing", $sformatf("PACE 128 grants %0.3f blocks a cycle", rate));
+    check(rate > 0.497 && rate < 0.503, "tx_pacing", $sformatf("PACE 128 grants %0.4f blocks a cycle", rate));
     reg_write(REG_PACE, 32'd256);
     wait_quiet(3000, "drain");
 
@@ -1225,7 +1284,9 @@
     for (int i = 0; i < 12; i++)
       tx_packets_on(i % 2, 40, MAX_PACKET_BLOCKS, 1);
     for (int i = 0; i < 60; i++)
-      tx_packets_on(2 + i % 3, 1, 8, 1);
+      tx_packets_on(2 + i % (NUM_VLS - 2), 1, 8, 1);
+    for (int i = 0; i < 20; i++)
+      tx_packets_on(VL15_INDEX, 1, VL15_MAX_BLOCKS, 1);
     wait_cycles(1500);
     pause_force = 1;
     wait_cycles(300);
@@ -1236,17 +1297,18 @@
     for (int v = 0; v < NUM_VLS; v++)
       partner_capacity[v] = 256;
 
-    // weights of the low-priority table, every VL backlogged
+    // Weights of the low-priority table, every VL backlogged. The crossbar pushes one
+    // descriptor a cycle, so only packets longer than one block let the queues fill.
     for (int i = 0; i < ARB_ENTRIES; i++) begin
       int weight = (i < 4) ? 8 >> (i == 0 ? 0 : (i == 1 ? 1 : 2)) : 0;
       reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'(weight), 4'd0, 4'(i % NUM_VLS)});
       arb_low_vl[i] = i % NUM_VLS;
       arb_low_weight[i] = weight;
     end
-    tx_packets_on(0, 1, 1, 1000);
-    tx_packets_on(1, 1, 1, 600);
-    tx_packets_on(2, 1, 1, 400);
-    tx_packets_on(3, 1, 1, 400);
+    tx_packets_on(0, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 500);
+    tx_packets_on(1, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 300);
+    tx_packets_on(2, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 200);
+    tx_packets_on(3, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 200);
     wait_cycles(200);
     for (int q = 0; q < NUM_QUEUES; q++)
       counts[q] = u_xbar.grant_blocks_per_vl[q];
@@ -1266,8 +1328,11 @@
     run_hp_limit(0);
     run_hp_limit(1);
     run_hp_limit(255);
-    for (int i = 0; i < ARB_ENTRIES; i++)
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
       reg_write(REG_ARB_HIGH + 32'(4 * i), 32'd0);
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'd4, 4'd0, 4'(i % NUM_VLS)});
+    end
+    reset_arbitration_model();
     reg_write(REG_HP_LIMIT, 32'd255);
 
     // VL15 goes ahead of a backlogged data VL
@@ -1288,9 +1353,17 @@
     reg_write(REG_HP_LIMIT, 32'(hp_limit));
     reg_write(REG_ARB_HIGH, {16'd0, 8'd4, 4'd0, 4'(NUM_VLS - 2)});
     reg_write(REG_ARB_HIGH + 32'd4, {16'd0, 8'd4, 4'd0, 4'(NUM_VLS - 1)});
-    tx_packets_on(NUM_VLS - 2, 1, 1, 500);
-    tx_packets_on(NUM_VLS - 1, 1, 1, 500);
-    tx_packets_on(0, 1, 1, 500);
+
+    // the low table serves VL0 alone, so that every other grant belongs to the high table
+    for (int i = 0; i < 4; i++) begin
+      int weight = (i == 0) ? 8 : 0;
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'(weight), 4'd0, 4'(i % NUM_VLS)});
+      arb_low_vl[i] = i % NUM_VLS;
+      arb_low_weight[i] = weight;
+    end
+    tx_packets_on(NUM_VLS - 2, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 250);
+    tx_packets_on(NUM_VLS - 1, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 250);
+    tx_packets_on(0, ARB_PACKET_BLOCKS, ARB_PACKET_BLOCKS, 250);
     wait_cycles(100);
     watch_grants = 1;
     grant_vl_trace.delete();
@@ -1304,7 +1377,7 @@
     low_run_bad = 0;
     foreach (grant_vl_trace[i]) begin
       if (grant_vl_trace[i] == NUM_VLS - 2 || grant_vl_trace[i] == NUM_VLS - 1) begin
-        run_length++;
+        run_length += ARB_PACKET_BLOCKS;
         if (low_run_length > 1)
           low_run_bad = 1;
         low_run_length = 0;
@@ -1324,8 +1397,8 @@
     if (hp_limit == 255) begin
       check(low_runs == 0, "tx_hp_limit", $sformatf("limit 255: %0d low-priority grants while high priority waits", low_runs));
     end else begin
-      int bound = (hp_limit == 0) ? 1 : HP_LIMIT_UNIT_BLOCKS * hp_limit;
-      check(low_runs > 2 && longest <= bound + 1 && shortest >= bound - 1 && !low_run_bad, "tx_hp_limit",
+      int bound = (hp_limit == 0) ? ARB_PACKET_BLOCKS : HP_LIMIT_UNIT_BLOCKS * hp_limit;
+      check(low_runs > 2 && longest <= bound + ARB_PACKET_BLOCKS - 1 && shortest >= bound && !low_run_bad, "tx_hp_limit",
             $sformatf("limit %0d: high-priority runs %0d..%0d blocks, %0d low-priority turns", hp_limit, shortest,
             longest, low_runs));
     end

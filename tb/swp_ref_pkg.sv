@@ -13,13 +13,19 @@ package swp_ref_pkg;
   localparam int REQ_LATENCY_LIMIT = 8;
   localparam int MIN_PKTLEN = 6;
   localparam int VL15_RESET_ROWS = 8;
+
+  // a 256-byte management datagram with its headers and CRCs
+  localparam int VL15_MAX_BLOCKS = 5;
   localparam int HP_LIMIT_UNIT_BLOCKS = 64;
+
+  // packets of the arbitration steps
+  localparam int ARB_PACKET_BLOCKS = 2;
 
   // the output register loads D edges after the grant is captured, so the crossbar sees the block at D + 1
   localparam int RX_GRANT_TO_DATA = 5;
 
   // the STATUS pending bit of a range change reaches a read whose data phase is this many cycles after the write's
-  localparam int PENDING_READ_DELAY = 3;
+  localparam int PENDING_READ_DELAY = 4;
 
   // register map
   localparam logic [31:0] REG_ID = 32'h0000_0000;

@@ -68,6 +68,40 @@ module swp_tap_bfm
     clock(0, 0, unused);
   endtask
 
+  // A shift that stops in Pause after split bits and resumes through Exit2, or goes
+  // from Exit2 to Update when split equals length. Zero bits go from Capture to Exit1.
+  task automatic shift_paused(input bit ir, input logic [63:0] value, input int length, input int split,
+                              output logic [63:0] captured);
+    bit unused;
+    logic [63:0] first_part;
+    logic [63:0] second_part;
+    clock(1, 0, unused);
+    if (ir)
+      clock(1, 0, unused);
+    clock(0, 0, unused);
+    if (length == 0) begin
+      captured = '0;
+      clock(1, 0, unused);
+      clock(1, 0, unused);
+      clock(0, 0, unused);
+      return;
+    end
+    clock(0, 0, unused);
+    shift(value, split, first_part);
+    clock(0, 0, unused);
+    clock(0, 0, unused);
+    clock(0, 0, unused);
+    clock(1, 0, unused);
+    captured = first_part;
+    if (split < length) begin
+      clock(0, 0, unused);
+      shift(value >> split, length - split, second_part);
+      captured = first_part | (second_part << split);
+    end
+    clock(1, 0, unused);
+    clock(0, 0, unused);
+  endtask
+
   task automatic instruction(input logic [TAP_IR_LENGTH-1:0] code);
     logic [63:0] captured;
     shift_ir(64'(code), TAP_IR_LENGTH, captured);

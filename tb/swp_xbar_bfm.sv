@@ -63,6 +63,7 @@ module swp_xbar_bfm
   int tx_credit[NUM_QUEUES];
   int push_queue;
   swp_packet tx_current;
+  bit tx_active;
   int tx_index;
   longint tx_captured;
   longint tx_granted_total;
@@ -92,6 +93,7 @@ module swp_xbar_bfm
     init_busy = 0;
     rx_current = null;
     tx_current = null;
+    tx_active = 0;
     rx_last_edge = -10;
     max_req_latency = 0;
     reqs_seen = 0;
@@ -129,6 +131,7 @@ module swp_xbar_bfm
     vl15_push_edge.delete();
     rx_current = null;
     tx_current = null;
+    tx_active = 0;
     tx_granted_total = tx_captured;
   endfunction
 
@@ -149,7 +152,7 @@ module swp_xbar_bfm
     int pending = ready_q.size() + rx_grant_q.size() + tx_deliver_q.size();
     for (int q = 0; q < NUM_QUEUES; q++)
       pending += outstanding_count(q) + tx_tile_q[q].size() + tx_source_q[q].size();
-    return pending == 0 && rx_current == null && tx_current == null;
+    return pending == 0 && rx_current == null && !tx_active;
   endfunction
 
   // ---------------------------------------------------------------
@@ -475,12 +478,19 @@ module swp_xbar_bfm
     xbar_txd_eop <= 0;
     xbar_txd_bad <= 0;
     if (!init_busy && !in_reset) begin
-      if (tx_current == null && tx_deliver_q.size() > 0 && !tx_deliver_hold)
-        if (tx_deliver_q[0].t_deliver <= cycle) begin
-          tx_current = tx_deliver_q.pop_front();
-          tx_index = 0;
-        end
-      if (tx_current != null) begin
+      // The simulator (Verilator 5.046) dropped the null test of tx_current from a nested start
+      // condition, and a packet in progress was replaced by the next one. We keep the busy state
+      // in a bit.
+      bit start;
+      start = 0;
+      if (!tx_active && !tx_deliver_hold && tx_deliver_q.size() > 0)
+        start = (tx_deliver_q[0].t_deliver <= cycle);
+      if (start) begin
+        tx_current = tx_deliver_q.pop_front();
+        tx_index = 0;
+        tx_active = 1;
+      end
+      if (tx_active) begin
         int last;
         last = tx_current.blocks.size() - 1;
         if (tracing())
@@ -491,10 +501,12 @@ module swp_xbar_bfm
         xbar_txd_eop <= (tx_index == last);
         xbar_txd_bytes <= (tx_index == last) ? tx_current.wire_last_bytes : 6'(0);
         xbar_txd_bad <= (tx_index == last) && tx_current.tx_bad;
-        if (tx_index == last)
+        if (tx_index == last) begin
           tx_current = null;
-        else
+          tx_active = 0;
+        end else begin
           tx_index++;
+        end
       end
     end
   end
