@@ -7,3 +7,6 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 003c,2026-12-20,9da7430+tree,place,-373.6,-1197965.2,-9.5,0.20,,29428,"setup repair on worst 10%, SLVT 4.5%, 195885 cells"
 004a,2026-12-20,07066ff,synth,,,,,,21147,"NUM_VLS 4 as committed, 156916 cells, 34062 flops"
 004b,2026-12-20,07066ff,global_place,-313.1,-935828.9,,0.20,,25043,"after repair_design, before setup repair; GPL divergence, reverted to iteration 409"
+005a,2026-12-20,431413c,synth,,,,,,,"NUM_VLS 4, 154205 cells, 141471 logic cells, 34526 registers (signoff size PASS at 144000)"
+005b,2026-12-20,431413c,global_place,-423.6,-57913.4,,0.19,,,"GPL-0324 divergence again; repair_design done"
+005c,2026-12-20,431413c,place,-135.0,-14961.1,-12.8,0.19,,42627,"core 636.0 x 126.9 um, 53% placed, SLVT 6.7%, worst ahb_hrdata and the receive tag walk"
