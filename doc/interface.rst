@@ -672,14 +672,14 @@ TAP and memory BIST
 -------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0001. ``test_tdo`` changes on the falling edge of ``test_tck``. There is no
-boundary scan.
+0001. ``test_tdo`` changes on the falling edge of ``test_tck`` and is low
+outside the Shift-IR and Shift-DR states. There is no boundary scan.
 
 ===========  =====  ==========  ==================================================
 Instruction  Code   DR length   Use
 ===========  =====  ==========  ==================================================
 IDCODE       0001   32          0x15350001, selected after reset
-MBIST_CTRL   1000   1           BIST start level, taken at Update-DR
+MBIST_CTRL   1000   1           BIST start level; Capture-DR loads it, Update-DR sets it
 MBIST_STAT   1001   13          bit 0 done, bit 1 busy, bits 12 to 2 fail for macros 10 to 0
 BYPASS       other  1           every other code, 0000 and 1111 included
 ===========  =====  ==========  ==================================================

@@ -22,7 +22,7 @@ the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS after placement | 900 MHz, WNS no worse than -55 ps (placed) | WNS -136.2 ps, TNS -16.3 ns, 238 endpoints, worst on `ahb_hrdata` | run 005, commit 431413c |
+| fabric clock, setup at SS after placement | 900 MHz, WNS no worse than -55 ps (placed) | WNS -135.0 ps, TNS -15.0 ns, worst on `ahb_hrdata` and the receive tag walk | run 005, commit 431413c |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | bench `+test=workload`, commit 46b2f0d |
 | one forwarding decision a cycle | 1.0 | 1.0 | bench `+test=workload` |
 | arbiter grants every cycle | 1.0 grants a cycle | 1.0 | bench `+test=arb` |
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-- Placed setup slack is -136.2 ps against -55 ps. The worst endpoints are the
+- Placed setup slack is -135.0 ps against -55 ps. The worst endpoints are the
   AHB read-data outputs, whose read multiplexer follows the data-phase select,
   and the receive queue's tag walk; both need a register stage in the RTL.
 - The tile is four times the planned 48,000 instances (141,471 logic cells,
