@@ -842,6 +842,7 @@
     require("tap_pause");
     require("tap_test_mode");
     require("mbist_busy");
+    require("tap_mbist_control");
     require("mbist_done");
     require("mbist_pass");
     require("mbist_table_error");
@@ -893,6 +894,7 @@
           captured[MBIST_STATUS_BITS-1:0]));
     u_tap.instruction(TAP_MBIST_CONTROL);
     u_tap.shift_dr(64'd1, 1, captured);
+    check(captured[0] == 1'b0, "tap_mbist_control", "MBIST_CTRL captured a start level of 1 before the start");
     u_tap.instruction(TAP_MBIST_STATUS);
     polls = 0;
     do begin
@@ -911,6 +913,7 @@
     // the tile stays closed after BIST until the next fabric reset
     u_tap.instruction(TAP_MBIST_CONTROL);
     u_tap.shift_dr(64'd0, 1, captured);
+    check(captured[0] == 1'b1, "tap_mbist_control", "MBIST_CTRL captured a start level of 0 while BIST was started");
     test_mbist = 0;
     link_force_down = 0;
     wait_cycles(200);
@@ -947,6 +950,81 @@
   // ---------------------------------------------------------------
   // receive stress
 
+  // Bad VCRC at every position of the VL0 ring of the reset layout, with packets parked
+  // for a tag at the ring's start. The four largest packets leave the tail 264 positions
+  // in, so the first sweep stops sixteen positions before the wrap. The sixteen requests
+  // that follow take every tag while grants are held, and the rest wait from position 0.
+  task automatic run_ring_sweep();
+    int parked = 40;
+    swp_packet p;
+    int positions = 2 * region_rows(0);
+    int first_sweep = positions - RX_TAGS - 4 * MAX_PACKET_BLOCKS;
+    for (int i = 0; i < first_sweep; i++) begin
+      p = rx_packet(0, 1, 1);
+      corrupt_payload(p);
+    end
+    wait_quiet(3000, "drain");
+
+    rx_grant_enable = 0;
+    for (int i = 0; i < RX_TAGS + parked; i++) begin
+      p = rx_packet(0, 1, 1);
+      corrupt_payload(p);
+    end
+    wait_quiet_send(1000);
+    wait_cycles(60);
+    check(u_xbar.outstanding_count(0) == RX_TAGS && rx_expect_q[0].size() == parked, "rx_tag_limit",
+          $sformatf("grants held: VL 0 has %0d requests outstanding and %0d packets not requested, expected %0d and %0d",
+          u_xbar.outstanding_count(0), rx_expect_q[0].size(), RX_TAGS, parked));
+    rx_grant_enable = 1;
+    wait_quiet(3000, "drain");
+
+    for (int i = 0; i < positions - first_sweep - RX_TAGS - parked; i++) begin
+      p = rx_packet(0, 1, 1);
+      corrupt_payload(p);
+    end
+    wait_quiet(3000, "drain");
+  endtask
+
+  // Every tag of every data VL in use, granted tag by tag from the highest VL down, so that
+  // each grant meets waiting requests of the same tag on the lower VLs. The longer first
+  // packets keep the reader busy, so the later grants wait in the tile.
+  task automatic run_tag_grants();
+    swp_packet held[NUM_VLS][RX_TAGS];
+    bit requested;
+    bit delivered;
+    int waited = 0;
+    rx_grant_mode = 2;
+    for (int k = 0; k < RX_TAGS; k++)
+      for (int v = 0; v < NUM_VLS; v++)
+        held[v][k] = rx_packet(v, (k == 0) ? 4 : 1, (k == 0) ? 4 : 1);
+    do begin
+      @(posedge clk);
+      waited++;
+      requested = 1;
+      for (int v = 0; v < NUM_VLS; v++)
+        for (int k = 0; k < RX_TAGS; k++)
+          if (held[v][k].t_req < 0)
+            requested = 0;
+    end while (!requested && waited < 400);
+    check(requested, "rx_tag_grants", "sixteen packets on every data VL not all requested");
+    for (int k = 0; k < RX_TAGS; k++) begin
+      for (int v = NUM_VLS - 1; v >= 0; v--) begin
+        rx_grant_cmd_vl.push_back(v);
+        rx_grant_cmd_tag.push_back(held[v][k].tag);
+      end
+    end
+    wait_quiet(1000, "drain");
+    delivered = 1;
+    for (int v = 0; v < NUM_VLS; v++)
+      for (int k = 0; k < RX_TAGS; k++)
+        if (held[v][k].t_first < 0)
+          delivered = 0;
+    check(delivered, "rx_tag_grants", "a granted packet never left");
+    rx_grant_cmd_vl.delete();
+    rx_grant_cmd_tag.delete();
+    rx_grant_mode = 0;
+  endtask
+
   task automatic run_rxstress();
     swp_packet p;
     swp_packet first;
@@ -965,7 +1043,10 @@
     require("rx_idle_credit");
     require("rx_no_drop_within_credit");
     require("rx_data");
-    cycle_limit = 24000;
+    require("rx_bad");
+    require("rx_tag_limit");
+    require("rx_tag_grants");
+    cycle_limit = 30000;
     bring_up(LAYOUT_RESET);
 
     // the reset layout: VL0 advertises all its rows but the spare one, the empty VLs nothing
@@ -975,6 +1056,7 @@
     for (int i = 0; i < 4; i++)
       rx_send_q.push_back(make_packet(4'd0, 4'($urandom), 16'(random_lid()), pktlen_for_blocks(MAX_PACKET_BLOCKS)));
     wait_quiet(2000, "drain");
+    run_ring_sweep();
     configure_layout(LAYOUT_EVEN);
     wait_cycles(40);
     for (int v = 0; v < NUM_VLS; v++)
@@ -1040,6 +1122,7 @@
     rx_grant_enable = 1;
     wait_quiet(3000, "drain");
     partner_per_vl = 0;
+    run_tag_grants();
 
     // grants out of request order, one input VL toward two outputs
     rx_grant_mode = 2;
@@ -1252,7 +1335,8 @@
     require("tx_hp_limit");
     require("tx_vl15_first");
     require("tx_data");
-    cycle_limit = 30000;
+    require("tx_high_entry");
+    cycle_limit = 36000;
     bring_up();
 
     // pause toggling with mixed packets
@@ -1334,6 +1418,7 @@
     end
     reset_arbitration_model();
     reg_write(REG_HP_LIMIT, 32'd255);
+    run_high_entries();
 
     // VL15 goes ahead of a backlogged data VL
     tx_packets_on(2, 1, 1, 200);
@@ -1341,6 +1426,25 @@
     tx_packets_on(VL15_INDEX, 1, 1, 20);
     wait_quiet(3000, "drain");
     check_counters("counters");
+  endtask
+
+  // Each high-table entry alone, with one descriptor of its VL and then two. Its VL is
+  // granted once a descriptor, and the entry is never taken for its VL once the queue is empty.
+  task automatic run_high_entries();
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
+      int v = i % NUM_VLS;
+      longint granted_before = u_xbar.grant_blocks_per_vl[v];
+      reg_write(REG_ARB_HIGH + 32'(4 * i), {16'd0, 8'd1, 4'd0, 4'(v)});
+      tx_packets_on(v, 1, 1, 1);
+      wait_cycles(30);
+      tx_packets_on(v, 1, 1, 2);
+      wait_cycles(30);
+      check(u_xbar.grant_blocks_per_vl[v] == granted_before + 3, "tx_high_entry",
+            $sformatf("high-table entry %0d alone: VL %0d granted %0d blocks for three one-block descriptors", i, v,
+            u_xbar.grant_blocks_per_vl[v] - granted_before));
+      reg_write(REG_ARB_HIGH + 32'(4 * i), 32'd0);
+    end
+    wait_quiet(1000, "drain");
   endtask
 
   task automatic run_hp_limit(input int hp_limit);
