@@ -10,3 +10,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 005a,2026-12-20,431413c,synth,,,,,,,"NUM_VLS 4, 154205 cells, 141471 logic cells, 34526 registers (signoff size PASS at 144000)"
 005b,2026-12-20,431413c,global_place,-423.6,-57913.4,,0.19,,,"GPL-0324 divergence again; repair_design done"
 005c,2026-12-20,431413c,place,-135.0,-14961.1,-12.8,0.19,,42627,"core 636.0 x 126.9 um, 53% placed, SLVT 6.7%, worst ahb_hrdata and the receive tag walk"
+006,2026-12-20,46b2f0d,place,-140.3,-40673.9,-10.2,,,42639,"CI dry run on a clean clone, 88.6 min in all; core 635.7 x 126.9 um, SLVT 5.2%, worst ahb_hrdata, the tag walk and ahb_hwdata to the counter adder"

@@ -12,6 +12,8 @@ IEEE 1149.1 TAP.
 
 ![placed tile](runs/swp_port_place.png)
 
+The picture is the placement of run 005 (commit 431413c).
+
 The tile is not signed off. It is placed, not routed, and its placed setup
 slack is far from the target (see below).
 
@@ -22,22 +24,26 @@ the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS after placement | 900 MHz, WNS no worse than -55 ps (placed) | WNS -135.0 ps, TNS -15.0 ns, worst on `ahb_hrdata` and the receive tag walk | run 005, commit 431413c |
+| fabric clock, setup at SS after placement | 900 MHz, WNS no worse than -55 ps (placed) | WNS -140.3 ps, TNS -40.7 ns, worst on `ahb_hrdata` and the receive tag walk | run 006, commit 46b2f0d |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | bench `+test=workload`, commit 46b2f0d |
 | one forwarding decision a cycle | 1.0 | 1.0 | bench `+test=workload` |
 | arbiter grants every cycle | 1.0 grants a cycle | 1.0 | bench `+test=arb` |
 | header to crossbar request | at most 8 cycles | 6 | bench `+test=latency` |
-| size | about 48,000 instances planned; 144,000 logic cells at most (1.5 x 96,000) | 141,471 logic cells, 34,526 registers, 154,205 in all | `signoff --only size`, run 005 |
-| SLVT share | at most 28% of cells | 6.7% after placement | run 005 |
-| outline | about 5:1 at 52% utilization | core 636.0 x 126.9 um (5.0:1), 52.0% at the floorplan | run 005 |
+| size | about 48,000 instances planned; 144,000 logic cells at most (1.5 x 96,000) | 141,471 logic cells, 34,526 registers, 154,205 in all | `signoff --only size`, run 005, commit 431413c |
+| SLVT share | at most 28% of cells | 5.2% after placement | run 006 |
+| outline | about 5:1 at 52% utilization | core 635.7 x 126.9 um (5.0:1), 52.0% at the floorplan, 53% placed | run 006 |
 | hold at FF, uncertainty 8 ps | no violation | not repaired yet (no clock tree) | open |
 | static IR drop | 2.4% at the workload's power (3% at 1.25 times) | not run | open |
 | modes `shift`, `mbist` | timed at SS and FF | constraints pass `signoff --early`; not timed on a routed design | open |
 | coverage | 90% lines and branches | 98.9% lines, 95.2% branches | `signoff --only coverage`, commit 46b2f0d bench |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` on the bench of this commit |
+| mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants`, commit f29b15f |
 | four-state reset | no control output unknown after reset | passes, 16 outputs over 310 cycles | `tests/fourstate/run.sh`, commit 6e0a6bd |
 
 ## What is closed and what is open
+
+As of commit f29b15f (RTL as in 46b2f0d). CI (`.ci/run`) passed on a clean
+clone of 46b2f0d in 89 minutes (run 006); the bench and mutants of f29b15f
+passed on their own.
 
 Closed:
 
@@ -60,9 +66,10 @@ Closed:
 
 Open:
 
-- Placed setup slack is -135.0 ps against -55 ps. The worst endpoints are the
+- Placed setup slack is -140.3 ps against -55 ps. The worst endpoints are the
   AHB read-data outputs, whose read multiplexer follows the data-phase select,
-  and the receive queue's tag walk; both need a register stage in the RTL.
+  the receive queue's tag walk, and the AHB write data into the counter adder;
+  each needs a register stage in the RTL.
 - The tile is four times the planned 48,000 instances (141,471 logic cells,
   34,526 registers). The 512-entry packet array and its read selection set the
   size, and `NUM_VLS` barely moves it. The planned size is corrected to the
