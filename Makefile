@@ -20,7 +20,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: synth floorplan place report-place layout-image cts route final early check-floorplan ci trial-synth model bench clean-flow
+.PHONY: synth floorplan place report-place layout-image cts route final signoff early check-floorplan ci trial-synth model bench clean-flow
 
 # flow stages
 synth:
@@ -57,9 +57,17 @@ route:
 final:
 	$(ORFS) finish
 
+# IR feed points under the bumps, for signoff's [power] sources
+signoff/swp_port.sources.toml: $(RESULTS)/bumps.csv flow/scripts/power_sources.py
+	python3 flow/scripts/power_sources.py $< $@
+
+# the full sign-off on the final database
+signoff: signoff/swp_port.sources.toml
+	signoff run $(SIGNOFF) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out build/signoff_full
+
 # checks on the placed design
 early: place
-	signoff run $(SIGNOFF) -j 4 --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF) -j 4 -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb
 
 check-floorplan: place
 	cd $(RESULTS) && openroad -exit -no_init -threads 4 \
@@ -85,7 +93,7 @@ model:
 	$(MAKE) -C formal
 
 bench:
-	signoff run $(SIGNOFF) -j 4 --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run $(SIGNOFF) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 clean-flow:
 	rm -rf $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT) \

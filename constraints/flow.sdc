@@ -10,3 +10,8 @@ source [file join $::env(SWP_CONSTRAINTS) swp_port_ports.sdc]
 # Test controls are timed as fabric inputs here, so that shift paths and the
 # scan enable tree are repaired too. The mode files hold them by case analysis.
 set_input_delay {*}$fabric 0 [get_ports {test_mode scan_en test_mbist}]
+
+# test_mode and test_mbist select the mode and hold one value through every mode (case
+# analysis in func.sdc, shift.sdc and mbist.sdc), so their paths are not repaired here.
+# Into the TAP they otherwise count as clk-to-tck crossings with a one-period bound.
+set_false_path -from [get_ports {test_mode test_mbist}]

@@ -63,6 +63,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL   = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
+# clock tree
+# Memories join the register tree after it is built (flow/cts.tcl, flow/post_cts.tcl),
+# and the constraints are read again there, since the port budgets follow the tree.
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SWP_FLOW_SDC       = $(PROJECT_DIR)/constraints/flow.sdc
+export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+export SWP_CTS_TNS_PERCENT = 20
+
 # timing repair at both corners
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
@@ -71,6 +81,10 @@ export TNS_END_PERCENT    = 100
 # routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Setup and hold are repaired after the tree and, for what is left, by the ECO stage
+# on the routed database; repair at global route takes hours at this size.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # The stock metric reports take minutes a stage at this size; report-place gives the figures.
 export SKIP_REPORT_METRICS = 1

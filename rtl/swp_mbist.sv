@@ -84,6 +84,7 @@ module swp_mbist
     if (!rst_n || !mbist || !start) begin
       running <= 1'b0;
       draining <= 1'b0;
+      mbist_busy <= 1'b0;
       mbist_done <= 1'b0;
       element <= WRITE_ZERO;
       address <= '0;
@@ -91,6 +92,7 @@ module swp_mbist
       drain_count <= '0;
     end else if (!running && !draining && !mbist_done) begin
       running <= 1'b1;
+      mbist_busy <= 1'b1;
     end else if (running) begin
       if (element_end && element == READ_ZERO) begin
         running <= 1'b0;
@@ -109,12 +111,15 @@ module swp_mbist
       drain_count <= drain_count + 4'd1;
       if (drain_count == 4'(DRAIN_CYCLES - 1)) begin
         draining <= 1'b0;
+        mbist_busy <= 1'b0;
         mbist_done <= 1'b1;
       end
     end
   end
 
-  assign mbist_busy = running || draining;
+  // mbist_busy is its own register, equal to running || draining, because the
+  // test clock domain samples it through a synchronizer and a gate could glitch
+  // as running hands over to draining.
 
   // bus registers
   always_ff @(posedge clk) begin

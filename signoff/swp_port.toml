@@ -1,12 +1,17 @@
 # Rivanna-SWP port tile: sign-off configuration
 
-include = "signoff/swp_port.limits.toml"
+include = ["signoff/swp_port.limits.toml", "signoff/swp_port.sources.toml"]
 design = "design.json"
 
+# the flow variant whose results are judged (make FLOW_VARIANT=...), and its last stage
+[vars]
+variant = "base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/swp_port/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/swp_port/base/6_final.odb"
-gds = "build/flow/results/asap7/swp_port/base/6_final.gds"
+synth = "build/flow/results/asap7/swp_port/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/swp_port/$variant/$final.odb"
+gds = "build/flow/results/asap7/swp_port/$variant/6_final.gds"
 
 # the project's own macro models carry the LEF pin names and write whole words
 [[macro]]
@@ -89,3 +94,42 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+
+# scan chains are stitched after placement; the RTL ties scan_out low until then
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before the floorplan and stitched by location after global placement"
+
+# AHB-Lite inputs that this slave does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]",
+         "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]",
+         "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the interconnect decodes the port's 128 KB window into ahb_hsel, and the registers behave the same for every burst type, protection and lock"
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage", "u_reset_sync.synced"]
+reason = "the fabric reset is an outside pin, released through a two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["test_trst_n"]
+to = ["u_test_reset_sync.stage", "u_test_reset_sync.synced"]
+reason = "the TAP reset is an outside pin, released through a two-stage reset synchronizer on test_tck"
+
+# memory BIST handshake between the TAP (test_tck) and the engine (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start", "u_mbist.mbist_done", "u_mbist.mbist_busy"]
+reason = "single-bit levels that change at most once per test, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_fail"]
+reason = "the fail flags are loaded in the cycle that mbist_done rises and held until the engine is stopped, and the TAP captures them only while its synchronized copy of mbist_done is high (a capture in the two test clock cycles after a stop can see them clear)"

@@ -7,5 +7,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Clock wires are estimated on M5. The platform's clock figure of 51 ohm/um is nearly
+# three times that of the middle layers, where the router takes the long tree wires.
+set_wire_rc -clock -layer M5
+
 # write_sdc leaves out set_timing_derate, so the derates are read again here.
 source [file join $::env(SWP_CONSTRAINTS) swp_port_derates.sdc]

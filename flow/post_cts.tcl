@@ -1,0 +1,28 @@
+# swp_port after the clock tree: macro clock pins, port budgets and timing repair
+
+source $::env(SWP_FLOW_SCRIPTS)/clock_pins.tcl
+swp::attach_macro_clock_pins
+
+# The port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(SWP_FLOW_SDC)
+source [file join $::env(SWP_CONSTRAINTS) swp_port_derates.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup first on the worst endpoints, then hold at the fast corner with the written margin
+repair_timing_helper -setup -skip_last_gasp -repair_tns $::env(SWP_CTS_TNS_PERCENT)
+repair_timing_helper -hold
+
+source $::env(SWP_FLOW_SCRIPTS)/vt_share.tcl
+swp_hold_slvt_share
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1

@@ -1,0 +1,152 @@
+# macro clock pins taken off the clock net before the tree and hung on it after
+
+# sourced before and after the tree in one session, so the list survives a second reading
+namespace eval swp {
+  if {![info exists macro_clock_pins]} {
+    variable macro_clock_pins {}
+  }
+}
+
+proc swp::macro_clock_iterms {} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(clk|wclk|rclk)$} [[$iterm getMTerm] getName]]} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+
+proc swp::detach_macro_clock_pins {} {
+  variable macro_clock_pins
+  set macro_clock_pins {}
+  foreach iterm [swp::macro_clock_iterms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "swp: macro clock pin [$iterm getName] is not connected"
+    }
+    lappend macro_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "swp: [llength $macro_clock_pins] macro clock pins taken off the clock net"
+}
+
+# A leaf net of the register tree qualifies when every driver up to the clock port is a
+# buffer or an inverter pair, so that no clock gate lies in front of the memory.
+proc swp::ungated_from_root {net root_name} {
+  set inverters 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq $root_name} {
+      return [expr {$inverters % 2 == 0}]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {[string match BUF* $name]} {
+    } elseif {[string match INV* $name]} {
+      incr inverters
+    } else {
+      return 0
+    }
+    set input {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
+proc swp::attach_macro_clock_pins {} {
+  variable macro_clock_pins
+  set block [ord::get_db_block]
+
+  # leaf nets of the ungated register tree with their driver's location
+  set leaves {}
+  foreach pin_entry $macro_clock_pins {
+    dict set roots [lindex $pin_entry 2] 1
+  }
+  foreach root [dict keys $roots] {
+    foreach net [$block getNets] {
+      if {[$net getName] eq $root} {
+        continue
+      }
+      set driver {}
+      set flops 0
+      set iterms [$net getITerms]
+      if {[llength $iterms] < 2} {
+        continue
+      }
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+          incr flops
+        }
+      }
+      if {$driver eq "" || $flops == 0} {
+        continue
+      }
+      # clock tree buffers only, by the tree builder's names
+      if {![string match clkbuf* [[$driver getInst] getName]]
+          || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      if {![swp::ungated_from_root $net $root]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y $root]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "swp: no ungated leaf net of the register tree found"
+  }
+
+  # each pin to the nearest leaf driver of its own clock
+  foreach pin_entry $macro_clock_pins {
+    lassign $pin_entry inst_name pin_name root
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set best ""
+    set best_distance 1e30
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach leaf $leaves {
+      lassign $leaf net x y leaf_root
+      if {$leaf_root ne $root} {
+        continue
+      }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "swp: no leaf net of $root near $inst_name/$pin_name"
+    }
+    $iterm connect $best
+    puts [format "swp: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
