@@ -192,12 +192,13 @@ runs are named as in the specification's section on protocol models, with
      - Bench ``rxstress`` (largest packets in the reset layout). Unit
        ``rx_side`` large.
    * - R18
-     - Register reads take no wait state, but a write lands only after its
-       data phase. A write to ``PACE`` followed at once by a read of ``PACE``
-       returns the old value.
+     - A register write lands only in the cycle after its data phase, which
+       is the cycle in which a read right behind it takes its value. A write
+       to ``PACE`` followed at once by a read of ``PACE`` returns the old
+       value.
      - medium
      - The read returns the written value, forwarded from the write's
-       capture register.
+       capture register into the read register.
      - Bench ``ecc_ahb``. Unit ``ahb_regs``.
    * - R19
      - The order of a received flow-control packet against data packets was

@@ -137,7 +137,8 @@ Port                     Dir  Width  Meaning
 ``test_tdo``             out  1      TAP data out
 =======================  ===  =====  ===============================================
 
-``ahb_hrdata`` is a multiplexer of registers whose selects are registered.
+``ahb_hrdata`` is a two-way multiplexer, with a registered select, of the
+register read data and the table and map read data, both held in flip-flops.
 Every other output comes straight from a flip-flop.
 
 
@@ -490,18 +491,32 @@ on ``haddr[16:0]``, so the map repeats above it. Writes to ``ID`` and
 ``STATUS`` are ignored with OKAY. ``hburst``, ``hprot`` and ``hmastlock`` are
 not used.
 
-Register accesses take zero wait states. A write lands in the cycle after its
-data phase, with the byte lanes that ``hsize`` and the address select. A read
-of the same word in that cycle takes the written bytes, so a read returns the
-written value from the next transfer on.
+Wait states are the data-phase cycles with ``hreadyout`` low.
+
+==========================================  ==================================
+Access                                      Wait states
+==========================================  ==================================
+register write, ``ID`` and ``STATUS`` too   0
+register read                               1
+table or map access                         until the macro access completes
+==========================================  ==================================
+
+A register read takes the word's value in its first data-phase cycle, with
+``hreadyout`` low, and drives it on ``hrdata`` in the second, with
+``hreadyout`` high. The next transfer's address phase ends with that second
+cycle, so back-to-back register reads complete every other cycle. A register
+write lands in the cycle after its data phase, with the byte lanes that
+``hsize`` and the address select. A read whose first data-phase cycle is that
+cycle takes the written bytes, so a read returns the written value from the
+next transfer on.
 
 ::
 
-    edge            a     a+1   a+2
-    haddr           W     R           (write to W, then read of W)
+    edge            a     a+1   a+2   a+3
+    haddr           W     R     N     N      (write to W, read of W, next transfer N)
     hwdata                D
-    hrdata                      D
-    hreadyout       ‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾
+    hreadyout       ‾‾‾‾‾‾‾‾‾‾‾‾\_____/‾‾‾‾‾
+    hrdata                            D
 
 Table and map accesses wait with ``hreadyout`` low, as described under
 "Forwarding table and map". While ``test_mbist`` is 1 they get ERROR.
@@ -555,10 +570,12 @@ modulo 4096 is at most the new row count less one. The ring pointers restart
 at the new first row, and FCCL moves on from then. A shrink therefore waits
 until the partner has spent the credit it holds. A second write while a
 change is pending replaces the pending range, and a write of the range in
-force changes nothing. The queue's ``STATUS`` bit reads high from the fourth cycle
+force changes nothing. The queue's ``STATUS`` bit is high from the fourth cycle
 after the write's data phase until the change applies, and for at least one
-cycle. While ``rst_n`` is low the ranges in force follow the
-registers.
+cycle. ``STATUS`` reads issued back to back behind the write take their values
+in the first, third and fifth cycles after its data phase, so the third read is
+the first that can see the bit. While ``rst_n`` is low the ranges in force
+follow the registers.
 
 The reset limit of VL15 is 7 blocks, which takes the largest management
 packet (a 256-byte MAD with a GRH is 6 blocks).
@@ -588,13 +605,15 @@ Offset      ERRORS                    Event
 ==========  ========================  ==================================================
 
 Counters are 32 bits and wrap, and each counts at most one event per cycle. A
-read returns the count of the events before its address-phase cycle. A
-full-word write loads the written value, and the events from its address-phase
-cycle on are added on top. A byte or halfword write replaces its lanes of the
-count, which includes an event of its address-phase cycle, and an event in its
-data-phase cycle is added on top. A read followed at once by a write of the
-same counter therefore loses at most the one event of the read's address-phase
-cycle.
+read returns the count of the events before its address-phase cycle, which is
+the count in its first data-phase cycle. A full-word write loads the written
+value, and the events from its address-phase cycle on are added on top. A byte
+or halfword write replaces its lanes of the count, which includes an event of
+its address-phase cycle, and an event in its data-phase cycle is added on top.
+A write right behind a read has its address phase in the read's second
+data-phase cycle. A read followed at once by a write of the same counter
+therefore loses at most two events, those of the read's address-phase cycle
+and of its wait state.
 
 Forwarding table and map
 ------------------------
@@ -642,7 +661,9 @@ lookup of a word that an AHB write changes                  a lookup whose table
 AHB map write and a lookup's map read of the same row       the write uses the write port at once, and the read in that cycle returns the old row
 AHB map read under back-to-back headers                     as for table accesses, with the map's own header queue
 AHB read or write of a counter while it counts              as under "Counters"
-AHB write then read of one register in back-to-back cycles  the read returns the written value
+AHB write then read of one register, back to back           the read returns the written value
+AHB read then write of one register, back to back           the read returns the value before the write
+REGION write then ``STATUS`` reads                          as under "Region registers"
 ``pcs_fc_rx`` FCCL in the cycle of a grant's deduction      both apply, the FCCL from three cycles after it is seen
 ``pcs_fc_rx`` FCTBS in the cycle of an accepted ``sop``     ABR becomes FCTBS plus the new packet's blocks
 region write while the VL has traffic                       pending until the queue is empty and the credit fits

@@ -433,10 +433,16 @@ AHB-Lite   550 ps    561 ps       526 ps            406 ps
 
 The last column also takes off the 30 ps skew window. The PCS and crossbar
 pins lie within about 15 um of their registers, so their margins are wide.
-For zero wait states the address phase is decoded into registered select
-flags, and in the data phase the selected register is multiplexed onto
-``ahb_hrdata``. At about 130 registers that is a seven-level multiplexer
-between the flip-flops and the pins, which fits in the 406 ps.
+On the AHB side we first multiplexed about 130 registers onto ``ahb_hrdata``
+in a zero-wait data phase, and added one to ``ahb_hwdata`` on its way into a
+second capture register for counter writes. At placement these paths missed by
+about 140 ps and 130 ps. Register reads therefore take one wait state. The
+address phase is decoded into registered select flags, the first data-phase
+cycle multiplexes the selected register, and any write being applied to the
+same word, into a read register, and ``ahb_hrdata`` leaves through one two-way
+multiplexer of that register and the table and map read register. ``ahb_hwdata``
+now only loads the capture register, and a full-word counter write adds its
+held event to the captured word in the next cycle.
 
 The minimum input and output delays are zero. Every input therefore needs at
 least the skew window, the 8 ps hold uncertainty and the capturing flop's hold

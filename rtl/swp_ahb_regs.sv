@@ -1,12 +1,14 @@
 // AHB-Lite configuration slave, registers, counters and table access
 //
-// The slave decodes each address phase into registered flags and answers
-// register reads in the data phase with no wait state. Register writes are
-// captured at the end of the data phase and land one cycle later, and a read in
-// that cycle of the same word takes the written bytes from the capture register.
-// Table and map accesses hold hreadyout low while the request runs on the
-// tbl_ or map_ handshake, and an unmapped address, an unsupported size or a
-// window access during memory BIST gets the two-cycle ERROR response.
+// The slave decodes each address phase into registered flags. A register read
+// takes one wait state: its first data-phase cycle multiplexes the selected
+// word into a read register, and the second drives it out, so ahb_hrdata comes
+// from flip-flops. Register writes take no wait state, are captured at the end
+// of the data phase and land one cycle later, and a read capturing the same word
+// in that cycle takes the written bytes from the capture register. Table and map
+// accesses hold hreadyout low while the request runs on the tbl_ or map_
+// handshake, and an unmapped address, an unsupported size or a window access
+// during memory BIST gets the two-cycle ERROR response.
 
 module swp_ahb_regs
   import swp_pkg::*;
@@ -99,8 +101,9 @@ module swp_ahb_regs
   localparam int TX_BLOCKS = 3;
 
   // data phase kinds
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PHASE_OKAY,
+    PHASE_READ,
     PHASE_ERROR_FIRST,
     PHASE_ERROR_LAST,
     PHASE_WINDOW
@@ -142,7 +145,6 @@ module swp_ahb_regs
   logic [14:0] apply_word;
   logic [3:0]  apply_lanes;
   logic [31:0] apply_data;
-  logic [31:0] apply_data_plus;
   logic [31:0] apply_value;
   logic        apply_event;
   logic [31:0] apply_mask;
@@ -192,6 +194,7 @@ module swp_ahb_regs
   logic [31:0] errors_data;
   logic [31:0] read_data;
   logic [31:0] forward_mask;
+  logic [31:0] read_value;
 
   // queue number of a 4-bit queue field, VL15 at code 15
   function automatic logic queue_valid(logic [3:0] code);
@@ -251,6 +254,9 @@ module swp_ahb_regs
       phase <= PHASE_OKAY;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
+    end else if (phase == PHASE_READ) begin
+      phase <= PHASE_OKAY;
+      ahb_hreadyout <= 1'b1;
     end else if (phase == PHASE_ERROR_FIRST) begin
       phase <= PHASE_ERROR_LAST;
       ahb_hreadyout <= 1'b1;
@@ -267,6 +273,10 @@ module swp_ahb_regs
       phase <= PHASE_WINDOW;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
+    end else if (transfer && !ahb_hwrite) begin
+      phase <= PHASE_READ;
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp <= 1'b0;
     end else begin
       phase <= PHASE_OKAY;
       ahb_hreadyout <= 1'b1;
@@ -274,8 +284,8 @@ module swp_ahb_regs
     end
   end
 
-  // Address phase flags. The flags of a register access stay set for one data
-  // phase cycle only.
+  // Address phase flags. They stay set for the data phase of a register access,
+  // one cycle for a write and two for a read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_misc <= 1'b0;
@@ -319,9 +329,6 @@ module swp_ahb_regs
     if (writable || (phase == PHASE_WINDOW && !tbl_req && !map_req)) begin
       apply_data <= ahb_hwdata;
     end
-    if (writable) begin
-      apply_data_plus <= ahb_hwdata + 32'd1;
-    end
     apply_word <= word;
     apply_lanes <= lanes;
     apply_misc <= select_misc;
@@ -336,7 +343,8 @@ module swp_ahb_regs
 
   // A full-word counter write takes effect from its address phase, but its data
   // lands two cycles later. The target counter's event of the address-phase
-  // cycle is held back in the data phase and added to the written value.
+  // cycle is held back in the data phase and added to the written value in the
+  // apply cycle, so the write data pins only feed the capture register.
   assign count_write = writable && select_count && lanes == 4'hF;
   assign errors_write = writable && select_errors && lanes == 4'hF;
 
@@ -357,7 +365,7 @@ module swp_ahb_regs
     end
   end
 
-  assign apply_value = apply_event ? apply_data_plus : apply_data;
+  assign apply_value = apply_data + 32'(apply_event);
 
   // status and event inputs
   always_ff @(posedge clk) begin
@@ -653,6 +661,15 @@ module swp_ahb_regs
   // a read right after a write of the same word sees the written bytes
   assign forward_mask = (apply && apply_word == word) ? apply_mask : '0;
 
-  assign ahb_hrdata = window_last ? window_data : (read_data & ~forward_mask) | (apply_value & forward_mask);
+  // read register, loaded in the wait state of a register read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_value <= '0;
+    end else if (phase == PHASE_READ) begin
+      read_value <= (read_data & ~forward_mask) | (apply_value & forward_mask);
+    end
+  end
+
+  assign ahb_hrdata = window_last ? window_data : read_value;
 
 endmodule

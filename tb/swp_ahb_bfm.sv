@@ -46,6 +46,17 @@ module swp_ahb_bfm
     endcase
   endfunction
 
+  // table and map accesses wait for their macros, registers have fixed waits
+  function automatic bit register_access(logic [31:0] address);
+    return !address[16] && address[16:9] != 8'h04;
+  endfunction
+
+  function automatic void check_waits(bit write, logic [31:0] address, int waits);
+    int expected = write ? 0 : AHB_READ_WAITS;
+    check(waits == expected, "ahb_wait_states",
+          $sformatf("register %s at %h took %0d wait states, expected %0d", write ? "write" : "read", address, waits, expected));
+  endfunction
+
   function automatic logic [31:0] extract(logic [31:0] address, logic [2:0] size, logic [31:0] word);
     case (size)
       3'd0: return 32'(word[8 * address[1:0] +: 8]);
@@ -104,6 +115,8 @@ module swp_ahb_bfm
     rdata = extract(address, size, ahb_hrdata);
     if (error)
       check(waits >= 1, "ahb_error_response", $sformatf("ERROR at %h without its first cycle", address));
+    else if (register_access(address))
+      check_waits(write, address, waits);
   endtask
 
   // a pipelined sequence: each address phase overlaps the previous data phase
@@ -139,6 +152,8 @@ module swp_ahb_bfm
       if (i > 0) begin
         request.results.push_back(extract(list[i - 1].address, list[i - 1].size, ahb_hrdata));
         request.errors.push_back(ahb_hresp);
+        if (list[i - 1].trans inside {NONSEQ, SEQ} && !ahb_hresp && register_access(list[i - 1].address))
+          check_waits(list[i - 1].write, list[i - 1].address, waits);
       end
     end
   endtask

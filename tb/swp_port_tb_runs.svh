@@ -358,6 +358,7 @@
     require("reg_read_write");
     require("ahb_error_response");
     require("ahb_read_after_write");
+    require("ahb_wait_states");
     require("table_sizes");
     require("ecc_single_corrected");
     require("ecc_double_detected");
@@ -573,9 +574,10 @@
     ahb_transfers(list, results, errors);
     wait_quiet(2000, "drain");
 
-    // Each read sees the events before its address phase and the write behind it
-    // replaces every event up to its own address phase, so the events of those two
-    // cycles, one at most in each, are in neither figure.
+    // Each read sees the events before its address phase. The write behind it has
+    // its address phase right after the read's wait state and keeps the events from
+    // there on, so the events of the read's address-phase cycle and of its wait
+    // state, one at most in each, are in neither figure.
     reg_read(count_address(0, 0), final_value);
     check((results[0] - first) + (final_value - 32'd1000) inside {[32'd298 : 32'd300]}, "counter_write_while_counting",
           $sformatf("rx packets: %0d first, %0d read, 1000 written, %0d after, 300 events", first, results[0], final_value));
@@ -1161,21 +1163,28 @@
   endtask
 
   // a range change, with FCCL held for as long as STATUS shows it pending
-  // A REGION write followed at once by STATUS reads, so that the reads' data
-  // phases fall one to four cycles after the write's. Returns the pending bits
-  // that those reads saw and the edge that ended the write's data phase.
-  task automatic write_region_then_status(input int q, input int first_row, input int last_row,
-                                          output logic [NUM_QUEUES-1:0] seen[4], output longint write_edge);
+  // A REGION write followed by STATUS reads back to back, after gap idle cycles.
+  // A read takes its value in its first data-phase cycle, which falls delay[k]
+  // cycles after the write's data phase: 1, 3, 5 and 7 without a gap and 2, 4, 6
+  // and 8 with one. Returns the pending bits that those reads saw and the edge
+  // that ended the write's data phase.
+  task automatic write_region_then_status(input int q, input int first_row, input int last_row, input int gap,
+                                          output logic [NUM_QUEUES-1:0] seen[4], output int delay[4],
+                                          output longint write_edge);
     ahb_transfer_t list[$];
     logic [31:0] results[$];
     bit errors[$];
     list.push_back('{1, region_address(q), 3'd2, {16'd0, 8'(last_row), 8'(first_row)}, 2'b10, 3'd0});
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < gap; k++)
+      list.push_back('{0, REG_STATUS, 3'd2, 32'h0, 2'b00, 3'd0});
+    for (int k = 0; k < 4; k++) begin
       list.push_back('{0, REG_STATUS, 3'd2, 32'h0, 2'b10, 3'd0});
+      delay[k] = gap + 1 + k * (AHB_READ_WAITS + 1);
+    end
     ahb_transfers(list, results, errors);
-    write_edge = cycle - 4;
+    write_edge = cycle - (delay[3] + AHB_READ_WAITS);
     for (int k = 0; k < 4; k++)
-      seen[k] = results[k + 1][NUM_QUEUES-1:0];
+      seen[k] = results[gap + k + 1][NUM_QUEUES-1:0];
     foreach (errors[i])
       check(!errors[i], "ahb_okay", $sformatf("REGION write and STATUS reads: transfer %0d answered ERROR", i));
     region_first[q] = first_row;
@@ -1186,20 +1195,24 @@
   // a write of the range in force never shows as pending
   task automatic rewrite_region(input int q);
     logic [NUM_QUEUES-1:0] seen[4];
+    int delay[4];
     longint write_edge;
-    write_region_then_status(q, region_first[q], region_last[q], seen, write_edge);
+    write_region_then_status(q, region_first[q], region_last[q], 0, seen, delay, write_edge);
     for (int k = 0; k < 4; k++)
       check(!seen[k][q], "region_pending_timing",
-            $sformatf("VL %0d pending in a read %0d cycles after a write of the range in force", q, k + 1));
+            $sformatf("VL %0d pending in a read %0d cycles after a write of the range in force", q, delay[k]));
   endtask
 
   // A range change. Its STATUS bit reads high from the fourth cycle after the
   // write's data phase and stays high until the range is in force; FCCL holds
   // for as long as it reads high, and from then on the partner holds no more
-  // credit than the new range gives.
-  task automatic region_change(input int q, input int first_row, input int last_row, input bit expect_pending);
+  // credit than the new range gives. Reads come two cycles apart, so a gap of 0
+  // checks the third cycle and a gap of 1 the fourth.
+  task automatic region_change(input int q, input int first_row, input int last_row, input bit expect_pending,
+                               input int gap);
     logic [NUM_QUEUES-1:0] pending;
     logic [NUM_QUEUES-1:0] seen[4];
+    int delay[4];
     longint write_edge;
     longint read_edge;
     int reference;
@@ -1208,18 +1221,18 @@
     fccl_trace_edge.delete();
     region_watch_vl = q;
     region_watch = 1;
-    write_region_then_status(q, first_row, last_row, seen, write_edge);
-    read_edge = write_edge + 4;
+    write_region_then_status(q, first_row, last_row, gap, seen, delay, write_edge);
+    read_edge = write_edge + delay[3];
     for (int k = 0; k < 4; k++) begin
-      bit expected = (k + 1 >= PENDING_READ_DELAY);
-      if (k + 1 == PENDING_READ_DELAY || (expected && expect_pending))
+      bit expected = (delay[k] >= PENDING_READ_DELAY);
+      if (delay[k] == PENDING_READ_DELAY || (expected && expect_pending))
         check(seen[k][q], "region_pending_timing",
               $sformatf("VL %0d not pending in a read %0d cycles after the REGION write (data phase ended at %0d)", q,
-              k + 1, write_edge));
+              delay[k], write_edge));
       if (!expected)
         check(!seen[k][q], "region_pending_timing",
               $sformatf("VL %0d pending in a read %0d cycles after the REGION write (data phase ended at %0d), before the fourth",
-              q, k + 1, write_edge));
+              q, delay[k], write_edge));
     end
     if (expect_pending)
       check(seen[3][q], "region_pending_busy", $sformatf("range change of VL %0d applied while its rings hold data", q));
@@ -1238,7 +1251,8 @@
       wait_cycles(8);
       waited += 8;
       read_pending(pending);
-      read_edge = cycle;
+      // the edge that ended the read's first data-phase cycle
+      read_edge = cycle - AHB_READ_WAITS;
     end
     region_watch = 0;
     check(!pending[q], "region_apply", $sformatf("VL %0d range change pending after %0d cycles", q, waited));
@@ -1268,7 +1282,7 @@
 
     // VL1 gives up its lower rows while idle; the partner must spend the credit first
     fork
-      region_change(1, 42, 55, 0);
+      region_change(1, 42, 55, 0, 1);
       begin
         wait_cycles(40);
         for (int i = 0; i < 80; i++)
@@ -1287,7 +1301,7 @@
       void'(rx_packet(0, 1, 1));
     wait_cycles(120);
     fork
-      region_change(0, 0, 41, 1);
+      region_change(0, 0, 41, 1, 0);
       begin
         wait_cycles(30);
         rx_vl_blocked[0] = 0;
@@ -1304,7 +1318,7 @@
       void'(rx_packet(0, 1, 1));
     wait_cycles(120);
     fork
-      region_change(0, 0, 13, 1);
+      region_change(0, 0, 13, 1, 1);
       begin
         wait_cycles(40);
         rx_vl_blocked[0] = 0;

@@ -24,7 +24,12 @@ package swp_ref_pkg;
   // the output register loads D edges after the grant is captured, so the crossbar sees the block at D + 1
   localparam int RX_GRANT_TO_DATA = 5;
 
-  // the STATUS pending bit of a range change reaches a read whose data phase is this many cycles after the write's
+  // a register read takes this many wait states and a register write none
+  localparam int AHB_READ_WAITS = 1;
+
+  // A register read takes its value in its first data-phase cycle. The STATUS
+  // pending bit of a range change reaches a read whose first data-phase cycle is
+  // this many cycles after the write's data phase.
   localparam int PENDING_READ_DELAY = 4;
 
   // register map

@@ -211,7 +211,9 @@ module swp_ahb_regs_tb;
     end
     if (expect_error) return;
     if (is_window(item.address) && item.waits < 2) fail($sformatf("window access at %h took %0d waits", item.address, item.waits));
-    if (!is_window(item.address) && item.waits != 0) fail($sformatf("register access at %h took %0d waits", item.address, item.waits));
+    // a register read takes one wait state and a register write none
+    if (!is_window(item.address) && item.waits != (item.write ? 0 : 1))
+      fail($sformatf("register %s at %h took %0d waits", item.write ? "write" : "read", item.address, item.waits));
     if (item.write) begin
       if (!read_only(item.address) && !is_window(item.address)) begin
         logic [31:0] mask = lanes & word_mask(item.address);
@@ -778,7 +780,7 @@ module swp_ahb_regs_tb;
     foreach (event_cycles[index]) if (event_cycles[index] >= written.address_cycle) seen++;
     if (final_data != 32'(5000 + seen))
       fail($sformatf("counter after the events %0d, expected %0d", final_data, 5000 + seen));
-    if (written.address_cycle != read_first.address_cycle + 1 || read_second.address_cycle != written.address_cycle + 1)
+    if (written.address_cycle != read_first.address_cycle + 2 || read_second.address_cycle != written.address_cycle + 1)
       fail("counter transfers not back to back");
     model[15'h86] = final_data;
     read_all();
