@@ -169,7 +169,8 @@ runs are named as in the specification's section on protocol models, with
        packet, which makes the loop 9 cycles. Granted packets wait in a
        32-entry grant queue.
      - Bench ``workload``, ``rxstress`` (one VL of one-block packets through
-       the full loop). Unit ``rx_side`` line.
+       the full loop). Unit ``rx_side`` line, and drain (one request a cycle
+       after the VL's tags ran out).
    * - R16
      - The credit check granted only while FCCL less granted blocks was
        below 2048. A partner with 2048 or more free blocks on a VL advertises

@@ -180,22 +180,54 @@ ungranted packet keeps its rows until that one starts.
 Packet array and slots
 ----------------------
 
-A packet's entry is kept at its first position, so the array is indexed by
-position and has 512 entries whatever ``NUM_VLS`` is.
+A packet that cannot be requested at once, because its VL has no free tag or
+older packets of its VL are still waiting, is parked. Its entry is kept at its
+first position, so the array is indexed by position and has 512 entries
+whatever ``NUM_VLS`` is.
 
 =============================  =====  ====  ==========
 Array                          Count  Bits  Flip-flops
 =============================  =====  ====  ==========
 bank tag and end mark          512    2     1,024
 packet entry                   512    35    17,920
+newest parked packet           5      35    175
 request slot                   80     32    2,560
 =============================  =====  ====  ==========
 
-A packet entry holds the output port (6 bits), the output VL (4), the next
-position (9) and the start rows in both banks (8 each). A slot holds a
-requested packet's start position, rows and length, 16 per queue. The packet
-array and its read selection are most of the receive side's logic, as the
-trial synthesis showed.
+A packet entry holds the output port (6 bits), the output VL (4), the start
+rows in both banks (8 each) and the start position of its VL's packet after
+next (9). A slot holds a requested packet's start position, rows and length,
+16 per queue. The packet array and its read selection are most of the receive
+side's logic, as the trial synthesis showed.
+
+Parked packets are requested in arrival order per VL by a walk through the
+array, one packet a cycle. The read is nine levels of selects over an array
+that placement spreads widely, so it is registered and takes a cycle of its
+own. Following a pointer to the next packet would then walk a VL only every
+second cycle. A VL that once ran out of tags parks every packet until its
+backlog is gone, so under line-rate traffic it would stay at half rate for
+good. Each entry therefore points to the packet after next, and the walk
+follows two interleaved chains of a VL. For each VL we keep the positions of
+the first two packets not yet walked. With packets A to D parked on one VL,
+the walk takes A and B from these registers and then C from A's entry and D
+from B's entry, in four consecutive cycles.
+
+The read is split into eight regions of 64 entries, each with its own copy of
+the offset, so that no register drives selects across the whole array. Only
+the region that holds the packet gets a nonzero offset and is selected, so the
+other seven stay still.
+
+The packet after next is known only when the next packet parks. The newest
+parked packet of each VL therefore waits in a register, and the next park of
+its VL writes it into the array together with the new packet's next position.
+A packet that is still the newest when the walk reaches it is taken from that
+register.
+
+The walk picks a VL in turn among those with packets not yet walked and a
+free tag beyond those of its packets already in the walk. Every packet that
+the walk starts therefore has a tag when it reaches the request register two
+cycles later. While the crossbar is being cleared, the walk and its packets
+hold.
 
 Range changes
 -------------

@@ -1,12 +1,13 @@
 // Receive queue: crossbar requests and grants, ring release and receive credits
 
 // A looked-up packet is requested at once when its VL has a free tag and nothing parked;
-// otherwise its descriptor is parked at its first position, and a walker reads parked packets
-// back in arrival order per VL, one a cycle, as tags free up. A request fills the slot of its
-// VL and tag, a grant queues the slot for the reader, and the slot and tag are free again when
-// the reader takes the packet. When the reader starts a packet with no older live packet of its
-// VL, the ring space in front of it is released. The receive ABR and FCCL per data VL are kept
-// here as well.
+// otherwise it is parked, and a walker reads parked packets back in arrival order per VL, one a
+// cycle, as tags free up. Each parked entry names the start of its VL's packet after next, so
+// the array read can take a cycle of its own while the walk follows two interleaved chains of
+// one VL. A request fills the slot of its VL and tag, a grant queues the slot for the reader,
+// and the slot and tag are free again when the reader takes the packet. When the reader starts a
+// packet with no older live packet of its VL, the ring space in front of it is released. The
+// receive ABR and FCCL per data VL are kept here as well.
 
 module swp_rx_queue
   import swp_pkg::*;
@@ -107,6 +108,9 @@ module swp_rx_queue
   localparam int PAIR_WIDTH = $clog2(PAIR_DEPTH);
   localparam int ORDER_DEPTH = 32;
   localparam int ORDER_WIDTH = $clog2(ORDER_DEPTH);
+  localparam int REGIONS = 8;
+  localparam int REGION_BLOCKS = BUFFER_BLOCKS / REGIONS;
+  localparam int OFFSET_WIDTH = $clog2(REGION_BLOCKS);
 
   localparam logic [1:0] SLOT_FREE = 2'd0;
   localparam logic [1:0] SLOT_WAIT = 2'd1;
@@ -116,14 +120,25 @@ module swp_rx_queue
     return (queue_index == 4'(NUM_VLS)) ? 4'd15 : queue_index;
   endfunction
 
-  // parked packet, at its first position
+  // what a request needs of a parked packet
   typedef struct packed {
     logic [PORT_WIDTH-1:0] port;
     logic [VL_WIDTH-1:0]   ovl;
-    logic [PW-1:0]         next;
     logic [RW-1:0]         row0;
     logic [RW-1:0]         row1;
+  } fields_t;
+
+  // parked packet, at its first position
+  typedef struct packed {
+    fields_t       fields;
+    logic [PW-1:0] after_next;
   } entry_t;
+
+  // newest parked packet of a queue, not yet in the array
+  typedef struct packed {
+    logic [PW-1:0] position;
+    fields_t       fields;
+  } newest_t;
 
   // requested packet, per VL and tag
   typedef struct packed {
@@ -279,157 +294,202 @@ module swp_rx_queue
   // ---------------------------------------------------------------------------------------------
   // parked packets and the walker
 
-  entry_t        packet [BUFFER_BLOCKS];
-  logic [PW:0]   parked [NQ];
-  logic [PW:0]   unread [NQ];
-  logic [PW-1:0] walk [NQ];
+  entry_t                  packet [BUFFER_BLOCKS];
+  newest_t                 newest [NQ];
+  logic [PW:0]             parked [NQ];
+  logic [PW:0]             unread [NQ];
+  logic [NQ-1:0]           unread_any;
+  logic [NQ-1:0]           unread_more;
+  logic [PW-1:0]           walk_first [NQ];
+  logic [PW-1:0]           walk_second [NQ];
 
-  logic          walk_valid;
-  logic [3:0]    walk_queue;
-  logic [NQ-1:0] walk_select;
-  logic [PW-1:0] walk_address;
-  logic [PW-1:0] walk_fields_address;
-  logic [PW-1:0] walk_next;
-  entry_t        walk_entry;
+  // walk stage, reading the array
+  logic                    walk_valid;
+  logic [3:0]              walk_queue;
+  logic [NQ-1:0]           walk_select;
+  logic [PW-1:0]           walk_position;
+  logic [REGIONS-1:0]      walk_region;
+  logic [OFFSET_WIDTH-1:0] walk_offset [REGIONS];
+  logic                    walk_chain;
+  fields_t                 walk_fields;
+  logic [PW-1:0]           walk_next;
+  logic                    walk_next_late;
+  logic [PW:0]             walk_span;
+  logic [PW-1:0]           walk_next_now;
+  logic [LW-1:0]           walk_len;
 
-  logic          candidate_valid;
-  logic [3:0]    candidate_queue;
-  logic [NQ-1:0] candidate_select;
-  logic [PW-1:0] candidate_position;
-  entry_t        candidate;
-  logic [PW:0]   candidate_span;
-  logic [LW-1:0] candidate_len;
+  // array read, registered
+  fields_t                 fetch_fields;
+  logic [PW-1:0]           fetch_after_next;
+  fields_t                 array_fields;
+  logic [PW-1:0]           array_after_next;
 
-  logic          candidate_issue;
-  logic          walk_fire;
-  logic          direct;
-  logic          park;
-  entry_t        park_entry;
-  logic [NQ-1:0] fire_select;
-  logic          walk_choose;
-  logic          walk_found;
-  logic [NQ-1:0] walk_choice;
-  logic          walk_again;
+  // candidate stage, requested in this cycle
+  logic                    candidate_valid;
+  logic [3:0]              candidate_queue;
+  logic [NQ-1:0]           candidate_select;
+  logic [PW-1:0]           candidate_position;
+  logic [LW-1:0]           candidate_len;
+  logic                    candidate_chain;
 
-  // The parked packet is read through trees of 2:1 selects on the address bits, which map to
-  // half the cells of a decoded AND-OR read. The next position, which the walk needs again in
-  // the following cycle, has its own tree and its own copy of the address, so that the loop
-  // drives a quarter of the selects.
+  logic                    stall;
+  logic                    candidate_issue;
+  logic                    direct;
+  logic                    park;
+  logic [NQ-1:0]           fire_select;
+  logic [NQ-1:0]           parked_none;
+
+  logic [NQ-1:0]           walk_last;
+  logic [NQ-1:0]           wanted;
+  logic [NQ-1:0]           walk_choice;
+  logic                    walk_go;
+  logic [NQ-1:0]           landing;
+  logic [NQ-1:0]           in_walk;
+  logic [PW-1:0]           first_now [NQ];
+  logic [PW-1:0]           second_now [NQ];
+  logic [REGIONS-1:0]      first_region [NQ];
+  logic [NQ-1:0]           unread_after_none;
+
+  // While the crossbar is being cleared nothing is requested, so the walk and candidate stages hold.
+  assign stall = init_busy;
+
+  // The array is read in eight regions, each through 2:1 selects on its own copy of the offset,
+  // so that no register has to drive selects across the whole array. Only the region holding the
+  // packet gets a nonzero offset and is selected, and none is when the packet comes from its
+  // newest register, so the other trees stay still.
   always_comb begin
-    logic [PW-1:0] stage [BUFFER_BLOCKS];
-    for (int p = 0; p < BUFFER_BLOCKS; p++)
-      stage[p] = packet[p].next;
-    for (int level = 0; level < PW; level++) begin
-      for (int i = 0; i < (BUFFER_BLOCKS >> (level + 1)); i++)
-        stage[i] = walk_address[level] ? stage[2 * i + 1] : stage[2 * i];
+    array_fields = walk_chain ? '0 : walk_fields;
+    array_after_next = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      entry_t stage [REGION_BLOCKS];
+      for (int p = 0; p < REGION_BLOCKS; p++)
+        stage[p] = packet[r * REGION_BLOCKS + p];
+      for (int level = 0; level < OFFSET_WIDTH; level++) begin
+        for (int i = 0; i < (REGION_BLOCKS >> (level + 1)); i++)
+          stage[i] = walk_offset[r][level] ? stage[2 * i + 1] : stage[2 * i];
+      end
+      if (walk_region[r]) begin
+        array_fields = array_fields | stage[0].fields;
+        array_after_next = array_after_next | stage[0].after_next;
+      end
     end
-    walk_next = stage[0];
   end
-
-  always_comb begin
-    entry_t stage [BUFFER_BLOCKS];
-    stage = packet;
-    for (int level = 0; level < PW; level++) begin
-      for (int i = 0; i < (BUFFER_BLOCKS >> (level + 1)); i++)
-        stage[i] = walk_fields_address[level] ? stage[2 * i + 1] : stage[2 * i];
-    end
-    walk_entry = stage[0];
-    walk_entry.next = walk_next;
-  end
-
-  logic [NQ-1:0] parked_none;
 
   always_comb begin
     for (int q = 0; q < NQ; q++)
       parked_none[q] = parked[q] == '0;
   end
 
-  assign candidate_issue = candidate_valid && (candidate_select & tag_free) != '0 && !init_busy;
-  assign walk_fire = walk_valid && (!candidate_valid || candidate_issue);
+  // The walker reserves a tag for each packet it starts, so a candidate always has one.
+  assign candidate_issue = candidate_valid && !stall;
 
   // the walker has the request register first, so a result meeting it is parked
   assign direct = packet_valid && (head_select & parked_none & tag_free) != '0 && !init_busy && !candidate_issue;
   assign park = packet_valid && !direct;
   assign fire_select = (candidate_issue ? candidate_select : '0) | (direct ? head_select : '0);
-  assign park_entry = '{port: result_port, ovl: result_ovl, next: head_start.next,
-                        row0: head_start.row0, row1: head_start.row1};
 
-  // a packet that spans the whole range cannot occur, since one position always stays spare
-  assign candidate_len = LW'((candidate.next >= candidate_position)
-                             ? {1'b0, candidate.next} - {1'b0, candidate_position}
-                             : {1'b0, candidate.next} - {1'b0, candidate_position} + candidate_span);
-
-  // Queues with unread parked packets and a tag for each packet already on its way. The walk
-  // moves on to the next such queue after the one just read, which may be the same queue. The
-  // choice is worked out from registers for both outcomes of the walk, and the walk picks one late.
+  // Queues with unread parked packets and a tag beyond those of their packets in the walk and
+  // candidate stages, taken in turn after the queue walked last, which may be the same queue.
   always_comb begin
-    logic [NQ-1:0] wanted_hold;
-    logic [NQ-1:0] wanted_fire;
-    logic [NQ-1:0] wanted;
-    logic [NQ-1:0] choice_hold;
-    logic [NQ-1:0] choice_fire;
     for (int q = 0; q < NQ; q++) begin
       logic [TW:0] held;
-      held = (TW+1)'(candidate_valid && candidate_select[q]);
-      wanted_hold[q] = unread[q] != '0 && free_tags[q] > held;
-      if (walk_select[q])
-        wanted_fire[q] = unread[q] > (PW+1)'(1) && free_tags[q] > held + (TW+1)'(1);
-      else
-        wanted_fire[q] = wanted_hold[q];
+      held = (TW+1)'(walk_valid && walk_select[q]) + (TW+1)'(candidate_valid && candidate_select[q]);
+      wanted[q] = unread_any[q] && free_tags[q] > held && !stall;
     end
-    choice_hold = '0;
-    choice_fire = '0;
+    walk_choice = '0;
     for (int w = 0; w < NQ; w++) begin
-      logic [NQ-1:0] taken_hold;
-      logic [NQ-1:0] taken_fire;
-      logic          seen_hold;
-      logic          seen_fire;
-      taken_hold = '0;
-      taken_fire = '0;
-      seen_hold = 1'b0;
-      seen_fire = 1'b0;
+      logic [NQ-1:0] taken;
+      logic          seen;
+      taken = '0;
+      seen = 1'b0;
       for (int offset = 1; offset <= NQ; offset++) begin
-        taken_hold[(w + offset) % NQ] = wanted_hold[(w + offset) % NQ] && !seen_hold;
-        taken_fire[(w + offset) % NQ] = wanted_fire[(w + offset) % NQ] && !seen_fire;
-        seen_hold = seen_hold || wanted_hold[(w + offset) % NQ];
-        seen_fire = seen_fire || wanted_fire[(w + offset) % NQ];
+        taken[(w + offset) % NQ] = wanted[(w + offset) % NQ] && !seen;
+        seen = seen || wanted[(w + offset) % NQ];
       end
-      choice_hold = choice_hold | (walk_select[w] ? taken_hold : '0);
-      choice_fire = choice_fire | (walk_select[w] ? taken_fire : '0);
+      walk_choice = walk_choice | (walk_last[w] ? taken : '0);
     end
-    wanted = walk_fire ? wanted_fire : wanted_hold;
-    walk_choice = walk_fire ? choice_fire : choice_hold;
-    walk_choose = !walk_valid || walk_fire;
-    walk_found = wanted != '0;
-    walk_again = walk_fire && (walk_choice & walk_select) != '0;
+    walk_go = wanted != '0;
   end
 
-  logic [PW-1:0] walk_chosen;
-  logic [3:0]    walk_chosen_queue;
-
+  // A read started with the queue's next packet already counted returns the start of the packet
+  // after that one, two cycles after the choice. If the queue was chosen in between, that is its
+  // first unread packet; otherwise it is the second, the one after the first.
   always_comb begin
-    walk_chosen = '0;
-    walk_chosen_queue = '0;
     for (int q = 0; q < NQ; q++) begin
-      walk_chosen = walk_chosen | (walk_choice[q] ? walk[q] : '0);
-      walk_chosen_queue = walk_chosen_queue | (walk_choice[q] ? 4'(q) : '0);
+      landing[q] = candidate_valid && candidate_select[q] && candidate_chain;
+      in_walk[q] = walk_valid && walk_select[q];
+      first_now[q] = (landing[q] && in_walk[q]) ? fetch_after_next : walk_first[q];
+      second_now[q] = (landing[q] && !in_walk[q]) ? fetch_after_next : walk_second[q];
+      unread_after_none[q] = !unread_any[q] || (!unread_more[q] && walk_go && walk_choice[q]);
+      first_region[q] = unread_more[q] ? REGIONS'(1) << first_now[q][PW-1:OFFSET_WIDTH] : '0;
     end
   end
 
-  // The parked entry is written a cycle after the park, from registers. The walk reads it two
-  // cycles after the park at the earliest, since a park raises the unread count only at its end.
+  logic [3:0]         chosen_queue;
+  logic [PW-1:0]      chosen_first;
+  logic [PW-1:0]      chosen_second;
+  fields_t            chosen_fields;
+  logic [PW:0]        chosen_span;
+  logic               chosen_chain;
+  logic               chosen_late;
+  logic [REGIONS-1:0] chosen_region;
+
+  // A chosen packet with a successor already counted is in the array, and its read returns a
+  // valid start of the packet after next. Without one, its fields come from the newest register.
+  always_comb begin
+    chosen_queue = '0;
+    chosen_first = '0;
+    chosen_second = '0;
+    chosen_fields = '0;
+    chosen_span = '0;
+    chosen_chain = 1'b0;
+    chosen_region = '0;
+    for (int q = 0; q < NQ; q++) begin
+      if (walk_choice[q]) begin
+        chosen_queue = chosen_queue | 4'(q);
+        chosen_first = chosen_first | first_now[q];
+        chosen_second = chosen_second | second_now[q];
+        chosen_fields = chosen_fields | newest[q].fields;
+        chosen_span = chosen_span | region_positions[q];
+        chosen_chain = chosen_chain || unread_more[q];
+        chosen_region = chosen_region | first_region[q];
+      end
+    end
+    // the second is still being read when the same queue was chosen in the cycle before
+    chosen_late = walk_valid && walk_chain && (walk_choice & walk_select) != '0;
+  end
+
+  // a packet that spans the whole range cannot occur, since one position always stays spare
+  assign walk_next_now = walk_next_late ? fetch_after_next : walk_next;
+  assign walk_len = LW'((walk_next_now >= walk_position)
+                        ? {1'b0, walk_next_now} - {1'b0, walk_position}
+                        : {1'b0, walk_next_now} - {1'b0, walk_position} + walk_span);
+
+  // The newest parked packet of each queue waits in a register. The next park of that queue
+  // writes it into the array a cycle later, with the new packet's next position, which is the
+  // start of the packet after next. No write is needed once the walk has taken it.
   logic                     store_valid;
   logic [PW-1:0]            store_position;
   entry_t                   store_entry;
   logic [BUFFER_BLOCKS-1:0] park_select;
+  fields_t                  park_fields;
+  newest_t                  head_newest;
+
+  assign park_fields = '{port: result_port, ovl: result_ovl, row0: head_start.row0, row1: head_start.row1};
+
+  always_comb begin
+    head_newest = '0;
+    for (int q = 0; q < NQ; q++)
+      head_newest = head_newest | (head_select[q] ? newest[q] : '0);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       store_valid <= 1'b0;
     else
-      store_valid <= park;
-    store_position <= head_start.position;
-    store_entry <= park_entry;
+      store_valid <= park && (head_select & ~unread_after_none) != '0;
+    store_position <= head_newest.position;
+    store_entry <= '{fields: head_newest.fields, after_next: head_start.next};
   end
 
   assign park_select = store_valid ? decode_position(store_position) : '0;
@@ -452,49 +512,110 @@ module swp_rx_queue
     assign packet[i] = value;
   end
 
+  // Counts and the first two unread positions of each queue. Once its first is walked, a queue's
+  // second comes from the array read or, with nothing left unread, from its next park. The walk
+  // reads whether a queue has one or more than one unread packet from flags kept beside the count.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NQ; q++) begin
+      logic parks;
+      logic walks;
+      parks = park && head_select[q];
+      walks = walk_go && walk_choice[q];
+      if (!rst_n) begin
+        parked[q] <= '0;
+        unread[q] <= '0;
+        unread_any[q] <= 1'b0;
+        unread_more[q] <= 1'b0;
+      end else begin
+        parked[q] <= step_count(parked[q], parks, candidate_issue && candidate_select[q]);
+        unread[q] <= step_count(unread[q], parks, walks);
+        unread_any[q] <= parks || (walks ? unread_more[q] : unread_any[q]);
+        if (parks)
+          unread_more[q] <= walks ? unread_more[q] : unread_any[q];
+        else
+          unread_more[q] <= walks ? unread[q] > (PW+1)'(2) : unread_more[q];
+      end
+      if (parks && unread_after_none[q]) begin
+        walk_first[q] <= head_start.position;
+        walk_second[q] <= head_start.next;
+      end else begin
+        walk_first[q] <= walks ? second_now[q] : first_now[q];
+        walk_second[q] <= second_now[q];
+      end
+    end
+  end
+
+  for (genvar q = 0; q < NQ; q++) begin : g_newest
+    logic    gated_clk;
+    newest_t value;
+
+    swp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (park && head_select[q]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= '{position: head_start.position, fields: park_fields};
+    end
+
+    assign newest[q] = value;
+  end
+
+  // walk and candidate valid, held while the crossbar is cleared
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_valid <= 1'b0;
-      walk_queue <= '0;
-      walk_select <= NQ'(1);
+      walk_last <= NQ'(1);
       candidate_valid <= 1'b0;
-      for (int q = 0; q < NQ; q++) begin
-        parked[q] <= '0;
-        unread[q] <= '0;
-      end
-    end else begin
-      // the loop copy of the address loads even when nothing is found, where it is not used
-      if (walk_choose)
-        walk_address <= walk_again ? walk_next : walk_chosen;
-      if (walk_choose) begin
-        walk_valid <= walk_found;
-        if (walk_found) begin
-          walk_queue <= walk_chosen_queue;
-          walk_select <= walk_choice;
-          walk_fields_address <= walk_again ? walk_next : walk_chosen;
-        end
-      end
-
-      if (walk_fire) begin
-        candidate_valid <= 1'b1;
-        candidate_queue <= walk_queue;
-        candidate_select <= walk_select;
-        candidate_position <= walk_address;
-        candidate <= walk_entry;
-        candidate_span <= region_positions[walk_queue];
-      end else if (candidate_issue) begin
-        candidate_valid <= 1'b0;
-      end
-
-      for (int q = 0; q < NQ; q++) begin
-        parked[q] <= step_count(parked[q], park && head_select[q], candidate_issue && candidate_select[q]);
-        unread[q] <= step_count(unread[q], park && head_select[q], walk_fire && walk_select[q]);
-        if (walk_fire && walk_select[q])
-          walk[q] <= walk_next;
-        else if (park && head_select[q] && unread[q] == '0)
-          walk[q] <= head_start.position;
-      end
+    end else if (!stall) begin
+      walk_valid <= walk_go;
+      if (walk_go)
+        walk_last <= walk_choice;
+      candidate_valid <= walk_valid;
     end
+  end
+
+  logic walk_clk;
+  logic fetch_clk;
+
+  swp_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_go),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_queue <= chosen_queue;
+    walk_select <= walk_choice;
+    walk_position <= chosen_first;
+    walk_region <= chosen_region;
+    for (int r = 0; r < REGIONS; r++)
+      walk_offset[r] <= chosen_region[r] ? chosen_first[OFFSET_WIDTH-1:0] : '0;
+    walk_chain <= chosen_chain;
+    walk_fields <= chosen_fields;
+    walk_next <= chosen_second;
+    walk_next_late <= chosen_late;
+    walk_span <= chosen_span;
+  end
+
+  swp_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (walk_valid && !stall),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_fields <= array_fields;
+    fetch_after_next <= array_after_next;
+    candidate_queue <= walk_queue;
+    candidate_select <= walk_select;
+    candidate_chain <= walk_chain;
+    candidate_position <= walk_position;
+    candidate_len <= walk_len;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -520,7 +641,7 @@ module swp_rx_queue
 
   always_comb begin
     if (candidate_issue)
-      request_slot = '{position: candidate_position, row0: candidate.row0, row1: candidate.row1, len: candidate_len};
+      request_slot = '{position: candidate_position, row0: fetch_fields.row0, row1: fetch_fields.row1, len: candidate_len};
     else
       request_slot = '{position: head_start.position, row0: head_start.row0, row1: head_start.row1, len: head_len};
   end
@@ -532,8 +653,8 @@ module swp_rx_queue
       xbar_rxreq_valid <= request_fire;
     xbar_rxreq_vl <= queue_vl(request_queue);
     xbar_rxreq_tag <= request_tag;
-    xbar_rxreq_port <= candidate_issue ? candidate.port : result_port;
-    xbar_rxreq_ovl <= candidate_issue ? candidate.ovl : result_ovl;
+    xbar_rxreq_port <= candidate_issue ? fetch_fields.port : result_port;
+    xbar_rxreq_ovl <= candidate_issue ? fetch_fields.ovl : result_ovl;
     xbar_rxreq_len <= request_slot.len;
   end
 
@@ -855,6 +976,11 @@ module swp_rx_queue
     if (rst_n && request_fire)
       assert (free_tags[request_queue] != '0)
         else $error("request without a free tag");
+    for (int q = 0; q < NQ; q++) begin
+      if (rst_n)
+        assert (unread_any[q] == (unread[q] != '0) && unread_more[q] == (unread[q] > (PW+1)'(1)))
+          else $error("unread flags of queue %0d differ from the count", q);
+    end
   end
 
 endmodule

@@ -1,5 +1,6 @@
 // Unit bench of the receive side: PCS traffic under credits, a crossbar that grants in random tag
-// order or after a fixed loop, range changes on wrapped rings, drops, link and crossbar init
+// order or after a fixed loop, parking under held grants, range changes on wrapped rings, drops,
+// link and crossbar init
 
 `timescale 1ns/1ps
 
@@ -7,7 +8,7 @@ module swp_rx_side_tb;
   import swp_pkg::*;
 
   localparam int D = 6;
-  localparam int MAX_PACKETS = 6000;
+  localparam int MAX_PACKETS = 10000;
   localparam int NQ = NUM_QUEUES;
   localparam int DEFAULT_PORT = 61;
   localparam int ALL_QUEUES = (1 << NQ) - 1;
@@ -136,6 +137,7 @@ module swp_rx_side_tb;
   int  seen_overruns = 0;
   int  seen_header_errors = 0;
   int  header_cycle [MAX_PACKETS];
+  int  request_cycle [MAX_PACKETS];
   int  request_latency = -1;
   int  delivered_blocks = 0;
   int  grants_made = 0;
@@ -399,6 +401,7 @@ module swp_rx_side_tb;
           fail($sformatf("tag %0d of VL %0d reused while outstanding", xbar_rxreq_tag, xbar_rxreq_vl));
         outstanding[q][xbar_rxreq_tag] = id;
         granted[q][xbar_rxreq_tag] = 0;
+        request_cycle[id] = cycle;
         if (request_latency < 0 && id == 0)
           request_latency = cycle - header_cycle[id];
         if (fixed_loop) begin
@@ -418,7 +421,7 @@ module swp_rx_side_tb;
       xbar_rxgnt_tag <= TAG_WIDTH'(forced_tag);
       forced_tag = -1;
     end else if (rst_n && fixed_loop) begin
-      if (loop_due.size() != 0 && loop_due[0] <= cycle) begin
+      if (loop_due.size() != 0 && loop_due[0] <= cycle && !hold) begin
         int q;
         int t;
         void'(loop_due.pop_front());
@@ -604,6 +607,39 @@ module swp_rx_side_tb;
     hold = 0;
   end
 
+  // Grants held and released at random, so that several queues run out of tags and park at once.
+  // Some releases are cut short by a crossbar init pulse while the walk is busy.
+  initial begin
+    wait (phase == 6);
+    while (phase == 6) begin
+      hold = 1;
+      repeat (20 + $urandom % 200) @(negedge clk);
+      grant_percent = ($urandom % 2 == 0) ? 100 : 50;
+      hold = 0;
+      repeat (1 + $urandom % 40) @(negedge clk);
+      if ($urandom % 2 == 0) begin
+        hold = 1;
+        repeat (2) @(negedge clk);
+        init_busy = 1;
+        repeat (1 + $urandom % 8) @(negedge clk);
+        init_busy = 0;
+      end
+      hold = 0;
+      repeat ($urandom % 300) @(negedge clk);
+    end
+    hold = 0;
+  end
+
+  // no request is registered while the crossbar is being cleared
+  bit init_at_edge = 0;
+
+  always @(posedge clk)
+    init_at_edge <= init_busy;
+
+  always @(negedge clk)
+    if (rst_n && init_at_edge && xbar_rxreq_valid)
+      fail("request during crossbar init");
+
   // shrink and grow while traffic runs on every VL
   initial begin
     wait (phase == 4);
@@ -648,6 +684,82 @@ module swp_rx_side_tb;
     fixed_loop = 0;
     if (real'(delivered_blocks - start_blocks) / real'(cycle - start) < 0.9)
       fail("line rate not reached");
+  endtask
+
+  // One VL of one-block packets through the crossbar loop, with grants held until its tags have
+  // run out and a backlog has parked. Once grants resume, packets keep arriving every cycle, so
+  // the VL stays in park mode and must be requested once a cycle. When the packets stop, the
+  // backlog must drain at the same rate and the next packet must be requested directly.
+  task automatic run_drain();
+    int first;
+    int last;
+    int window_start;
+    int window_requests;
+    int window_low;
+    int backlog;
+    int drain_start;
+    int drain_parked;
+    int direct_latency;
+    int latency;
+    gap_percent = 0;
+    fixed_loop = 1;
+    hold = 1;
+    first = packet_count;
+    for (int n = 0; n < 90 && credit(0) > 0; n++)
+      send_packet(0, 6, 0);
+    repeat (10) idle();
+    backlog = int'(dut.u_queue.parked[0]);
+    if (dut.u_queue.free_tags[0] != '0 || backlog < 48)
+      fail($sformatf("grants held: %0d free tags and %0d parked, expected none and at least 48",
+                     dut.u_queue.free_tags[0], backlog));
+    hold = 0;
+
+    window_requests = 0;
+    window_low = backlog;
+    fork
+      for (int n = 0; n < 300; n++)
+        send_packet(0, 6, 0);
+      begin
+        repeat (32) @(negedge clk);
+        window_start = requests_seen;
+        repeat (128) begin
+          @(negedge clk);
+          if (int'(dut.u_queue.parked[0]) < window_low)
+            window_low = int'(dut.u_queue.parked[0]);
+        end
+        window_requests = requests_seen - window_start;
+      end
+    join
+    $display("FIGURE rx_park_requests_per_cycle %0.3f", real'(window_requests) / 128.0);
+    if (window_low == 0 || window_requests != 128)
+      fail($sformatf("%0d requests in 128 cycles of park mode, with at least %0d parked", window_requests, window_low));
+
+    // backlog left when the packets stop, counted once the last one has parked
+    last = packet_count - 1;
+    idle();
+    repeat (10) @(negedge clk);
+    drain_start = cycle;
+    drain_parked = int'(dut.u_queue.parked[0]);
+    if (drain_parked < 40)
+      fail($sformatf("only %0d parked when the packets stopped", drain_parked));
+    repeat (32) @(negedge clk);
+    $display("FIGURE rx_park_drain_per_cycle %0.3f", real'(drain_parked - int'(dut.u_queue.parked[0])) / 32.0);
+    if (drain_parked - int'(dut.u_queue.parked[0]) != 32)
+      fail($sformatf("backlog fell by %0d in 32 cycles", drain_parked - int'(dut.u_queue.parked[0])));
+    $display("%0d parked when grants resumed, %0d when the packets stopped", backlog, drain_parked);
+    while (dut.u_queue.parked[0] != '0 && cycle - drain_start < 2000) @(negedge clk);
+    $display("FIGURE rx_park_to_direct_cycles %0d", cycle - header_cycle[last]);
+
+    // the next packet goes straight to its request again
+    direct_latency = request_cycle[first] - header_cycle[first];
+    repeat (20) idle();
+    send_packet(0, 6, 0);
+    repeat (20) idle();
+    latency = request_cycle[packet_count - 1] - header_cycle[packet_count - 1];
+    if (latency != direct_latency)
+      fail($sformatf("request %0d cycles after its header once drained, %0d before the stall", latency, direct_latency));
+    wait_drained(5000);
+    fixed_loop = 0;
   endtask
 
   // largest packets into a range of 100 rows, with held and random grants
@@ -839,6 +951,28 @@ module swp_rx_side_tb;
       phase = 5;
       random_traffic(100, 260, ALL_QUEUES, 0);
       wait_drained(30000);
+    end
+
+    // the walk of parked packets, after the runs above so that their traffic stays as it was
+    if (test == "drain" || test == "all")
+      run_drain();
+
+    // one- and two-block packets on every queue with grants held at random
+    if (test == "parking" || test == "all") begin
+      grant_percent = 60;
+      gap_percent = 0;
+      phase = 6;
+      for (int n = 0; n < 4000; n++) begin
+        int vl;
+        // a data VL with credit left, so that the source keeps every queue busy
+        vl = ($urandom % 16 == 0) ? 15 : $urandom % NUM_VLS;
+        for (int k = 0; k < NUM_VLS && vl != 15 && credit(vl) < 2; k++)
+          vl = (vl + 1) % NUM_VLS;
+        send_packet(vl, ($urandom % 8 == 0) ? 6 + $urandom % 26 : 6 + $urandom % 9, 0);
+      end
+      phase = 5;
+      wait_drained(30000);
+      grant_percent = 100;
     end
 
     repeat (50) @(negedge clk);
