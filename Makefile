@@ -10,26 +10,32 @@ NUM_CORES ?= 8
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 FLOW_VARIANT ?= base
-ORFS = $(MAKE) -C $(FLOW_HOME) \
+ORFS_ANY = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	WORK_HOME=$(BUILD)/flow \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: synth floorplan place report-place layout-image cts route final signoff early check-floorplan ci trial-synth model bench clean-flow
+.PHONY: synth floorplan place report-place layout-image cts route final eco signoff check-targets ir-check targets-cases ci-targets early check-floorplan ci trial-synth model bench clean-flow
+
+# run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
+VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
+$(VIEWS): flow/scripts/macro_views.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $@
 
 # flow stages
-synth:
+synth: $(VIEWS)
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(VIEWS)
 	$(ORFS) floorplan
 
-place:
+place: $(VIEWS)
 	$(ORFS) place
 
 # placed timing at both corners and the worst setup paths
@@ -48,14 +54,27 @@ layout-image:
 	SWP_LEFS="$(IMAGE_LEFS)" SWP_DEF=$(RESULTS)/3_place.def SWP_IMAGE=$(PROJECT)/runs/swp_port_place.png \
 		klayout -zz -r $(PROJECT)/flow/scripts/layout_image.py
 
-cts:
-	$(ORFS) cts
+# Later stages start from the stage before them as it stands, without remaking
+# earlier ones when a file's date moves; redo a stage when its inputs change.
+cts: $(VIEWS)
+	$(ORFS) do-cts
 
-route:
-	$(ORFS) route
+route: $(VIEWS)
+	$(ORFS) do-route
 
-final:
-	$(ORFS) finish
+final: $(VIEWS)
+	$(ORFS) do-finish do-gds
+
+# ECO on the routed database, into a variant of its own, then the final report and GDS
+ECO_VARIANT  = $(FLOW_VARIANT)_eco
+ECO_RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(ECO_VARIANT)
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # IR feed points under the bumps, for signoff's [power] sources
 signoff/swp_port.sources.toml: $(RESULTS)/bumps.csv flow/scripts/power_sources.py
@@ -73,13 +92,29 @@ check-floorplan: place
 	cd $(RESULTS) && openroad -exit -no_init -threads 4 \
 		$(PROJECT)/flow/scripts/check_floorplan.tcl
 
+# targets that sign-off does not measure: SLVT share, outline, utilization, IR at 1.25x
+TARGETS_DB ?= $(RESULTS)/6_final.odb
+ACTIVITY ?=
+ACTIVITY_SCOPE ?= swp_port_tb/dut
+check-targets:
+	tests/targets/run.sh check $(TARGETS_DB)
+
+ir-check:
+	tests/targets/run.sh ir $(TARGETS_DB) --activity "$(ACTIVITY)" --scope $(ACTIVITY_SCOPE)
+
+targets-cases:
+	tests/targets/run.sh cases $(RESULTS)/3_place.odb
+
 # landing checks
-ci: bench early check-floorplan
+ci-targets: place
+	tests/targets/run.sh check $(RESULTS)/3_place.odb
+
+ci: bench early check-floorplan ci-targets
 
 # Synthesis of a copy of the RTL with NUM_VLS set to VLS, for sizing the tile.
 VLS ?= 8
 TRIAL_RTL = $(BUILD)/trial/vls$(VLS)
-trial-synth:
+trial-synth: $(VIEWS)
 	rm -rf $(TRIAL_RTL) && mkdir -p $(TRIAL_RTL)
 	cp rtl/*.sv $(TRIAL_RTL)/
 	sed -i 's/localparam int NUM_VLS = [0-9]*;/localparam int NUM_VLS = $(VLS);/' $(TRIAL_RTL)/swp_pkg.sv

@@ -19,7 +19,13 @@ export SWP_FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 
 # macros
 SWP_MACROS             = fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64
-export ADDITIONAL_LEFS = $(foreach m,$(SWP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+# The table macro's abstract is a run-time copy whose M4 supply stripes stand back from
+# the left-edge pins, which the turned macro otherwise leaves without an access point
+# (flow/scripts/macro_views.py, made by the project Makefile).
+SWP_VIEWS             ?= $(PROJECT_DIR)/build/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(SWP_VIEWS)/fakeram7_2048x39.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(foreach m,$(SWP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -85,6 +91,7 @@ export MAX_ROUTING_LAYER = M7
 # on the routed database; repair at global route takes hours at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SWP_ECO_TNS_PERCENT = 100
 
 # The stock metric reports take minutes a stage at this size; report-place gives the figures.
 export SKIP_REPORT_METRICS = 1

@@ -21,6 +21,7 @@ swp_hold_slvt_share
 
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

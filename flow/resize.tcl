@@ -8,3 +8,6 @@ repair_timing_helper -setup -skip_last_gasp -repair_tns 10
 
 source $::env(SWP_FLOW_SCRIPTS)/vt_share.tcl
 swp_hold_slvt_share
+
+# repair buffers join the supply nets
+global_connect

@@ -11,3 +11,6 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 005b,2026-12-20,431413c,global_place,-423.6,-57913.4,,0.19,,,"GPL-0324 divergence again; repair_design done"
 005c,2026-12-20,431413c,place,-135.0,-14961.1,-12.8,0.19,,42627,"core 636.0 x 126.9 um, 53% placed, SLVT 6.7%, worst ahb_hrdata and the receive tag walk"
 006,2026-12-20,46b2f0d,place,-140.3,-40673.9,-10.2,,,42639,"CI dry run on a clean clone, 88.6 min in all; core 635.7 x 126.9 um, SLVT 5.2%, worst ahb_hrdata, the tag walk and ahb_hwdata to the counter adder"
+007a,2026-12-20,a71a966+f11c922,cts,-102.6,-8330.4,-76.9,,,,"run a: macro clock pins on the register tree, SDC re-read, setup repair on the worst 20%, 18767 hold buffers, 188432 cells; gated and free branches 140 ps apart (007_first_clock_tree.rst)"
+007b,2026-12-20,a71a966+f11c922,global_route,,,,,,,"DRT-0073: no access point for rd_out[0] of both turned table macros; run-time abstract copy made for the next run"
+008,2026-12-20,0337b08,place,-7.4,-108.8,-9.8,,,42484,"run b: registered AHB reads, pipelined receive walk, registered mbist_busy; 152150 cells, 53%, SLVT 3.6%; worst setup on the flow-only scan_en tree, worst functional path +6.8 ps (008_placement_within_target.rst)"
