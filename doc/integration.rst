@@ -10,8 +10,9 @@ notes say what the tile expects of the chip around it and what the tile
 delivers. The ports and their rules are in the interface specification, and
 the sizes are derived in the specification.
 
-The RTL has been synthesized but not yet placed, so the outline below is an
-estimate and no hand-off view has been built.
+The tile has been placed and has had a clock tree built, but it is not yet
+routed, so the outline below is final only at RTL freeze and no hand-off view
+has been built.
 
 
 Outline and pins
@@ -127,6 +128,21 @@ requirement of 3% at 1.25 times that power. The package and the chip's own
 grid above M9 need their own share of the chip's drop budget, because the
 drops add. The estimated peak-workload power is 69 mW per tile, and the
 sign-off power run replaces it.
+
+
+Memory abstracts
+================
+
+The two forwarding-table macros stand turned by 90 degrees, because at
+166.6 um they are taller than the core. The kit's abstract of
+``fakeram7_2048x39`` covers M1 to M4 with its obstruction up to the pin edge
+and runs an M4 supply stripe to within 24 nm of ``rd_out[0]``, and with the
+macro turned the router finds no access point for that pin. The flow therefore
+reads a copy of the abstract, made at run time by
+``flow/scripts/macro_views.py``, in which the obstruction stands 0.1 um back
+from the pin edge and the supply stripes beside pins start 0.5 um in. The
+memory that replaces this model must keep the same strip along its pin edge
+free on M1 to M4, or the table macros must be placed again.
 
 
 Test

@@ -18,9 +18,12 @@ gds = "build/flow/results/asap7/swp_port/$variant/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# the layout uses a run-time copy of the table abstract with a pin-access strip
+# (flow/scripts/macro_views.py, made by make)
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]
+lef = "build/views/fakeram7_2048x39.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
