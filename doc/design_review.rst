@@ -7,7 +7,8 @@ through it. Rows R1 to R8 come from the first review and were fixed in the plan
 before design work started. Rows R9 to R14 come from a second review of the
 plan. Rows R15 to R22 were found while the specification was written from the
 plan, and R23 by the first RTL and the buffer model, which changed the
-architecture of the receive buffer and went through the same review.
+architecture of the receive buffer and went through the same review. R24 was
+found by the receive unit bench.
 
 Bench runs are named by their ``+test`` argument. Unit runs are those of the
 receive, transmit and control unit benches, named by bench and test. Murphi
@@ -250,6 +251,21 @@ runs are named as in the specification's section on protocol models, with
      - ``swp_rx_buffer``, ``swp_rx_buffer_nofifo``,
        ``swp_rx_buffer_fault3``. Unit ``rx_side`` mix with seeds 1 to 5 and
        all. Bench ``rxstress``.
+   * - R24
+     - A range change of an empty VL armed while a header of that VL sat in
+       the ingress input register. The armed cycle holds the admit limit at
+       zero, so the header met a zero limit at its accept in the next cycle
+       and the packet was dropped as a credit overrun, although the partner
+       had sent it within the frozen FCCL. The accept term in the arm
+       condition only covered a header one stage later.
+     - high
+     - A block counts as arriving from the edge that registers its header.
+       Per-VL flags, registered beside the input and parse registers, hold
+       the arm while a header of the VL is in either stage.
+     - Unit ``rx_side`` regions with the default seed and seeds 8, 14, 26
+       and 37, each ending with headers from two cycles before to two cycles
+       after a range write. Bench ``rxstress`` (an idle VL moved with one
+       packet at each offset after the write).
 
 The floorplan was also checked by count. The 2,445 signal pins at
 ``NUM_VLS`` = 4 leave at least five M5 tracks per pin in the transmit zone,

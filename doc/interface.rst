@@ -566,8 +566,12 @@ VL15       248 to 255      7 blocks
 
 A write that changes a range makes the change pending. It applies in the first
 cycle in which the queue holds no stored or arriving block and (FCCL - ABR)
-modulo 4096 is at most the new row count less one. The ring pointers restart
-at the new first row, and FCCL moves on from then. A shrink therefore waits
+modulo 4096 is at most the new row count less one. A packet is arriving from
+the edge that registers its header from ``pcs_rx_`` until its last block is
+stored, whether or not it is accepted. A header on the pins in the cycle in
+which these conditions are met, or later, is admitted against the new range,
+so a packet within FCCL is never dropped by a range change. The ring pointers
+restart at the new first row, and FCCL moves on from then. A shrink therefore waits
 until the partner has spent the credit it holds. A second write while a
 change is pending replaces the pending range, and a write of the range in
 force changes nothing. The queue's ``STATUS`` bit is high from the fourth cycle

@@ -242,6 +242,15 @@ empty moment, and a shrink also waits for the partner to spend credit that was
 already advertised, because credit cannot be withdrawn except by a link
 retrain.
 
+A block is arriving from the edge that registers its packet's header from the
+pins until it is written into a ring, whether or not the packet is accepted.
+The arm cycle before a change holds the queue's admit limit at zero, so a
+header in the input register at that moment would meet a zero limit at its
+accept and be dropped within its credit. Per-queue flags of the headers in the
+input and parse registers therefore hold the arm, and a header that reaches
+the input register later is admitted against the new range, which the credit
+check has already made large enough.
+
 Requests, grants and the receive loop
 -------------------------------------
 

@@ -25,6 +25,9 @@ module swp_rx_buffer
   output logic [NUM_QUEUES*8-1:0]             admit_limit,
   output logic [NUM_QUEUES*POSITION_WIDTH-1:0] release_base,
 
+  // header of each queue in the ingress stages before its accept
+  input  logic [NUM_QUEUES-1:0]               arriving,
+
   // packet accepted by ingress in this cycle
   input  logic                                accept_valid,
   input  logic [3:0]                          accept_queue,
@@ -452,17 +455,17 @@ module swp_rx_buffer
     end
   end
 
-  // A range change is armed in the cycle where the queue is empty and idle with no accept or
-  // write, and applies in the next. The armed cycle holds the admit limit at zero, so no accept
-  // can meet the change, and the late accept drives a single flop instead of the ring state.
+  // A range change is armed in the cycle where the queue is empty and idle, with no header of it
+  // in the ingress input or parse stage and no write, and applies in the next. The armed cycle
+  // holds the admit limit at zero, so no accept can meet the change. The input stage counts too,
+  // because a header there would meet that zero limit and be refused within its credit.
   logic [NQ-1:0] apply_armed;
   logic [NQ-1:0] arm;
 
   always_comb begin
     for (int q = 0; q < NQ; q++) begin
       arm[q] = region_pending[q] && config_differs[q] && credit_fits[q] && ring_empty[q]
-               && !queue_busy[q] && !reader_holds[q]
-               && !(accept_valid && accept_queue == 4'(q))
+               && !queue_busy[q] && !reader_holds[q] && !arriving[q]
                && !(write_valid && write_queue == 4'(q));
       apply[q] = apply_armed[q] && region_pending[q] && config_differs[q] && credit_fits[q];
     end

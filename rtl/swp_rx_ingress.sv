@@ -39,6 +39,9 @@ module swp_rx_ingress
   // blocks each queue may still admit, one cycle old
   input  logic [NUM_QUEUES*8-1:0]             admit_limit,
 
+  // header of each queue in the input or parse stage
+  output logic [NUM_QUEUES-1:0]               arriving,
+
   // accept, in the cycle of the decision
   output logic                                accept_valid,
   output logic [3:0]                          accept_queue,
@@ -98,6 +101,24 @@ module swp_rx_ingress
     in_bytes <= pcs_rx_bytes;
     in_err <= pcs_rx_err;
   end
+
+  // A range change must not arm while a header of its queue is still ahead of its accept, because
+  // the arm clears the limit that the accept reads. The flags are registers to keep the arm short.
+  logic [NUM_QUEUES-1:0]  in_arriving;
+  logic [NUM_QUEUES-1:0]  parse_arriving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_arriving <= '0;
+      parse_arriving <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++)
+        in_arriving[q] <= pcs_rx_valid && pcs_rx_sop && pcs_rx_data[BLOCK_BITS-1 -: 4] == ((q == NUM_VLS) ? 4'd15 : 4'(q));
+      parse_arriving <= in_arriving;
+    end
+  end
+
+  assign arriving = in_arriving | parse_arriving;
 
   assign header_valid = in_valid && in_sop;
   assign header_dlid = in_data[BLOCK_BITS-17 -: 16];

@@ -121,6 +121,7 @@ module swp_rx_side
   logic                   check_bad;
 
   // buffer and queue
+  logic [NQ-1:0]                arriving;
   logic [NQ*8-1:0]              admit_limit;
   logic [NQ*POSITION_WIDTH-1:0] release_base;
   logic [NQ-1:0]                credit_fits;
@@ -180,6 +181,7 @@ module swp_rx_side
     .crc_out_valid     (crc_out_valid),
     .crc_out           (crc_out),
     .admit_limit       (admit_limit),
+    .arriving          (arriving),
     .accept_valid      (accept_valid),
     .accept_queue      (accept_queue),
     .accept_len        (accept_len),
@@ -269,6 +271,7 @@ module swp_rx_side
     .active_last      (active_last),
     .admit_limit      (admit_limit),
     .release_base     (release_base),
+    .arriving         (arriving),
     .accept_valid     (accept_valid),
     .accept_queue     (accept_queue),
     .accept_len       (accept_len),

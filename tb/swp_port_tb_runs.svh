@@ -1328,6 +1328,21 @@
     join
     wait_quiet(2000, "drain");
     check_region_capacity(0);
+
+    // Idle VL2 moves to the rows VL0 gave up and back, with one packet sent a few cycles after
+    // each write. One of the offsets puts its header in the input register in the cycle where
+    // the move is taken, and the packet must still be stored.
+    for (int k = 0; k < 12; k++) begin
+      fork
+        region_change(2, (k % 2 == 0) ? 14 : 56, (k % 2 == 0) ? 41 : 83, 0, 0);
+        begin
+          wait_cycles(k);
+          void'(rx_packet(2, 1, 1));
+        end
+      join
+      wait_quiet(1000, "drain");
+    end
+    check_region_capacity(2);
   endtask
 
   // ---------------------------------------------------------------

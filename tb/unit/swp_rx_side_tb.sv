@@ -567,6 +567,33 @@ module swp_rx_side_tb;
       $display("queue %0d range %0d..%0d in force after %0d cycles", q, first, last, cycle - start);
   endtask
 
+  // A header of an idle queue reaches the pins `shift` cycles after the write of a range of the
+  // same size, so the credit fits at once. With a shift of 0 the header sits in the input register
+  // in the cycle where the change would arm; the packet is within credit and must be stored.
+  task automatic header_meets_change(int q, int first, int last, int shift);
+    int waited;
+    wait_drained(3000);
+    repeat (4) @(negedge clk);
+    fork
+      begin
+        repeat ((shift < 0) ? 0 : shift) @(negedge clk);
+        send_packet(q, 20, 0);
+      end
+      begin
+        repeat ((shift < 0) ? 1 - shift : 1) @(negedge clk);
+        region_first[q] = 8'(first);
+        region_last[q] = 8'(last);
+      end
+    join
+    waited = 0;
+    while ((region_pending[q] || region_first[q] != dut.u_buffer.first_row[q]) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (region_pending[q])
+      fail($sformatf("queue %0d change with a header %0d cycles after it never applied", q, shift));
+  endtask
+
   task automatic wait_drained(int limit);
     int start;
     idle();
@@ -951,6 +978,15 @@ module swp_rx_side_tb;
       phase = 5;
       random_traffic(100, 260, ALL_QUEUES, 0);
       wait_drained(30000);
+
+      // VL3 moves to the rows that VL0 gave up and back, a header around each write
+      grant_percent = 100;
+      gap_percent = 0;
+      for (int shift = -2; shift <= 2; shift++) begin
+        header_meets_change(3, 80, 98, shift);
+        header_meets_change(3, 138, 156, shift);
+      end
+      wait_drained(3000);
     end
 
     // the walk of parked packets, after the runs above so that their traffic stays as it was
