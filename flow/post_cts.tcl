@@ -9,6 +9,10 @@ source $::env(SWP_FLOW_SDC)
 source [file join $::env(SWP_CONSTRAINTS) swp_port_derates.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# early gated branches brought in line with the free flops
+source $::env(SWP_FLOW_SCRIPTS)/clock_balance.tcl
+swp::balance_gated_branches BUFx4_ASAP7_75t_L 20
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
