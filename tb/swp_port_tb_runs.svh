@@ -584,6 +584,30 @@
     reg_read(count_address(1, 2), final_value);
     check(results[2] + (final_value - 32'd5000) inside {[32'd298 : 32'd300]}, "counter_write_while_counting",
           $sformatf("tx packets: %0d read, 5000 written, %0d after, 300 events", results[2], final_value));
+
+    // Full-word writes of the VL15 rx blocks counter every cycle while VL15 packets
+    // leave. A write touches only its own counter, so the tx packets counter of the
+    // same queue keeps every event and the written counter ends at the last value.
+    begin
+      logic [31:0] tx_before;
+      longint sent_before;
+      longint sent_during;
+      reg_read(count_address(VL15_INDEX, 2), tx_before);
+      sent_before = tx_packets[VL15_INDEX];
+      tx_packets_on(VL15_INDEX, 1, 1, 40);
+      wait_cycles(30);
+      list.delete();
+      for (int i = 0; i < 64; i++)
+        list.push_back('{1, count_address(VL15_INDEX, 1), 3'd2, 32'h0F00_0000 + 32'(i), 2'b10, 3'd0});
+      sent_during = tx_packets[VL15_INDEX];
+      ahb_transfers(list, results, errors);
+      sent_during = tx_packets[VL15_INDEX] - sent_during;
+      wait_quiet(2000, "drain");
+      check(sent_during > 0, "counter_write_while_counting", "no VL15 packet left during the counter writes");
+      expect_read(count_address(VL15_INDEX, 1), 32'h0F00_003F, "counter_write_while_counting");
+      expect_read(count_address(VL15_INDEX, 2), tx_before + 32'(tx_packets[VL15_INDEX] - sent_before),
+                  "counter_write_while_counting");
+    end
     sync_counter_model();
 
     // map write against lookups of the same row
@@ -1027,6 +1051,35 @@
     rx_grant_mode = 0;
   endtask
 
+  // VL15 packets arriving while waiting VL0 packets are requested as tags free up.
+  // A VL15 packet whose lookup ends in the cycle of such a request has to wait, and
+  // the VL15 packets behind it wait too, so that requests alternate between the two
+  // VLs. Three rounds move the VL15 ring on by seven blocks each, so that the
+  // waiting packets end at different places in the ring. Every request must carry
+  // its own packet's length.
+  task automatic run_vl15_behind_walk();
+    int waiting = 24;
+    swp_packet vl15_packets[$];
+    bit delivered;
+    for (int round = 0; round < 3; round++) begin
+      rx_grant_enable = 0;
+      for (int i = 0; i < RX_TAGS + waiting; i++)
+        void'(rx_packet(0, 1, 1));
+      wait_quiet_send(1000);
+      wait_cycles(40);
+      rx_grant_enable = 1;
+      wait_cycles(2 * round);
+      for (int i = 0; i < region_credit(VL15_INDEX); i++)
+        vl15_packets.push_back(rx_packet(15, 1, 1));
+      wait_quiet(2000, "drain");
+    end
+    delivered = 1;
+    foreach (vl15_packets[i])
+      if (vl15_packets[i].t_first < 0)
+        delivered = 0;
+    check(delivered, "rx_vl15_behind_walk", "a VL15 packet sent behind waiting VL0 packets never left");
+  endtask
+
   task automatic run_rxstress();
     swp_packet p;
     swp_packet first;
@@ -1048,6 +1101,7 @@
     require("rx_bad");
     require("rx_tag_limit");
     require("rx_tag_grants");
+    require("rx_vl15_behind_walk");
     cycle_limit = 30000;
     bring_up(LAYOUT_RESET);
 
@@ -1124,6 +1178,7 @@
     rx_grant_enable = 1;
     wait_quiet(3000, "drain");
     partner_per_vl = 0;
+    run_vl15_behind_walk();
     run_tag_grants();
 
     // grants out of request order, one input VL toward two outputs
