@@ -8,7 +8,8 @@ before design work started. Rows R9 to R14 come from a second review of the
 plan. Rows R15 to R22 were found while the specification was written from the
 plan, and R23 by the first RTL and the buffer model, which changed the
 architecture of the receive buffer and went through the same review. R24 was
-found by the receive unit bench.
+found by the receive unit bench, R25 by the sign-off crossings check on the
+placed tile, and R26 and R27 by the first clock tree and routing runs.
 
 Bench runs are named by their ``+test`` argument. Unit runs are those of the
 receive, transmit and control unit benches, named by bench and test. Murphi
@@ -266,6 +267,39 @@ runs are named as in the specification's section on protocol models, with
        and 37, each ending with headers from two cycles before to two cycles
        after a range write. Bench ``rxstress`` (an idle VL moved with one
        packet at each offset after the write).
+   * - R25
+     - The BIST engine's busy flag reached the TAP's synchronizer as
+       ``running || draining``. As ``running`` falls and ``draining`` rises
+       on one edge the gate can glitch low, and the TAP may sample a busy
+       engine as idle with done still low.
+     - medium
+     - ``mbist_busy`` is a register of its own with the same value, so one
+       flip-flop feeds the synchronizer.
+     - Sign-off crossings on the placed tile (the scheme of the crossing
+       was ambiguous before). Bench ``mbist``.
+   * - R26
+     - The tree builder balances the clock gates' clock pins, not the flops
+       behind them, against the free flops. After the first tree the gated
+       branches' mean arrival ranged from 533 to 644 ps against 561 to
+       628 ps for the free flops at SS, which cost 18,767 hold buffers and
+       left 3,758 hold misses up to 77 ps.
+     - high
+     - Partly fixed. After the tree, each early gated branch gets buffers in
+       front of its gate (``flow/scripts/clock_balance.tcl``), which raised
+       the earliest branch to 575 ps on a copy. Late branches are still
+       left.
+     - Runs 007 and 009.
+   * - R27
+     - The forwarding-table macros stand turned, so their M4 pins lie on a
+       horizontal edge. The kit's abstract covers M1 to M4 up to that edge
+       and ends a supply stripe 24 nm from ``rd_out[0]``, and the router
+       finds no access point for that pin.
+     - high
+     - The flow reads a run-time copy of the abstract with a 0.1 um strip
+       free of obstruction along the pin edge and the stripes beside pins
+       starting 0.5 um in. The integration notes ask the same of the real
+       memory.
+     - Run 007 (the failure) and run 009 (pin access on the copy).
 
 The floorplan was also checked by count. The 2,445 signal pins at
 ``NUM_VLS`` = 4 leave at least five M5 tracks per pin in the transmit zone,

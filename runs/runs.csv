@@ -14,3 +14,6 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 007a,2026-12-20,a71a966+f11c922,cts,-102.6,-8330.4,-76.9,,,,"run a: macro clock pins on the register tree, SDC re-read, setup repair on the worst 20%, 18767 hold buffers, 188432 cells; gated and free branches 140 ps apart (007_first_clock_tree.rst)"
 007b,2026-12-20,a71a966+f11c922,global_route,,,,,,,"DRT-0073: no access point for rd_out[0] of both turned table macros; run-time abstract copy made for the next run"
 008,2026-12-20,0337b08,place,-7.4,-108.8,-9.8,,,42484,"run b: registered AHB reads, pipelined receive walk, registered mbist_busy; 152150 cells, 53%, SLVT 3.6%; worst setup on the flow-only scan_en tree, worst functional path +6.8 ps (008_placement_within_target.rst)"
+009a,2026-12-20,0337b08+0a85660,place,-7.4,-108.8,-9.8,,,42484,"run c: run b's netlist with the table abstract copy; placement equal to run b"
+009b,2026-12-20,0337b08+0a85660,cts,-19.5,-207.6,-99.7,,,,"783 gate balance buffers, 23225 hold buffers, 187568 cells, SLVT 3.9%; 4747 hold endpoints left (009_clock_tree_balanced.rst)"
+009c,2026-12-20,0337b08+0a85660,global_route,,,,,,,"pin access complete on the abstract copy (109720 groups, 35 min, no DRT-0073); overflow after the first pass, extra iterations still running when recorded"
