@@ -85,7 +85,10 @@ eco:
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
-	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+	$(if $(SWP_ECO_SPEF_DIR),,$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_extract \
+		SWP_ECO_STEP=extract run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl)
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco \
+		$(if $(SWP_ECO_SPEF_DIR),SWP_ECO_SPEF_DIR=$(abspath $(SWP_ECO_SPEF_DIR))) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
 	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # IR feed points under the bumps, for signoff's [power] sources

@@ -4,15 +4,23 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 proc swp_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
 }
+
+# Extraction rewrites every routed wire in the database in its own order, and detailed_route
+# then breaks nets that it takes over as routed (DRT-0206 on nets the ECO never touched).
+# The start database is therefore extracted in a session of its own, which ends here.
+if {[env_var_equals SWP_ECO_STEP extract]} {
+  swp_extract 6_eco_before
+  exit
+}
+
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 proc swp_timing {label} {
   puts "swp eco $label:"
@@ -22,8 +30,31 @@ proc swp_timing {label} {
   report_tns -min -digits 1
 }
 
-# timing on extracted wires
-swp_extract 6_eco_before
+# Extracted parasitics for the repair: sign-off's for each corner when SWP_ECO_SPEF_DIR
+# is set, otherwise this stage's own extraction. They cannot be mixed with estimates
+# (EST-0104), so the nets that the repair creates are timed without wires until
+# the final extraction.
+if {[env_var_exists_and_non_empty SWP_ECO_SPEF_DIR]} {
+  set corner_files {slow SS WC SS fast FF BC FF typ TT TC TT}
+  set corners [expr {[env_var_exists_and_non_empty CORNERS] ? $::env(CORNERS) : $::env(CORNER)}]
+  foreach corner $corners {
+    set spef $::env(SWP_ECO_SPEF_DIR)/$corner.spef
+    if {![file exists $spef] && [dict exists $corner_files $corner]} {
+      set spef $::env(SWP_ECO_SPEF_DIR)/[dict get $corner_files $corner].spef
+    }
+    if {![file exists $spef]} {
+      error "swp eco: no parasitics for corner $corner in $::env(SWP_ECO_SPEF_DIR)"
+    }
+    puts "swp eco: corner $corner parasitics from $spef"
+    if {[env_var_exists_and_non_empty CORNERS]} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+} else {
+  read_spef $::env(RESULTS_DIR)/6_eco_before.spef
+}
 swp_timing before
 
 # Each net's pins and their cells' places and orientations, so that the nets that the repair touches
@@ -58,16 +89,13 @@ set places_before [swp_inst_places]
 
 global_route -start_incremental
 
-# A database read from disk has no global routes in memory, and the resizer cannot follow
-# the nets that it changes along them (RSZ-0074; read_guides gives no parasitics, GRT-0008).
-# It repairs on placement estimates; the routed result is extracted and reported at the end.
-estimate_parasitics -placement
-
 # setup on the worst endpoints, then hold at the written margin
-# Setup moves that keep the nets' topology (sizing, flavour, pin swaps): rebuffering would
-# follow global routes (RSZ-0074 on a routed database).
+# Setup is repaired by sizing alone. A database read from disk has no global routes in memory,
+# so rebuffering cannot follow them (RSZ-0074). Pin swaps are left out because each trial
+# reconnects pins, and that drops the routed wires of both nets even when the swap is undone.
 repair_timing -setup -skip_last_gasp -repair_tns $::env(SWP_ECO_TNS_PERCENT) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -verbose
 # hold may use the HB delay cells, as after the tree (flow/post_cts.tcl)
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
@@ -112,19 +140,42 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "swp eco: $rerouted nets to reroute"
+puts "swp eco: $rerouted nets changed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Nets without wires are the ones detailed_route routes; it keeps the others as they are.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "swp eco: $unrouted nets to route"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "swp eco: $violations routing violations"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+if {![design_is_routed -verbose]} {
+  error "swp eco: the design is not fully routed"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
+# The database is written, so extraction may now reorder its wires.
 swp_extract 6_eco_after
+read_spef $::env(RESULTS_DIR)/6_eco_after.spef
 swp_timing after
+
+# A database that the router left with violations is still written, so that its
+# figures can be read and a later round can start from it; the stage fails.
+if {$violations > 0} {
+  error "swp eco: detailed_route left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
