@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts route final eco signoff check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts route route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -74,6 +74,13 @@ cts: $(VIEWS)
 route: $(VIEWS)
 	$(ORFS) do-route
 
+# The route stage ends after the router's first pass (flow/config.mk); the repair
+# passes continue from its database, which is kept as 5_2_route_first.odb.
+route-repair: $(VIEWS)
+	test -f $(RESULTS)/5_2_route_first.odb || cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_first.odb
+	$(ORFS) RUN_LOG_NAME_STEM=5_2_route_repair run RUN_SCRIPT=$(PROJECT)/flow/route_repair.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
 final: $(VIEWS)
 	$(ORFS) do-finish do-gds
 
@@ -98,6 +105,10 @@ signoff/swp_port.sources.toml: $(RESULTS)/bumps.csv flow/scripts/power_sources.p
 # the full sign-off on the final database
 signoff: signoff/swp_port.sources.toml
 	signoff run $(SIGNOFF) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out build/signoff_full
+
+# worst setup and hold path of each mode and corner from the full sign-off, for the run records
+path-excerpts:
+	python3 flow/scripts/path_excerpts.py build/signoff_full runs/paths "run $(FLOW_VARIANT)"
 
 # checks on the placed design
 early: place

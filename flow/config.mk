@@ -93,6 +93,15 @@ export MAX_ROUTING_LAYER = M7
 # on the routed database; repair at global route takes hours at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Detailed routing in two steps, each saving a database. The route stage makes the
+# router's first pass only: its second and third passes rip up and reroute every net
+# as the first does (about two hours each at 12 threads here, and 40 GB). The repair
+# passes continue from 5_2_route.odb (make route-repair), where the router takes the
+# existing wires as its start and goes straight to the violations.
+export DETAILED_ROUTE_END_ITERATION = 0
+# Antennas are repaired after global routing; the platform has no diode cell, and a
+# repair after detailed routing would route the whole tile again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SWP_ECO_TNS_PERCENT = 100
 
 # The stock metric reports take minutes a stage at this size; report-place gives the figures.
