@@ -2,6 +2,8 @@
 
 include = ["signoff/swp_port.limits.toml", "signoff/swp_port.sources.toml"]
 design = "design.json"
+# 176,000 instances: each tool's time-out is doubled
+patience = 2
 
 # the flow variant whose results are judged (make FLOW_VARIANT=...), and its last stage
 [vars]

@@ -2,8 +2,8 @@
 """Worst-path excerpts from a sign-off run, for the run records.
 
 Reads OUT/timing/MODE/CORNER/setup.rpt and hold.rpt, which signoff writes with
-report_checks (five paths per group, full clock expanded), and writes the first
-path of each, up to and including its slack line, to DEST/MODE_CORNER_KIND.txt,
+report_checks (five paths per group, full clock expanded), and writes the path with the
+least slack of each, up to and including its slack line, to DEST/MODE_CORNER_KIND.txt,
 with a header naming the source.
 
     path_excerpts.py SIGNOFF_OUT DEST LABEL
@@ -15,15 +15,20 @@ import pathlib
 import sys
 
 
-def first_path(text):
+def worst_path(text):
+    """The path with the least slack among all path groups of a report."""
     lines = text.splitlines()
-    start = next((i for i, l in enumerate(lines) if l.startswith("Startpoint:")), None)
-    if start is None:
-        return None
-    for j in range(start, len(lines)):
-        if "slack (" in lines[j]:
-            return "\n".join(lines[start:j + 1]) + "\n"
-    return None
+    starts = [i for i, l in enumerate(lines) if l.startswith("Startpoint:")]
+    worst = None
+    for n, start in enumerate(starts):
+        stop = starts[n + 1] if n + 1 < len(starts) else len(lines)
+        for j in range(start, stop):
+            if "slack (" in lines[j]:
+                slack = float(lines[j].split()[0])
+                if worst is None or slack < worst[0]:
+                    worst = (slack, "\n".join(lines[start:j + 1]) + "\n")
+                break
+    return worst
 
 
 def main():
@@ -46,13 +51,13 @@ def main():
                 if not report.is_file():
                     failed.append(f"{mode.name}/{corner.name}: no {kind}.rpt")
                     continue
-                path = first_path(report.read_text())
-                if path is None:
+                worst = worst_path(report.read_text())
+                if worst is None:
                     failed.append(f"{mode.name}/{corner.name}: no path with a slack line in {kind}.rpt")
                     continue
                 name = dest / f"{mode.name}_{corner.name}_{kind}.txt"
                 name.write_text(f"# {label}: worst {kind} path, mode {mode.name}, corner {corner.name}\n"
-                                f"# first path of signoff's timing/{mode.name}/{corner.name}/{kind}.rpt\n\n" + path)
+                                f"# least slack of the paths in signoff's timing/{mode.name}/{corner.name}/{kind}.rpt\n\n" + worst[1])
                 print(f"path_excerpts: {name}")
     if failed:
         sys.exit("path_excerpts: " + "; ".join(failed))

@@ -10,54 +10,59 @@ sends packets under a VL arbiter gated by the link partner's credits.
 Configuration and counters sit behind AHB-Lite; memory BIST runs through an
 IEEE 1149.1 TAP.
 
-![placed tile](runs/swp_port_place.png)
+![routed tile](runs/swp_port_routed.png)
 
-The picture is the placement of run 008 (commit 0337b08). The global-route
-congestion map of run 012 (current RTL) is `runs/swp_port_congestion.png`.
+The picture is the GDS of run e (`make routed-image`), routed by the
+router's first pass. The global-route congestion map of run e is
+`runs/swp_port_congestion.png`; the placement of run 008 is
+`runs/swp_port_place.png`.
 
-The tile is not signed off and has not been routed to the end. The current
-RTL is placed within the setup target and has its clock tree with setup and
-hold within 23 ps before routing (run 015); it routes globally with no
-overflow (run 012); detailed routing of the full tile has not finished on
-this machine (run 010, see below).
+The tile is not signed off. The current RTL has gone through the whole flow
+once (run e, runs 015 and 017): clock tree, global routing with no overflow,
+the detailed router's first pass, fill, GDS and the hand-off netlist
+(`6_final.v`), and the full `signoff run` in `func`, `shift` and `mbist`.
+The router's first pass leaves 75,106 violations, which its repair passes
+have not yet worked on, so routing, DRC and LVS fail; setup misses by tens of
+picoseconds after routing. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
 Each row names the run and commit that gave its figure. Figures that rest on
-the macros' typical-only timing views are estimates. Runs c, d and e are flow
-variants; run c's netlist is from the RTL of commit 0337b08, runs d's and
-e's from the current RTL (unchanged since fbc4028).
+the macros' typical-only timing views and stated macro powers are estimates.
+Runs c, d and e are flow variants; run c's netlist is from the RTL of commit
+0337b08, runs d's and e's from the current RTL (unchanged since fbc4028).
+"Full sign-off" is `make signoff FLOW_VARIANT=e` (`signoff run`, 12 jobs) on
+run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fabric clock, setup at SS after placement | 900 MHz, WNS no worse than -55 ps (placed) | WNS +6.6 ps, TNS 0 (run d: -5.6 ps) | run 015 (e), RTL fbc4028, flow d3ff2ce |
-| setup and hold after the clock tree | no violation at SS and FF | setup -22.5 ps, TNS -0.3 ns; hold -7.3 ps, TNS -20 ps, with 6,064 HB cells (estimated wires, before routing) | run 015 (e), RTL fbc4028, flow d3ff2ce |
-| global routing | no overflow | none; 22.0% of the track supply used, 1.62 m of wire | run 012 (d) |
-| detailed routing, GDS | routed with no violation | not finished: run c's first pass was killed at 50% by the machine's memory (38.7 GB) | run 010 (c) |
-| one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | bench `+test=workload`, commit 4af4030 |
-| one forwarding decision a cycle | 1.0 | 1.0 | bench `+test=workload`, commit 4af4030 |
-| arbiter grants every cycle | 1.0 grants a cycle | 1.0 | bench `+test=arb`, commit 4af4030 |
-| header to crossbar request | at most 8 cycles | 6 | bench `+test=latency`, commit 4af4030 |
-| size | about 48,000 instances planned; 144,000 logic cells at most (1.5 x 96,000) | 153,944 synthesised cells in all (141,453 logic cells and 34,855 registers on the same RTL in run 008) | run 012 (d); `signoff --only size` on run 008, commit 0337b08 |
-| SLVT share | at most 28% of cells | 4.7% after the tree | run 015 (e) |
-| outline | about 5:1 at 52% utilization | core 636.6 x 126.9 um (5.0:1), die 640.6 x 131.3 um (0.0841 mm2), 52.5% at the floorplan by `make check-targets` | run 015 (e) |
-| static IR drop | 2.4% at the workload's power (3% at 1.25 times) | VDD 11.57% (14.46% at 1.25 x), VSS 1.78%, on run c's tree with estimated wires, from a rail defect since fixed in the flow (R28); not run on a routed tile | run 013 (c) |
-| gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all ten runs pass on the synthesised netlist from seeds 1 to 3 and all ones; no final netlist yet | `signoff --only gatesim` on run d, commit 4af4030 |
-| scan shift through every chain | every flop shifts | 17 chains, 34,861 flops, 69,722 flop checks, 0 errors on run d's clock-tree netlist (34,851 flops on run c's); a closed clock gate fails it | `make scan-shift` on runs d and c, commit f3397e0 |
-| modes `shift`, `mbist` | timed at SS and FF | constraints pass `signoff --early`; not timed on a routed design | open |
-| coverage | 90% lines and branches | 99.48% lines, 98.19% branches (`signoff --only coverage` PASS on a clean clone of fa86683) | commit fbc4028 RTL |
-| mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` on a clean clone of fa86683 |
-| four-state reset | no control output unknown after reset | passes on the RTL and on the clock-tree netlists of runs c and d, 16 outputs over 310 cycles | `tests/fourstate/run.sh`, `make fourstate-netlist`, commit f3397e0 |
+| fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
+| hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
+| setup and hold after the clock tree | no violation at SS and FF | setup -22.5 ps, TNS -0.3 ns; hold -7.3 ps, TNS -20 ps, with 6,064 HB cells (estimated wires) | run 015 (e) |
+| global routing | no overflow | none; 23.2% of the track supply used, 1.68 m of wire | run 017 (e) |
+| detailed routing, GDS | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
+| one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | full sign-off (bench `+test=workload`) |
+| one forwarding decision a cycle | 1.0 | 1.0 | full sign-off |
+| arbiter grants every cycle | 1.0 grants a cycle | 1.0 | full sign-off |
+| header to crossbar request | at most 8 cycles | 6 | full sign-off |
+| size | about 48,000 instances planned; 144,000 logic cells at most (1.5 x 96,000) | 153,930 synthesised cells in all; `size` passes; 176,131 instances after the tree | full sign-off; run 015 |
+| SLVT share | at most 28% of cells | 4.7% (7,810 of 167,316) on the final database | `make check-targets`, run e |
+| outline | about 5:1 at 52% utilization | core 636.6 x 126.9 um (5.02:1), die 640.6 x 131.3 um (0.0841 mm2); 52.5% at the floorplan, 55.2% routed without fillers | `make check-targets`, run e |
+| static IR drop | 2.4% at the workload's power (3% at 1.25 times) | VDD 1.85% (2.31% at 1.25 x), VSS 1.83% (2.28%), fed at the 13 bumps of each rail; estimates (stated macro powers) | `make ir-check`, run e, activity of the full sign-off |
+| power | reported | 82.3 mW at SS over the workload window (cells 43.3 mW, macros 39.0 mW as stated); an estimate | full sign-off, run e |
+| gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all ten runs pass on both netlists, from three random starts and from all ones (20 of 20) | full sign-off (`gatesim`), run e |
+| scan shift through every chain | every flop shifts | 17 chains, 34,861 flops, 69,722 flop checks, 0 errors on run e's final netlist (and on its clock-tree netlist) | `make scan-shift`, run e |
+| four-state reset | no control output unknown after reset | 16 outputs over 310 cycles, 0 unknown samples, on run e's final netlist | `make fourstate-netlist`, run e |
+| coverage | 90% lines and branches | passes (`coverage`, 3 of 3) | full sign-off; in CI |
+| mutants | 85% of 30, 70% of 20 in control | passes (`mutants`, 2 of 2); survivors 12, 14, 92, 100 | full sign-off; in CI |
 
 ## What is closed and what is open
 
 As of the commit that carries this text (RTL unchanged since fbc4028). CI
-(`.ci/run`) passed on a clean clone of 74a0113 in 77 minutes. The same steps
-passed on a clean clone of fa86683: lock, design, coverage and mutants in 18.5
-minutes (3 jobs), the bench in 4, and synthesis through placement,
-`signoff --early`, the floorplan, rail and target checks in 63. Later commits
-change the clock-tree hook, the scan restitch script and documents, which CI
-does not run.
+(`.ci/run`) passed on a clean clone of 772dcaf in 68 minutes. Later commits
+change the ECO, route and sign-off scripts, the route settings of
+`flow/config.mk` (used only from the route stage on, which CI does not run),
+`signoff/` and documents.
 
 Closed:
 
@@ -68,58 +73,71 @@ Closed:
   fail.
 - The whole RTL at full size with `NUM_VLS` = 4. The top-level bench passes
   all ten runs under `signoff` with every figure at its goal; coverage and
-  mutants run in CI. The gate-level bench (`make gatesim`) passes all ten runs,
-  the BIST run on all eleven macros included, on the synthesised netlist from
-  three random starts and from all ones, after the bench learnt to wait for an
-  idle VL's credit to settle (R29).
-- Placed setup slack within the target on the current RTL: -5.6 ps against
-  -55 ps (run 012).
-- The clock tree from the project's hooks: macro clock pins hung on register
-  leaves after the tree, the clock wire layer (M5) and buffer (BUFx12) chosen,
-  early gated branches balanced, the constraints read again after the tree,
-  setup and then hold repaired at both corners with a 10 ps hold margin and
-  the HB delay cells (run 012: hold TNS -1.9 ns, against -67.8 ns with buffers
-  only in run 009).
-- Global routing with no overflow on both netlists (runs 010 and 012), and a
-  congestion map drawn from the route guides (`make congestion-map`).
-- Own checks, each seen to fail on a bad input in `tests/cases/`: SLVT share,
-  outline and utilization (`make check-targets`), static IR per rail at 1.25
-  times the workload with the workload's own pin activity (`make ir-check`),
-  rail feeds (`make check-rails`, in CI), scan shift through every chain on a
-  netlist from the database (`make scan-shift`), and the four-state reset on
-  that netlist (`make fourstate-netlist`).
+  mutants pass and run in CI. The gate-level bench passes all ten runs, the
+  BIST run through the TAP on all eleven macros included, on the synthesised
+  and on run e's final netlist, from three random starts and from all ones.
+- The first full pass of the current RTL (run e): scan flops swapped before
+  the floorplan and stitched by location, then again within clock leaves after
+  the tree (16 `clk` chains and one `tck` chain, lockup latches where a chain
+  changes clock); the clock tree from the project's hooks (macro clock pins on
+  register leaves, M5 clock wires, BUFx12, gates balanced, the SDC read again
+  after the tree, setup and hold repaired at both corners with a 10 ps hold
+  margin); global routing with no overflow and the antenna check; the router's
+  first pass; fill, GDS and the hand-off netlist; the full `signoff run` in
+  `func`, `shift` and `mbist` at SS, TT and FF, whose misses stand in
+  `signoff/pending`. In that run lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, structure, crossings, placement, macros, grid, power,
+  parasitics and corners pass.
+- Own checks on run e's final database, each seen to fail on a bad input in
+  `tests/cases/`: SLVT share 4.7%, outline 5.02:1 and utilization 52.5%
+  (`make check-targets`), static IR per rail at 1.25 times the workload
+  (`make ir-check`, 2.31% and 2.28%), scan shift through all 17 chains
+  (`make scan-shift`, 0 errors), the four-state reset (`make
+  fourstate-netlist`, 0 unknown samples), and the rail feeds on the
+  floorplan (`make check-rails`, in CI).
+- The ECO stage (`make eco`) runs end to end on the platform's small example
+  (run 016); the route is split into a first pass and a repair step that
+  starts from its database (`make route-repair`).
 
 Open:
 
-- Detailed routing, and all that follows it: antenna check on routed wires,
-  fill, GDS, the hand-off netlist, the ECO stage on the routed database and
-  the full `signoff run` in `func`, `shift` and `mbist` with its misses in
-  `signoff/pending`. Run c's first detailed-routing pass took 38.7 GB at 8
-  threads by its halfway point and was killed by the machine's memory (run
-  010). Run d's detailed route at 4 threads held 18.7 GB at 10% of its first
-  pass, as run c's did at 8, so the router's memory follows its progress, not
-  its threads: the full tile needs more memory than the machine's 47 GB, or
-  less routing work. `signoff/pending` is empty because no full run has been
-  made.
-- Timing after the tree, before routing (run 015): hold -7.3 ps with 6,064
-  HB cells, since the chains are stitched again within clock leaves after the
-  tree (run d without it: -62.8 ps with 24,390); setup -22.5 ps, TNS -0.3 ns.
-  The leaf-stitched chains have not yet run through the shift simulation, and
-  cost 83 mm more SI wire (run 014).
-- Static IR: run c's VDD rail below the upper table macro had no via stacks
-  (R28). The floorplan now stops rows 3 um from macros; run e's rails pass
-  the rail check, but no routed run has been IR-checked with it.
-- The ECO stage (`make eco`, `flow/eco.tcl`) has run only on the platform's
-  small example, where detailed routing after the repair stopped with
-  DRT-0206 (checkConnectivity). It has not run on the tile.
-- Surviving mutants. 12 and 14 change only the BIST fail flags, which no port
-  stimulus can set while the macro models hold their data; the gate-level BIST
-  run likewise never makes a flag rise. 92 (the error counters' select) and
-  100 (the transmit VCRC's valid reset) showed no port behaviour in the bench;
-  a short bounded comparison of 92 found no difference, which is not a proof.
+- Routing is not clean: the router's repair passes have not run on run e
+  (75,106 violations after its first pass; LVS finds 3,826 shorts, DRC 17
+  rules). Its first pass took 2 h 46 min and the whole of the machine's 47 GB
+  at 12 threads; the repair step from the saved database is next, alone on
+  the machine.
+- Timing after routing: setup -75.5 ps at SS (212 endpoints), hold -7.6 to
+  -29.9 ps in all modes; the ECO stage has not run on the tile.
+- Slew: 594 pins over 0.32 ns, 374 of them scan-enable pins; the scan-enable
+  net is not rebuffered after the restitch. 14 scan ports have no port
+  buffer.
+- Static IR in `signoff`: 3.51% (VDD) and 3.21% (VSS) against 2.4%, worst at
+  the forwarding map's register-file macro. The project's own IR check reads
+  1.85% on the same database because it does not load the macros' pins; it is
+  not a stand-in for this item.
+- The `rtl` check: 974 RTL registers have no named partner in the netlist
+  (synthesis gives 761 flops generated names), so the comparison with the RTL
+  is incomplete and reports differences on the transmit credit outputs; it is
+  not yet shown whether any of them is real.
+- The checks of the full sign-off not listed above as passing or failing
+  (clocks, sdc, constrained, exceptions, routing, goals, record, levels,
+  faults) are given in `signoff/pending` or below as they ended in that run.
+- Surviving mutants 12, 14, 92 and 100 (see the mutant notes of the sign-off
+  run): 12 and 14 change only the BIST fail flags, which no port stimulus can
+  set while the macro models hold their data; 92 and 100 showed no port
+  behaviour in the bench.
 - The tile is three times the planned 48,000 instances (141,453 logic cells).
   The 512-entry packet array and its read selection set the size.
-- RTL freeze is not declared; it waits for the full pass.
+
+## RTL freeze
+
+RTL freeze is declared with this commit, on the RTL of commit fbc4028 (the
+`rtl/` folder unchanged since). The full pass asked for no RTL change: its
+misses are in routing, timing repair, scan-enable buffering, the grid at one
+macro and the naming of registers in synthesis. The 52% outline gives a die
+of 640.6 x 131.3 um, 0.0841 mm2 (core 636.6 x 126.9 um). From here on an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 ## Sign-off
 
@@ -159,9 +177,11 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make bench` | the top-level bench under `signoff` |
 | `make synth floorplan place` | the flow through detailed placement, in `build/flow` |
 | `make report-place` | placed timing and the worst paths |
-| `make cts route final` | clock tree, routing, and the final report with GDS, each from the stage before it |
+| `make cts route final` | clock tree, routing (global route and the router's first pass), and the final report with GDS, each from the stage before it |
+| `make route-repair` | the router's repair passes from the first pass's database (`flow/route_repair.tcl`), then filler cells; `make final` follows |
 | `make eco` | the ECO stage on the routed database, into a variant of its own |
-| `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run) |
+| `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
+| `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
 | `make check-targets`, `make ir-check`, `make targets-cases` | our checks of SLVT share, outline, utilization and IR at 1.25 times, and their bad inputs |
 | `make check-rails`, `make check-rails-case` | every row's M1 and M2 rails fed by via stacks from M5 straps that reach M6, at least every 12 um, and a rail with its stacks removed, which must fail |
 | `make gatesim` | the bench on the synthesised and final netlists under `signoff --only gatesim` |
