@@ -59,10 +59,11 @@ Diagnosis, one miss at a time (each stands in ``signoff/pending``):
   as the placement's repair made it.
 - Port buffers: the stitch connects chain ends to the 14 scan ports directly.
 - IR: the sign-off's worst node is at the forwarding map's register-file
-  macro, which draws its stated power through its pins; the project's own IR
-  check (1.85%) spreads power over the cells' rails and does not load macro
-  pins, so it misses this spot. The own check is therefore weaker than the
-  sign-off's for this item.
+  macro (stated 1 mW). The project's own IR check, the flow's grid solver fed
+  at the same bumps, reads 1.85% on the same database. The cause of the
+  difference (how each loads the macro's current, via resistance, or the
+  solver) is not yet found; until it is, the own check is no stand-in for
+  the sign-off's item.
 - rtl: the netlist equals the synthesised one (``equiv``), and the gate-level
   bench passes, but 761 flops of the synthesised netlist carry generated names
   (``_264824_`` takes ``u_rx_side.u_queue.start_read_next[0]``), so 974 RTL

@@ -113,8 +113,9 @@ Open:
   buffer.
 - Static IR in `signoff`: 3.51% (VDD) and 3.21% (VSS) against 2.4%, worst at
   the forwarding map's register-file macro. The project's own IR check reads
-  1.85% on the same database because it does not load the macros' pins; it is
-  not a stand-in for this item.
+  1.85% and 1.83% on the same database with the same bumps; the cause of the
+  difference is not yet found, and the own check does not stand in for this
+  item.
 - The `rtl` check: 974 RTL registers have no named partner in the netlist
   (synthesis gives 761 flops generated names), so the comparison with the RTL
   is incomplete and reports differences on the transmit credit outputs; it is
