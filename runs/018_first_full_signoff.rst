@@ -68,4 +68,8 @@ Diagnosis, one miss at a time (each stands in ``signoff/pending``):
   bench passes, but 761 flops of the synthesised netlist carry generated names
   (``_264824_`` takes ``u_rx_side.u_queue.start_read_next[0]``), so 974 RTL
   registers have no partner and the comparison with the RTL is incomplete.
-  Whether any reported difference is real is not yet shown.
+  ``_264824_`` is, by its input, the receive queue's ``start_read``
+  (``start_read <= start_read_next`` in the RTL), which also addresses the
+  start FIFO's read (``start_fifo[start_read_next]``): likely synthesis folded
+  the register into the memory's read port and mapped it back to flops under
+  generated names. Whether any reported difference is real is not yet shown.
