@@ -6,7 +6,9 @@ final database and GDS (run 017: the router's first pass, fill and GDS from
 ``make final``), with commit a7c0fba's configuration and ``patience = 2``.
 The worst setup and hold path of every mode and corner are in
 ``runs/paths/`` (``make path-excerpts``). The own checks ran on the same
-database.
+database. The run had not ended when this record was written: clocks, sdc,
+constrained, exceptions, routing, goals, record, levels and faults were still
+running after 85 minutes.
 
 From the run's log (``build/signoff_full``)::
 

@@ -120,9 +120,12 @@ Open:
   (synthesis gives 761 flops generated names), so the comparison with the RTL
   is incomplete and reports differences on the transmit credit outputs; it is
   not yet shown whether any of them is real.
-- The checks of the full sign-off not listed above as passing or failing
-  (clocks, sdc, constrained, exceptions, routing, goals, record, levels,
-  faults) are given in `signoff/pending` or below as they ended in that run.
+- The full sign-off run on run e had not ended when this text was written:
+  its checks clocks, sdc, constrained, exceptions, routing, goals, record,
+  levels and faults were still running after 85 minutes (the constraint
+  audits of `func` and `shift` at SS alone took over 25). Their verdicts are
+  not known here; the pending rows cover only the checks that had ended, and
+  routing, which the router's own count already fails.
 - Surviving mutants 12, 14, 92 and 100 (see the mutant notes of the sign-off
   run): 12 and 14 change only the BIST fail flags, which no port stimulus can
   set while the macro models hold their data; 92 and 100 showed no port
