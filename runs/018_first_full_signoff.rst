@@ -2,7 +2,7 @@ First full sign-off of the tile (run e)
 =======================================
 
 ``make signoff FLOW_VARIANT=e NUM_CORES=12`` ran ``signoff run`` on run e's
-final database and GDS (run 017: the router's first pass, fill and GDS from
+final database and GDS (run 017: the router's first pass, filler cells and GDS from
 ``make final``), with commit a7c0fba's configuration and ``patience = 2``.
 The worst setup and hold path of every mode and corner are in
 ``runs/paths/`` (``make path-excerpts``). The own checks ran on the same

@@ -19,11 +19,12 @@ router's first pass. The global-route congestion map of run e is
 
 The tile is not signed off. The current RTL has gone through the whole flow
 once (run e, runs 015 and 017): clock tree, global routing with no overflow,
-the detailed router's first pass, fill, GDS and the hand-off netlist
-(`6_final.v`), and the full `signoff run` in `func`, `shift` and `mbist`.
+the detailed router's first pass, filler cells, GDS and the hand-off
+netlist (`6_final.v`), and the full `signoff run` in `func`, `shift` and `mbist`.
 The router's first pass leaves 75,106 violations, which its repair passes
 have not yet worked on, so routing, DRC and LVS fail; setup misses by tens of
-picoseconds after routing. Every miss stands in `signoff/pending`.
+picoseconds after routing. Every miss of the sign-off checks that had ended
+when this text was written stands in `signoff/pending` (run 018).
 
 ## Targets and results
 
@@ -83,7 +84,9 @@ Closed:
   register leaves, M5 clock wires, BUFx12, gates balanced, the SDC read again
   after the tree, setup and hold repaired at both corners with a 10 ps hold
   margin); global routing with no overflow and the antenna check; the router's
-  first pass; fill, GDS and the hand-off netlist; the full `signoff run` in
+  first pass; filler cells (the platform gives no metal-fill rules, so the
+  flow's density-fill step copies the database), GDS and the hand-off
+  netlist; the full `signoff run` in
   `func`, `shift` and `mbist` at SS, TT and FF, whose misses stand in
   `signoff/pending`. In that run lock, design, bench, coverage, mutants,
   gatesim, size, equiv, structure, crossings, placement, macros, grid, power,
