@@ -109,6 +109,9 @@ Open:
   rules). Its first pass took 2 h 46 min and the whole of the machine's 47 GB
   at 12 threads; the repair step from the saved database is next, alone on
   the machine.
+- Metal fill: none is inserted. The platform has no fill configuration, so
+  the flow's density-fill step only copies the database; no project fill
+  script exists yet.
 - Timing after routing: setup -75.5 ps at SS (212 endpoints), hold -7.6 to
   -29.9 ps in all modes; the ECO stage has not run on the tile.
 - Slew: 594 pins over 0.32 ns, 374 of them scan-enable pins; the scan-enable
