@@ -89,6 +89,65 @@ set places_before [swp_inst_places]
 
 global_route -start_incremental
 
+# A port whose net meets logic with no buffer between (the stitch joins chain ends to the
+# scan ports directly) gets a buffer of its own, started at the port and legalized below.
+# An input's loads move behind the buffer; an output moves behind it, away from the
+# driver's other loads, so that functional paths gain no delay.
+proc swp_port_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SWP_ECO_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "swp eco: no master $::env(SWP_ECO_PORT_BUFFER)"
+  }
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {![$cell isBlock] && ![regexp {^(BUF|INV|HB|CKINV)} [$cell getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name [$bterm getName]
+    set inst [odb::dbInst_create $block $master "eco_port_buffer_$count"]
+    set inner [odb::dbNet_create $block "eco_port_net_$count"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "swp eco: port buffer [$inst getName] on $name ([$bterm getIoType])"
+    incr count
+  }
+  puts "swp eco: $count port buffers"
+}
+swp_port_buffers
+
+# slew, capacitance and fanout, on the extracted parasitics (the scan-enable branches that
+# the restitch lengthened)
+repair_design -verbose
+
 # setup on the worst endpoints, then hold at the written margin
 # Setup is repaired by sizing alone. A database read from disk has no global routes in memory,
 # so rebuffering cannot follow them (RSZ-0074). Pin swaps are left out because each trial
@@ -154,8 +213,12 @@ foreach net [$block getNets] {
 }
 puts "swp eco: $unrouted nets to route"
 
+# saved before the router, so that a later round can start from here
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+
+set end_iter [expr {[env_var_exists_and_non_empty SWP_ECO_END_ITER] ? $::env(SWP_ECO_END_ITER) : 64}]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1
+  -droute_end_iter $end_iter -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "swp eco: $violations routing violations"
 
