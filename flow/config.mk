@@ -109,5 +109,5 @@ export SKIP_REPORT_METRICS = 1
 
 # every stage: wire parasitics, upper layer resistance and the derates
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
-# the ECO stage's port buffer (flow/eco.tcl), in the flops' and clock buffers' Vt
-export SWP_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# buffers that the flow adds at bare ports, in the flops' and clock buffers' Vt
+export SWP_PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -89,60 +89,8 @@ set places_before [swp_inst_places]
 
 global_route -start_incremental
 
-# A port whose net meets logic with no buffer between (the stitch joins chain ends to the
-# scan ports directly) gets a buffer of its own, started at the port and legalized below.
-# An input's loads move behind the buffer; an output moves behind it, away from the
-# driver's other loads, so that functional paths gain no delay.
-proc swp_port_buffers {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(SWP_ECO_PORT_BUFFER)]
-  if {$master eq "NULL"} {
-    error "swp eco: no master $::env(SWP_ECO_PORT_BUFFER)"
-  }
-  set core [$block getCoreArea]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getMaster]
-      if {![$cell isBlock] && ![regexp {^(BUF|INV|HB|CKINV)} [$cell getName]]} {
-        set bare 1
-      }
-    }
-    if {!$bare} {
-      continue
-    }
-    set name [$bterm getName]
-    set inst [odb::dbInst_create $block $master "eco_port_buffer_$count"]
-    set inner [odb::dbNet_create $block "eco_port_net_$count"]
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $inner
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $inner
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts "swp eco: port buffer [$inst getName] on $name ([$bterm getIoType])"
-    incr count
-  }
-  puts "swp eco: $count port buffers"
-}
-swp_port_buffers
+source $::env(SWP_FLOW_SCRIPTS)/port_buffers.tcl
+swp::buffer_bare_ports $::env(SWP_PORT_BUFFER) eco_port
 
 # slew, capacitance and fanout, on the extracted parasitics (the scan-enable branches that
 # the restitch lengthened)

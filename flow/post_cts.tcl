@@ -11,6 +11,10 @@ swp::attach_macro_clock_pins
 source $::env(SWP_FLOW_SCRIPTS)/scan_restitch.tcl
 swp::restitch_scan_chains clk $::env(RESULTS_DIR)/scan_chains.tsv
 
+# chain ends reach the scan ports directly
+source $::env(SWP_FLOW_SCRIPTS)/port_buffers.tcl
+swp::buffer_bare_ports $::env(SWP_PORT_BUFFER) scan_port
+
 # The port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(SWP_FLOW_SDC)
@@ -25,6 +29,11 @@ swp::balance_gated_branches BUFx4_ASAP7_75t_L 20
 # The port budgets refer to the mean register arrival, which the balance has moved.
 source $::env(SWP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The restitch leaves the scan-enable buffering as placement made it, and run e's first
+# sign-off found 374 scan-enable pins over the slew limit.
+repair_design
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
