@@ -92,6 +92,7 @@ export MAX_ROUTING_LAYER = M7
 # Setup and hold are repaired after the tree and, for what is left, by the ECO stage
 # on the routed database; repair at global route takes hours at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Detailed routing in two steps, each saving a database. The route stage makes the
 # router's first pass only: its second and third passes rip up and reroute every net
