@@ -1,19 +1,118 @@
-# swp_port detailed routing, second step: the repair passes on the saved first pass
-# Runs with the flow's environment (make route-repair). Reads 5_2_route_first.odb,
-# which the route stage wrote after the router's first pass, and writes 5_2_route.odb.
-# The router finds every net already routed, so its first three passes route only
-# what has no wire, and the passes after them rip up and reroute around violations.
+# swp_port detailed routing, second step: repair passes on a saved routed database
+# Runs with the flow's environment (make route-repair). Reads 5_2_route_first.odb, or the
+# checkpoint named by SWP_REPAIR_FROM, and writes 5_2_route_repair.odb and 5_2_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_first.odb 5_1_grt.sdc
+set start_db [expr {[env_var_exists_and_non_empty SWP_REPAIR_FROM] ? $::env(SWP_REPAIR_FROM) : "5_2_route_first.odb"}]
+load_design $start_db 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-set end_iter [expr {[env_var_exists_and_non_empty SWP_REPAIR_END_ITER] ? $::env(SWP_REPAIR_END_ITER) : 64}]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_repair.log -droute_end_iter $end_iter \
-  -drc_report_iter_step 5 -verbose 1
+# Time budget of this session in hours, so that the database is written inside the window
+set budget_hours [expr {[env_var_exists_and_non_empty SWP_REPAIR_HOURS] ? $::env(SWP_REPAIR_HOURS) : 3.5}]
+set budget [expr {$budget_hours * 3600}]
+set session_start [clock seconds]
+
+# Standard-cell pins without a stored access point
+# The router reuses the access points that the first pass stored in the database. A pin
+# without one stops the router with DRT-1231, so such a database gets a fresh pin access.
+set bare_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm isSpecial]} {
+      continue
+    }
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      incr bare_pins
+      if {$bare_pins <= 20} {
+        puts "swp route repair: no access point on [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set pin_access_args [expr {$bare_pins == 0 ? "-no_pin_access" : ""}]
+puts "swp route repair: $bare_pins pins without an access point"
+
+# Nets without wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "swp route repair: $unrouted nets without wires"
+
+detailed_route -single_step_dr {*}$pin_access_args -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_repair.log
+
+proc swp_repair_step {step} {
+  set start [clock seconds]
+  drt::step_dr {*}$step
+  set seconds [expr {[clock seconds] - $start}]
+  puts "swp route repair: step {$step} left [drt::detailed_route_num_drvs] violations in $seconds s"
+  return $seconds
+}
+
+# Violations are not kept in the database, so one pass over every tile finds them again.
+# It reroutes only nets without wires and keeps every other wire. The first two steps of
+# a run visit every tile whatever its violations, so when every net has wires an empty
+# step takes the first place, and the tiles without violations are skipped from the
+# third step on. Large tiles make the check cheaper, since each tile checks a 2 um margin.
+set seed_size [expr {[env_var_exists_and_non_empty SWP_REPAIR_SEED_SIZE] ? $::env(SWP_REPAIR_SEED_SIZE) : 21}]
+if {$unrouted == 0} {
+  swp_repair_step {7 0 8 8 32 16 0.95 0 0}
+}
+set seed_seconds [swp_repair_step [list $seed_size 0 1 8 0 8 0.95 3 1]]
+
+# Repair steps: argument order is size, offset, maze iterations, route shape cost,
+# marker cost, fixed shape cost, marker decay, ripup mode (0 violations, 2 near
+# violations), follow guides. Costs follow the router's own schedule from its fourth pass.
+set steps {
+  {14  0 8  8 32  16 0.95 0 0}
+  {14 -7 8  8 32  16 0.95 0 0}
+  {7  -3 8  8 32  16 0.95 0 0}
+  {7  -5 8 16 32  24 0.95 0 0}
+  {7  -1 8 16 32  24 0.95 0 0}
+  {7  -4 8 16 32  32 0.95 0 0}
+  {7  -2 8 32 32  32 0.95 0 0}
+  {7  -6 8 32 32  80 0.95 0 0}
+  {7  -3 8  8 32  80 0.95 2 0}
+  {7   0 8 32 32  80 0.95 0 0}
+  {5  -2 8 64 64 160 0.95 0 0}
+  {7  -4 8  8 32 400 0.95 2 0}
+  {7  -1 8 64 64 400 0.95 0 0}
+}
+if {[env_var_exists_and_non_empty SWP_REPAIR_STEPS]} {
+  set steps $::env(SWP_REPAIR_STEPS)
+}
+
+# A step cannot be stopped once started, so the next one starts only when the last
+# one's time still fits in the budget, with 15 minutes kept for writing.
+set last_seconds $seed_seconds
+foreach step $steps {
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations == 0} {
+    break
+  }
+  set elapsed [expr {[clock seconds] - $session_start}]
+  if {$elapsed + $last_seconds + 900 > $budget} {
+    puts "swp route repair: budget reached after $elapsed s with $violations violations"
+    break
+  }
+  set last_seconds [swp_repair_step $step]
+}
+drt::step_end
 set violations [drt::detailed_route_num_drvs]
 puts "swp route repair: $violations routing violations"
+
+# checkpoint for a later session (SWP_REPAIR_FROM=5_2_route_repair.odb)
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed -verbose]} {
