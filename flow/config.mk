@@ -46,6 +46,10 @@ export SYNTH_ARGS      = -noabc
 export ABC_AREA        = 0
 # The 512-entry descriptor and bank tag arrays are flip-flops by design.
 export SYNTH_MEMORY_MAX_BITS = 32768
+# Arrays are mapped to flip-flops as the design is read. Left as memories, some
+# registers are merged into read ports and some words are widened, and the flops
+# then lose the RTL names by which the sign-off pairs them.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/canonicalize.tcl
 
 # floorplan
 # The outline is 5:1 with macros and cells filling 52% of the core.
