@@ -37,6 +37,22 @@ foreach inst [$block getInsts] {
 set pin_access_args [expr {$bare_pins == 0 ? "-no_pin_access" : ""}]
 puts "swp route repair: $bare_pins pins without an access point"
 
+# Nets whose pins the router could not reach from their stored access points (DRT-1231
+# in an earlier round) lose their wires and are routed again from their guides.
+if {[env_var_exists_and_non_empty SWP_REPAIR_CLEAR_PINS]} {
+  foreach name [split [string trim $::env(SWP_REPAIR_CLEAR_PINS)] " "] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "swp route repair: no pin $name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "swp route repair: wires of [$net getName] cleared for $name"
+  }
+}
+
 # Nets without wires
 set unrouted 0
 foreach net [$block getNets] {
@@ -51,9 +67,15 @@ detailed_route -single_step_dr {*}$pin_access_args -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_repair.log
 
+# A step that stops with an error (DRT-1231) ends the session; the steps before it
+# are kept in the checkpoint, and the pin that it names goes to SWP_REPAIR_CLEAR_PINS.
+set ::swp_step_failed 0
 proc swp_repair_step {step} {
   set start [clock seconds]
-  drt::step_dr {*}$step
+  if {[catch {drt::step_dr {*}$step} message]} {
+    puts "swp route repair: step {$step} stopped: $message"
+    set ::swp_step_failed 1
+  }
   set seconds [expr {[clock seconds] - $start}]
   puts "swp route repair: step {$step} left [drt::detailed_route_num_drvs] violations in $seconds s"
   return $seconds
@@ -96,6 +118,9 @@ if {[env_var_exists_and_non_empty SWP_REPAIR_STEPS]} {
 # one's time still fits in the budget, with 15 minutes kept for writing.
 set last_seconds $seed_seconds
 foreach step $steps {
+  if {$::swp_step_failed} {
+    break
+  }
   set violations [drt::detailed_route_num_drvs]
   if {$violations == 0} {
     break
@@ -114,6 +139,9 @@ puts "swp route repair: $violations routing violations"
 # checkpoint for a later session (SWP_REPAIR_FROM=5_2_route_repair.odb)
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
 
+if {$::swp_step_failed} {
+  error "swp route repair: a step stopped with an error; the checkpoint holds the steps before it"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed -verbose]} {
   error "swp route repair: the design is not fully routed"
