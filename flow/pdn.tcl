@@ -11,9 +11,10 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSSE$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps in pairs under the bump columns (flow/scripts/geometry.tcl)
+# M9 straps in pairs, one pair centred on each bump column (flow/scripts/geometry.tcl)
 swp::compute_bumps
-set m9_offset [expr {[lindex $swp::bump_columns 0] - $swp::m9_spacing / 2 - $swp::m9_width - $swp::core_lx}]
+set m9_offset [expr {fmod([lindex $swp::bump_columns 0] - $swp::m9_spacing / 2 - $swp::m9_width - $swp::core_lx,
+  $swp::m9_pitch)}]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -24,8 +25,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $swp::m9_width -spacing $swp::m9_spacing -pitch $swp::bump_pitch -offset $m9_offset
+# M8 and M9 carry no signals, so they are as wide and dense as the kit allows (2 um, 1 um apart).
+# Each rail has a bump only every 100 um along a row, and the spreading from it dominated the drop.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $swp::m9_width -spacing $swp::m9_spacing -pitch $swp::m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -36,7 +39,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 # V8 arrays at the default pitch break the layout checks.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Upright buffer and map macros have M4 rails across their width, met by the M5 straps.
+# The map macro draws more per area than any other block, and a core M5 strap
+# every 5.4 um meets its 8 um wide rails only once. Its own M5 and M6 straps
+# take its current up to the core M7 straps.
+define_pdn_grid -name macro_map -voltage_domains CORE -macro -cells $swp::map_master \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macro_map -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid macro_map -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid macro_map -layers {M4 M5}
+add_pdn_connect -grid macro_map -layers {M5 M6}
+add_pdn_connect -grid macro_map -layers {M6 M7} -cut_pitch 0.078
+
+# Upright buffer macros have M4 rails across their width, met by the M5 straps.
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macro_upright -layers {M4 M5}

@@ -12,12 +12,13 @@ namespace eval swp {
   variable pair_gap 2.0
 
   # Bumps sit on a 50 um grid in two rows, VDD and VSS alternating along each row
-  # and between the rows. Each bump column gets one M9 strap of each rail, 6 um
-  # apart, so that every bump lands on a strap of its own rail.
+  # and between the rows. M9 strap pairs repeat eight times per bump column, and
+  # one pair is centred on each column, so every bump lands on a strap of its own rail.
   variable bump_pitch 50.0
   variable bump_size 16.0
   variable m9_width 2.0
-  variable m9_spacing 4.0
+  variable m9_spacing 1.0
+  variable m9_pitch 6.25
 }
 
 proc swp::um {dbu} {

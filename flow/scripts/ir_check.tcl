@@ -32,6 +32,7 @@ set supply 0.63
 set power_scale 1.25
 set limit_pct 3.0
 set min_annotated_pct 95.0
+set total_tolerance_pct 1.0
 
 # The requirement's figures for the macros (W), in place of their typical-only Liberty power
 set macro_power {fakeram_256x128 0.004 fakeram7_2048x39 0.003 fakeregfile_64x64 0.001}
@@ -153,7 +154,45 @@ if {[llength $strays] > 0} {
   stop "[llength $strays] bumps of $bumps_path have no M9 pin of their rail under them: [lrange $strays 0 3]"
 }
 
-# slow corner Liberty: the kit's SS views of the three flavours and the macros' only view
+# Every macro must have a figure of its own.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_power $master]} {
+    stop "macro [$inst getName] ($master) has no stated power"
+  }
+  dict set macros [$inst getName] $master
+}
+
+# The macros' Liberty views without their power groups, written beside the
+# results. analyze_power_grid adds a figure given by set_pdnsim_inst_power to
+# the instance's Liberty power, so each macro sinks exactly its stated figure
+# only while its Liberty power is zero. The views still give the pin loads.
+proc write_without_power {source target} {
+  set input [open $source]
+  set output [open $target w]
+  set depth 0
+  set skip_depth -1
+  while {[gets $input line] >= 0} {
+    if {$skip_depth < 0 && [regexp {^\s*(internal_power|leakage_power)\s*\(} $line]} {
+      set skip_depth $depth
+    }
+    if {$skip_depth < 0 && ![regexp {^\s*cell_leakage_power\s*:} $line]} {
+      puts $output $line
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$skip_depth >= 0 && $depth <= $skip_depth} {
+      set skip_depth -1
+    }
+  }
+  close $input
+  close $output
+}
+
+# slow corner Liberty: the kit's SS views of the three flavours, and the macros' views without power
 foreach flavour {L R SL} {
   foreach name [list AO_${flavour}VT_SS_nldm_211120.lib.gz INVBUF_${flavour}VT_SS_nldm_220122.lib.gz \
     OA_${flavour}VT_SS_nldm_211120.lib.gz SEQ_${flavour}VT_SS_nldm_220123.lib \
@@ -161,8 +200,9 @@ foreach flavour {L R SL} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$name
   }
 }
-foreach macro [dict keys $macro_power] {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+foreach master [dict keys $macro_power] {
+  write_without_power $platform_dir/lib/NLDM/$master.lib [file join $out_dir ${master}_no_power.lib]
+  read_liberty [file join $out_dir ${master}_no_power.lib]
 }
 
 read_sdc $sdc_path
@@ -219,25 +259,21 @@ if {$activity_path ne "" && $annotated_pct < $min_annotated_pct} {
 # power at the slow corner, macros at the requirement's figures
 report_power
 set scene [sta::cmd_scene]
-set liberty_macro 0.0
 set stated_macro 0.0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $macro_power $master]} {
-    continue
+dict for {name master} $macros {
+  set liberty_power [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
+  if {$liberty_power != 0.0} {
+    stop "macro $name keeps [expr {1e3 * $liberty_power}] mW of Liberty power, which the solver would add to its figure"
   }
-  set liberty_power [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
   set stated [dict get $macro_power $master]
-  set liberty_macro [expr {$liberty_macro + $liberty_power}]
   set stated_macro [expr {$stated_macro + $stated}]
-  # analyze_power_grid adds this to the Liberty figure, which may be the larger
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$stated - $liberty_power}]
+  set_pdnsim_inst_power -inst $name -power $stated
 }
-set design_power [lindex [sta::design_power $scene] 3]
-set workload_power [expr {$design_power - $liberty_macro + $stated_macro}]
-puts [format "power: %.2f mW at the slow corner (cells %.2f mW, macros %.2f mW in place of Liberty's %.2f mW), parasitics from %s" \
-  [expr {1e3 * $workload_power}] [expr {1e3 * ($design_power - $liberty_macro)}] \
-  [expr {1e3 * $stated_macro}] [expr {1e3 * $liberty_macro}] $parasitics]
+set cell_power [lindex [sta::design_power $scene] 3]
+set workload_power [expr {$cell_power + $stated_macro}]
+puts [format "power: %.2f mW at the slow corner (cells %.2f mW, %d macros %.2f mW), parasitics from %s" \
+  [expr {1e3 * $workload_power}] [expr {1e3 * $cell_power}] [dict size $macros] \
+  [expr {1e3 * $stated_macro}] $parasitics]
 
 set_pdnsim_net_voltage -net VDD -voltage $supply
 
@@ -253,8 +289,18 @@ foreach net_name {VDD VSS} {
   if {$failed} {
     stop "analyze_power_grid on $net_name: $message"
   }
-  if {![regexp {Worstcase IR drop:\s*(\S+)\s*V} $report -> solver_drop]} {
+  if {![regexp {Worstcase IR drop:\s*(\S+)\s*V} $report -> solver_drop]
+    || ![regexp {Total power\s*:\s*(\S+)\s*W} $report -> solver_power]} {
     stop "no result from analyze_power_grid on $net_name"
+  }
+
+  # The solver's sinks must add up to the workload, or some power never reached the grid.
+  set power_error_pct [expr {100.0 * abs($solver_power - $workload_power) / $workload_power}]
+  puts [format "solver power %s: %.2f mW against %.2f mW computed (%.2f%%, at most %.1f%%)" $net_name \
+    [expr {1e3 * $solver_power}] [expr {1e3 * $workload_power}] $power_error_pct $total_tolerance_pct]
+  if {$power_error_pct > $total_tolerance_pct} {
+    stop [format "solver total power %.2f mW on %s differs from the workload's %.2f mW by %.2f%%" \
+      [expr {1e3 * $solver_power}] $net_name [expr {1e3 * $workload_power}] $power_error_pct]
   }
 
   set worst -1.0

@@ -4,8 +4,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis
 # (PSM-0021); these are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -layer M8 -resistance 8.44656e-3
+set_layer_rc -layer M9 -resistance 8.89465e-3
 
 # Clock wires are estimated on M5. The platform's clock figure of 51 ohm/um is nearly
 # three times that of the middle layers, where the router takes the long tree wires.

@@ -10,6 +10,7 @@ cd "$(dirname "$0")/../.."
 project=$(pwd)
 
 out=
+ir_script=
 if [ "$1" = "--out" ]; then
   out=$2
   shift 2
@@ -55,7 +56,7 @@ run_ir() {
   mkdir -p "$(dirname "$log")"
   SWP_DB=$ir_database SWP_ACTIVITY=$activity SWP_ACTIVITY_SCOPE=$scope SWP_ACTIVITY_DEFAULT=$rate \
     SWP_BUMPS=$bumps SWP_SPEF=$spef SWP_IR_OUT=$(dirname "$log") \
-    openroad_run flow/scripts/ir_check.tcl > "$log" 2>&1
+    openroad_run "${ir_script:-flow/scripts/ir_check.tcl}" > "$log" 2>&1
 }
 
 # verdict lines of a log
@@ -144,6 +145,15 @@ EOF
     run_ir "$out/ir_supply_floating/ir.log" "$out/supply_floating.odb" --activity-default 0.1 \
       --bumps "$bump_table" || status=$?
     expect ir_supply_floating "^FAIL ir_drop: [0-9]+ supply pins" $status "$out/ir_supply_floating/ir.log"
+
+    # ir_check.tcl run behind a case that keeps one macro's figure from the solver
+    ir_script=$out/ir_macro_power_lost.tcl
+    printf 'source %s\nsource %s\n' "$project/$cases/ir_macro_power_lost.tcl" "$project/flow/scripts/ir_check.tcl" \
+      > "$ir_script"
+    status=0
+    run_ir "$out/ir_macro_power_lost/ir.log" "$database" --activity-default 0.1 --bumps "$bump_table" || status=$?
+    ir_script=
+    expect ir_macro_power_lost "^FAIL ir_drop: solver total power" $status "$out/ir_macro_power_lost/ir.log"
 
     status=0
     run_ir "$out/ir_estimate/ir.log" "$database" --activity-default 0.1 || status=$?
