@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts route route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -70,6 +70,10 @@ routed-image:
 # earlier ones when a file's date moves; redo a stage when its inputs change.
 cts: $(VIEWS)
 	$(ORFS) do-cts
+
+# global routing alone, to judge a run before the router
+global-route: $(VIEWS)
+	$(ORFS) do-5_1_grt
 
 route: $(VIEWS)
 	$(ORFS) do-route
