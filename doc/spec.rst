@@ -582,35 +582,41 @@ every 12 um.
 
 The bumps lie on a 50 um grid in two rows along the tile, alternating VDD and
 VSS, so each rail has a bump every 100 um along a row and the rows are offset.
-Each bump column gets one M9 strap of each rail. The drop is judged with
-sources at each bump's footprint on M9.
+M8 and M9 carry 2 um straps 1 um apart, in pairs every 6 um (M8) and 6.25 um
+(M9), with one M9 pair centred on each bump column so that every bump lands on
+a strap of its own rail. The map macro draws more current per area than any
+other block, so it gets its own M5 and M6 straps (1.08 um and 2.7 um pitch)
+over it, connected from its M4 rails up to the core M7 straps. The drop is
+judged with sources at each bump's footprint on M9.
 
 Drop estimate
 -------------
 
 The limit is 3% of the supply at 1.25 times the peak-workload power, which is
 2.4% (15.1 mV at 0.63 V) at the workload's own power, because a static drop
-scales with the current. At 69 mW each rail carries 110 mA, and with about 13
-bumps per rail over a 635 um tile each bump feeds under 10 mA.
+scales with the current. The sign-off reads the kit's layer resistances (M7's
+0.4 ohm per square for M8 and M9 too) and counts each macro at its Liberty
+power plus the stated figure, 112.8 mW in all on the workload. The
+breakdown below comes from the grid solver on run e's routed database, with
+each layer made ideal in turn from the top down. The first grid had 1.6 um M8
+straps every 10 um and one M9 strap pair per bump column.
 
-=====================================================  ========
-Term                                                   Drop
-=====================================================  ========
-M9 and M8 meshes spreading from a bump                 1 mV
-M7 to M9 via arrays                                    1 mV
-M5 to M7 straps and vias                               1 mV
-via stacks down to M2                                  0.3 mV
-M1 and M2 rails between M5 straps (5.4 um apart)       0.1 mV
-total (estimate)                                       3.4 mV
-=====================================================  ========
+=====================================  ===================  ===========
+Part of the drop (VDD)                 worst cell (280.9,    map macro
+                                       21.9 um)
+=====================================  ===================  ===========
+M9 spreading from a bump               10.6 mV              5.3 mV
+M8 and its vias                        1.9 mV               3.3 mV
+M7 and its vias                        0.2 mV               0.9 mV
+M5 and M6 straps and vias              1.1 mV               9.4 mV
+macro's M4 rails and V4 cuts                                3.1 mV
+via stacks and M1/M2 rails             2.2 mV               0.0 mV
+total, first grid                      16.0 mV (2.54%)      22.1 mV (3.51%)
+total, current grid                    10.3 mV (1.64%)      10.1 mV
+=====================================  ===================  ===========
 
-The mesh term assumes 0.2 ohm per square for M8 and M9 at 20% strap density,
-since the flow's RC table gives none for them. The rail term uses the flow's
-M1 and M2 resistance (about 28 ohm/um for the pair). Over the buffer row the
-macros draw about 51 mA from four VDD bumps, about 30% more per bump than the
-average, and wider strap spacing there raises the strap term. Even at twice
-the estimate the drop stays under the limit. The sign-off IR run with the
-kit's resistances decides.
+The current grid was rebuilt on a copy of run e and solved the same way. VSS
+reads 9.4 mV (1.49%). The sign-off IR run on the final layout decides.
 
 
 Size
