@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -77,6 +77,13 @@ global-route: $(VIEWS)
 
 route: $(VIEWS)
 	$(ORFS) do-route
+
+# detailed routing in steps from the global route, with a time budget and a checkpoint
+# (flow/route_repair.tcl); make route-repair SWP_REPAIR_FROM=5_2_route_repair.odb resumes
+route-steps: $(VIEWS)
+	$(ORFS) RUN_LOG_NAME_STEM=5_2_route_steps SWP_REPAIR_FROM=5_1_grt.odb SWP_ROUTE_FROM_GUIDES=1 \
+		run RUN_SCRIPT=$(PROJECT)/flow/route_repair.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The route stage ends after the router's first pass (flow/config.mk); the repair
 # passes continue from its database, which is kept as 5_2_route_first.odb.

@@ -1,6 +1,7 @@
-# swp_port detailed routing, second step: repair passes on a saved routed database
-# Runs with the flow's environment (make route-repair). Reads 5_2_route_first.odb, or the
-# checkpoint named by SWP_REPAIR_FROM, and writes 5_2_route_repair.odb and 5_2_route.odb.
+# swp_port detailed routing in steps, within a time budget
+# Runs with the flow's environment (make route-steps from the global route, make route-repair
+# from a routed database). Reads SWP_REPAIR_FROM (5_2_route_first.odb by default) and writes
+# the checkpoint 5_2_route_repair.odb and, when every net is routed, 5_2_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set start_db [expr {[env_var_exists_and_non_empty SWP_REPAIR_FROM] ? $::env(SWP_REPAIR_FROM) : "5_2_route_first.odb"}]
@@ -86,11 +87,18 @@ proc swp_repair_step {step} {
 # a run visit every tile whatever its violations, so when every net has wires an empty
 # step takes the first place, and the tiles without violations are skipped from the
 # third step on. Large tiles make the check cheaper, since each tile checks a 2 um margin.
+# From the global route (SWP_ROUTE_FROM_GUIDES), the first step is the router's own first
+# pass, and the repair steps follow in the same session, so that no routed net is taken
+# over from a database (where DRT-1231 stopped run e's repair on pins of unchanged nets).
 set seed_size [expr {[env_var_exists_and_non_empty SWP_REPAIR_SEED_SIZE] ? $::env(SWP_REPAIR_SEED_SIZE) : 21}]
-if {$unrouted == 0} {
-  swp_repair_step {7 0 8 8 32 16 0.95 0 0}
+if {[env_var_equals SWP_ROUTE_FROM_GUIDES 1]} {
+  set seed_seconds [swp_repair_step {7 0 3 8 0 8 0.95 1 1}]
+} else {
+  if {$unrouted == 0} {
+    swp_repair_step {7 0 8 8 32 16 0.95 0 0}
+  }
+  set seed_seconds [swp_repair_step [list $seed_size 0 1 8 0 8 0.95 3 1]]
 }
-set seed_seconds [swp_repair_step [list $seed_size 0 1 8 0 8 0.95 3 1]]
 
 # Repair steps: argument order is size, offset, maze iterations, route shape cost,
 # marker cost, fixed shape cost, marker decay, ripup mode (0 violations, 2 near
