@@ -31,3 +31,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 017,2026-12-21,fbc4028+d3ff2ce,route,,,,0,75106,,"run e: global route no overflow (23.2%, 1.68 m); router first pass 2 h 46 min at 12 threads, 47.9 GB peak; later passes skipped, 75106 violations (017_first_detailed_route.rst)"
 018,2026-12-21,fbc4028+a7c0fba,signoff,-75.5,-5229,-29.9,0,,,"run e full sign-off in func/shift/mbist: routing, lvs (3826 shorts), drc, rtl, electrical, slack, ir fail; 17 other checks pass; own targets, IR, scan shift and four-state pass (018_first_full_signoff.rst)"
 019,2026-12-21,fbc4028+5b4df10,eco,0.2,0.0,8.7,,,,"run e ECO before routing on sign-off parasitics: 14 port buffers, 26 slew buffers, 191 resized, 72 hold buffers; router first pass paced at 2 h, stopped at 10% (019_eco_on_tile.rst)"
+020,2026-12-21,fbc4028+86cb899,route,,,,0,,,"run e route repair in steps stopped twice by DRT-1231 on pins of unchanged nets; global-route capacities 0.6/0.5/0.35/0.15 took M2 demand 670k to 405k with no overflow (020_route_repair_steps.rst)"
