@@ -76,6 +76,7 @@ proc swp_repair_step {step} {
   if {[catch {drt::step_dr {*}$step} message]} {
     puts "swp route repair: step {$step} stopped: $message"
     set ::swp_step_failed 1
+    return [expr {[clock seconds] - $start}]
   }
   set seconds [expr {[clock seconds] - $start}]
   puts "swp route repair: step {$step} left [drt::detailed_route_num_drvs] violations in $seconds s"
@@ -140,8 +141,12 @@ foreach step $steps {
   }
   set last_seconds [swp_repair_step $step]
 }
-drt::step_end
-set violations [drt::detailed_route_num_drvs]
+# After a failed step the router may not hand its wires back; the checkpoint is then
+# written only if it does.
+if {[catch {drt::step_end} message]} {
+  error "swp route repair: the router's wires could not be written back ($message); no checkpoint"
+}
+set violations [expr {$::swp_step_failed ? "unknown" : [drt::detailed_route_num_drvs]}]
 puts "swp route repair: $violations routing violations"
 
 # checkpoint for a later session (SWP_REPAIR_FROM=5_2_route_repair.odb)
