@@ -164,10 +164,12 @@ puts "swp eco: $unrouted nets to route"
 # saved before the router, so that a later round can start from here
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
-set end_iter [expr {[env_var_exists_and_non_empty SWP_ECO_END_ITER] ? $::env(SWP_ECO_END_ITER) : 64}]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $end_iter -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
+# The router takes the untouched nets over as routed and routes the rest in steps
+# (flow/scripts/route_steps.tcl), within SWP_ECO_ROUTE_HOURS.
+source $::env(SWP_FLOW_SCRIPTS)/route_steps.tcl
+set route_hours [expr {[env_var_exists_and_non_empty SWP_ECO_ROUTE_HOURS] ? $::env(SWP_ECO_ROUTE_HOURS) : 3.0}]
+set violations [swp::route_in_steps $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(RESULTS_DIR)/eco_maze.log \
+  [expr {$route_hours * 3600}] 0]
 puts "swp eco: $violations routing violations"
 
 filler_placement $::env(FILL_CELLS)
@@ -187,6 +189,6 @@ swp_timing after
 
 # A database that the router left with violations is still written, so that its
 # figures can be read and a later round can start from it; the stage fails.
-if {$violations > 0} {
+if {$::swp::step_failed || $violations != 0} {
   error "swp eco: detailed_route left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
 }
