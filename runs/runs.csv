@@ -32,3 +32,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 018,2026-12-21,fbc4028+a7c0fba,signoff,-75.5,-5229,-29.9,0,,,"run e full sign-off in func/shift/mbist: routing, lvs (3826 shorts), drc, rtl, electrical, slack, ir fail; 17 other checks pass; own targets, IR, scan shift and four-state pass (018_first_full_signoff.rst)"
 019,2026-12-21,fbc4028+5b4df10,eco,0.2,0.0,8.7,,,,"run e ECO before routing on sign-off parasitics: 14 port buffers, 26 slew buffers, 191 resized, 72 hold buffers; router first pass paced at 2 h, stopped at 10% (019_eco_on_tile.rst)"
 020,2026-12-21,fbc4028+86cb899,route,,,,0,,,"run e route repair in steps stopped twice by DRT-1231 on pins of unchanged nets; global-route capacities 0.6/0.5/0.35/0.15 took M2 demand 670k to 405k with no overflow (020_route_repair_steps.rst)"
+021,2026-12-21,fbc4028+163ee6d,ir,,,,,,,"run e IR: sign-off counts Liberty plus stated macro power (112.8 mW); own check fixed (solver adds instance power); M9 spreading 10.6 mV; dense M8/M9 and a map-macro grid read 1.64%/1.49% on a copy of run e (021_ir_grid_study.rst)"

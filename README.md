@@ -17,14 +17,19 @@ router's first pass. The global-route congestion map of run e is
 `runs/swp_port_congestion.png`; the placement of run 008 is
 `runs/swp_port_place.png`.
 
-The tile is not signed off. The current RTL has gone through the whole flow
-once (run e, runs 015 and 017): clock tree, global routing with no overflow,
-the detailed router's first pass, filler cells, GDS and the hand-off
-netlist (`6_final.v`), and the full `signoff run` in `func`, `shift` and `mbist`.
-The router's first pass leaves 75,106 violations, which its repair passes
-have not yet worked on, so routing, DRC and LVS fail; setup misses by tens of
-picoseconds after routing. Every miss of the sign-off checks that had ended
-when this text was written stands in `signoff/pending` (run 018).
+The tile is not signed off. The frozen RTL has gone through the whole flow
+once (run e, runs 015 to 018): clock tree, global routing with no overflow,
+the detailed router's first pass, filler cells, GDS and the hand-off netlist
+(`6_final.v`), and the full `signoff run` in `func`, `shift` and `mbist`.
+The router's first pass left 75,106 violations that its repair has not
+cleared, so routing, DRC and LVS fail, and setup misses by 75 ps after
+routing. Every miss stands in `signoff/pending`. The fixes that run e asked
+for are in the flow for the next run (run f): a denser M8/M9 grid and a grid
+over the map macro for IR, arrays mapped to flops so that registers keep their
+RTL names, port buffers and slew repair after the scan restitch, less global
+route capacity on M2 and M3, and routing in steps within a time budget.
+Run f is on its way (see below); the ECO stage met setup and hold on run e
+before its own routing (run 019).
 
 ## Targets and results
 
@@ -49,7 +54,9 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | size | about 48,000 instances planned; 144,000 logic cells at most (1.5 x 96,000) | 153,930 synthesised cells in all; `size` passes; 176,131 instances after the tree | full sign-off; run 015 |
 | SLVT share | at most 28% of cells | 4.7% (7,810 of 167,316) on the final database | `make check-targets`, run e |
 | outline | about 5:1 at 52% utilization | core 636.6 x 126.9 um (5.02:1), die 640.6 x 131.3 um (0.0841 mm2); 52.5% at the floorplan, 55.2% routed without fillers | `make check-targets`, run e |
-| static IR drop | 2.4% at the workload's power (3% at 1.25 times) | VDD 1.85% (2.31% at 1.25 x), VSS 1.83% (2.28%), fed at the 13 bumps of each rail; estimates (stated macro powers) | `make ir-check`, run e, activity of the full sign-off |
+| static IR drop, sign-off | 2.4% at the workload's power (3% at 1.25 times) | VDD 3.51%, VSS 3.21%, worst at the map macro; the sign-off counts each macro at its Liberty power plus the stated figure (112.8 mW) | full sign-off, run e |
+| static IR drop, own check | 3% at 1.25 times the workload | VDD 2.32% (1.86% at 1.0 x), VSS 2.28% (1.83%), each macro at its stated figure alone (82.3 mW); estimates | `make ir-check` (commit 163ee6d), run e |
+| static IR drop, next grid | as above | VDD 1.64%, VSS 1.49% on the sign-off's accounting, from the grid solver on a copy of run e with the run f grid rebuilt; an estimate, not a sign-off figure | run f grid study, `doc/spec.rst` |
 | power | reported | 82.3 mW at SS over the workload window (cells 43.3 mW, macros 39.0 mW as stated); an estimate | full sign-off, run e |
 | gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all ten runs pass on both netlists, from three random starts and from all ones (20 of 20) | full sign-off (`gatesim`), run e |
 | scan shift through every chain | every flop shifts | 17 chains, 34,861 flops, 69,722 flop checks, 0 errors on run e's final netlist (and on its clock-tree netlist) | `make scan-shift`, run e |
@@ -187,9 +194,11 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make bench` | the top-level bench under `signoff` |
 | `make synth floorplan place` | the flow through detailed placement, in `build/flow` |
 | `make report-place` | placed timing and the worst paths |
-| `make cts route final` | clock tree, routing (global route and the router's first pass), and the final report with GDS, each from the stage before it |
-| `make route-repair` | the router's repair passes from the first pass's database (`flow/route_repair.tcl`), then filler cells; `make final` follows |
-| `make eco` | the ECO stage on the routed database, into a variant of its own |
+| `make cts global-route final` | clock tree, global routing, and the final report with GDS, each from the stage before it |
+| `make route-steps` | detailed routing from the global route: the router's first pass and its repair steps in one session, within `SWP_REPAIR_HOURS`, writing the checkpoint `5_2_route_repair.odb`, then filler cells (`flow/route_repair.tcl`) |
+| `make route-repair` | the repair steps on a routed database (`SWP_REPAIR_FROM`, the first pass's by default, or the checkpoint), then filler cells |
+| `make route` | the stock route stage: global routing and the router's first pass only |
+| `make eco` | the ECO stage on the routed database, into a variant of its own; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
 | `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
 | `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
 | `make check-targets`, `make ir-check`, `make targets-cases` | our checks of SLVT share, outline, utilization and IR at 1.25 times, and their bad inputs |
