@@ -52,10 +52,10 @@ export SYNTH_MEMORY_MAX_BITS = 32768
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/canonicalize.tcl
 
 # floorplan
-# The outline is 5:1 with macros and cells filling 52% of the core.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.2
-export CORE_MARGIN       = 2
+# The outline is fixed at RTL freeze (fbc4028): 5:1, with macros and cells filling 52%
+# of the core in run e, the first full pass of the frozen RTL.
+export DIE_AREA          = 0 0 640.612 131.322
+export CORE_AREA         = 2.052 2.160 638.604 129.060
 export FOOTPRINT_TCL     = $(FLOW_DIR)/pins.tcl
 # Scan flops go in before the core is sized, so that the 52% counts them.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
