@@ -13,9 +13,9 @@ IEEE 1149.1 TAP.
 ![routed tile](runs/swp_port_routed.png)
 
 The picture is the GDS of run e (`make routed-image`), routed by the
-router's first pass. The global-route congestion map of run e is
-`runs/swp_port_congestion.png`; the placement of run 008 is
-`runs/swp_port_place.png`.
+router's first pass. The global-route congestion map is run f's
+(`runs/swp_port_congestion.png`, `make congestion-map`); the placement of run
+008 is `runs/swp_port_place.png`.
 
 The tile is not signed off. The frozen RTL has gone through the whole flow
 once (run e, runs 015 to 018): clock tree, global routing with no overflow,
@@ -23,13 +23,14 @@ the detailed router's first pass, filler cells, GDS and the hand-off netlist
 (`6_final.v`), and the full `signoff run` in `func`, `shift` and `mbist`.
 The router's first pass left 75,106 violations that its repair has not
 cleared, so routing, DRC and LVS fail, and setup misses by 75 ps after
-routing. Every miss stands in `signoff/pending`. The fixes that run e asked
-for are in the flow for the next run (run f): a denser M8/M9 grid and a grid
-over the map macro for IR, arrays mapped to flops so that registers keep their
-RTL names, port buffers and slew repair after the scan restitch, less global
-route capacity on M2 and M3, and routing in steps within a time budget.
-Run f is on its way (see below); the ECO stage met setup and hold on run e
-before its own routing (run 019).
+routing. Every miss stands in `signoff/pending`. Run f carries the fixes that
+run e asked for: a denser M8/M9 grid and a grid over the map macro for IR,
+arrays mapped to flops so that registers keep their RTL names, port buffers
+and slew repair after the scan restitch, less global-route capacity on M2 and
+M3, and routing in steps within a time budget. Run f has reached global
+routing with no overflow and 40% less demand on M2 than run e (run 022); its
+detailed routing is the next step (see below). The ECO stage met setup and
+hold on run e before its own routing (run 019).
 
 ## Targets and results
 
@@ -44,8 +45,8 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 |---|---|---|---|
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
-| setup and hold after the clock tree | no violation at SS and FF | setup -22.5 ps, TNS -0.3 ns; hold -7.3 ps, TNS -20 ps, with 6,064 HB cells (estimated wires) | run 015 (e) |
-| global routing | no overflow | none; 23.2% of the track supply used, 1.68 m of wire | run 017 (e) |
+| setup and hold after the clock tree | no violation at SS and FF | run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 022 (f, commit c0ebb3b); run 015 (e) |
+| global routing | no overflow | run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 022 (f, commit c0ebb3b); run 017 (e) |
 | detailed routing, GDS | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | full sign-off (bench `+test=workload`) |
 | one forwarding decision a cycle | 1.0 | 1.0 | full sign-off |
