@@ -76,6 +76,7 @@
       "+test=ecc_ahb",
       "+test=resets",
       "+test=mbist",
+      "+test=mbist_defect +macro_defect=fakeram_256x128 +macro_defect_end_ns=27000",
       "+test=rxstress",
       "+test=txstress",
       "+test=link"

@@ -613,8 +613,8 @@ module swp_port_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!(test_name inside {"workload", "arb", "latency", "rxerrors", "ecc_ahb", "resets", "mbist", "rxstress",
-                            "txstress", "link"})) begin
+    if (!(test_name inside {"workload", "arb", "latency", "rxerrors", "ecc_ahb", "resets", "mbist", "mbist_defect",
+                            "rxstress", "txstress", "link"})) begin
       fail("run", $sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -637,6 +637,7 @@ module swp_port_tb;
   `SWP_RUN("ecc_ahb", run_ecc_ahb)
   `SWP_RUN("resets", run_resets)
   `SWP_RUN("mbist", run_mbist)
+  `SWP_RUN("mbist_defect", run_mbist_defect)
   `SWP_RUN("rxstress", run_rxstress)
   `SWP_RUN("txstress", run_txstress)
   `SWP_RUN("link", run_link)

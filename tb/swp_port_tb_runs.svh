@@ -974,6 +974,107 @@
   endtask
 
   // ---------------------------------------------------------------
+  // memory BIST with a defective macro type
+
+  // fail flags of every macro of one type, in MBIST_STAT order
+  function automatic logic [NUM_MACROS-1:0] macros_of_type(string name);
+    case (name)
+      "fakeram_256x128": return {3'b000, 8'hFF};
+      "fakeram7_2048x39": return {3'b011, 8'h00};
+      "fakeregfile_64x64": return {3'b100, 8'h00};
+      default: return '0;
+    endcase
+  endfunction
+
+  // MBIST_STAT must be the selected instruction
+  task automatic wait_mbist_done(output logic [MBIST_STATUS_BITS-1:0] status);
+    logic [63:0] captured;
+    int polls = 0;
+    do begin
+      u_tap.idle(50);
+      u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+      polls++;
+      if (!captured[0])
+        check(captured[MBIST_STATUS_BITS-1:2] == '0, "mbist_fail_before_done",
+              $sformatf("MBIST status %b, fail flags before done", captured[MBIST_STATUS_BITS-1:0]));
+    end while (!captured[0] && polls < 80);
+    status = captured[MBIST_STATUS_BITS-1:0];
+    check(status[1:0] == 2'b01, "mbist_done", $sformatf("MBIST status %b after %0d polls, expected done and not busy",
+          status[1:0], polls));
+  endtask
+
+  // The models hold one read bit of every macro of the type named by +macro_defect
+  // until +macro_defect_end_ns. A fabric reset then starts a second run, since the
+  // start level stays high, and that run must pass.
+  task automatic run_mbist_defect();
+    logic [63:0] captured;
+    logic [MBIST_STATUS_BITS-1:0] status;
+    logic [NUM_MACROS-1:0] defective;
+    string defect_name;
+    real defect_end_ns;
+    require("mbist_done");
+    require("mbist_fail");
+    require("mbist_fail_held");
+    require("mbist_reset_clears");
+    require("mbist_pass");
+    require("mbist_fail_before_done");
+    require("mbist_stop_clears");
+    cycle_limit = 100000;
+    if (!$value$plusargs("macro_defect=%s", defect_name) || !$value$plusargs("macro_defect_end_ns=%f", defect_end_ns)) begin
+      fail("run", "mbist_defect needs +macro_defect=TYPE and +macro_defect_end_ns=TIME");
+      return;
+    end
+    defective = macros_of_type(defect_name);
+    check(defective != '0, "run", $sformatf("no macro of type %s", defect_name));
+
+    test_mbist = 1;
+    apply_reset();
+    repeat (2) @(posedge test_tck);
+    test_trst_n = 1;
+    u_tap.reset_state();
+    u_tap.instruction(TAP_MBIST_CONTROL);
+    u_tap.shift_dr(64'd1, 1, captured);
+    u_tap.instruction(TAP_MBIST_STATUS);
+
+    // exactly the defective macros fail
+    wait_mbist_done(status);
+    check(status[MBIST_STATUS_BITS-1:2] == defective, "mbist_fail",
+          $sformatf("MBIST fail flags %b with %s defective, expected %b", status[MBIST_STATUS_BITS-1:2], defect_name,
+          defective));
+    check($realtime < defect_end_ns, "mbist_fail", $sformatf("defect ended at %0.0f ns, before the run was read at %0.0f ns",
+          defect_end_ns, $realtime));
+
+    // done and fail flags hold while the start level is high
+    u_tap.idle(50);
+    u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+    check(captured[MBIST_STATUS_BITS-1:0] == status, "mbist_fail_held",
+          $sformatf("MBIST status %b, then %b with the start level still high", status,
+          captured[MBIST_STATUS_BITS-1:0]));
+
+    // rst_n with the start level high, once the defect has gone
+    if ($realtime < defect_end_ns)
+      #(defect_end_ns - $realtime);
+    apply_reset();
+    u_tap.idle(4);
+    u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+    check(captured[1:0] == 2'b10 && captured[MBIST_STATUS_BITS-1:2] == '0, "mbist_reset_clears",
+          $sformatf("MBIST status %b after rst_n, expected busy, not done, and no fail flag",
+          captured[MBIST_STATUS_BITS-1:0]));
+    wait_mbist_done(status);
+    check(status[MBIST_STATUS_BITS-1:2] == '0, "mbist_pass", $sformatf("MBIST fail flags %b in the run after rst_n",
+          status[MBIST_STATUS_BITS-1:2]));
+
+    // the start level falls and the engine is idle again
+    u_tap.instruction(TAP_MBIST_CONTROL);
+    u_tap.shift_dr(64'd0, 1, captured);
+    u_tap.instruction(TAP_MBIST_STATUS);
+    u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
+    check(captured[MBIST_STATUS_BITS-1:0] == '0, "mbist_stop_clears",
+          $sformatf("MBIST status %b after the start level fell", captured[MBIST_STATUS_BITS-1:0]));
+    test_mbist = 0;
+  endtask
+
+  // ---------------------------------------------------------------
   // receive stress
 
   // Bad VCRC at every position of the VL0 ring of the reset layout, with packets parked

@@ -13,6 +13,21 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // test-only read fault
+  // With +macro_defect=fakeram_256x128 every instance holds rd_out[0] low, until
+  // +macro_defect_end_ns if that is given, so that a bench can make BIST fail.
+  logic  defect;
+  string defect_name;
+  real   defect_end_ns;
+
+  initial begin
+    defect = $value$plusargs("macro_defect=%s", defect_name) && defect_name == "fakeram_256x128";
+    if (defect && $value$plusargs("macro_defect_end_ns=%f", defect_end_ns)) begin
+      #(defect_end_ns * 1ns);
+      defect = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
@@ -20,6 +35,9 @@ module fakeram_256x128 (
         rd_out <= wd_in;
       end else begin
         rd_out <= memory[addr_in];
+      end
+      if (defect) begin
+        rd_out[0] <= 1'b0;
       end
     end
   end

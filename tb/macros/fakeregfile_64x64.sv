@@ -16,6 +16,21 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+  // test-only read fault
+  // With +macro_defect=fakeregfile_64x64 every instance holds rdata_out[0] low, until
+  // +macro_defect_end_ns if that is given, so that a bench can make BIST fail.
+  logic  defect;
+  string defect_name;
+  real   defect_end_ns;
+
+  initial begin
+    defect = $value$plusargs("macro_defect=%s", defect_name) && defect_name == "fakeregfile_64x64";
+    if (defect && $value$plusargs("macro_defect_end_ns=%f", defect_end_ns)) begin
+      #(defect_end_ns * 1ns);
+      defect = 1'b0;
+    end
+  end
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -25,6 +40,9 @@ module fakeregfile_64x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      if (defect) begin
+        rdata_out[0] <= 1'b0;
+      end
     end
   end
 
