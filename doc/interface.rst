@@ -718,4 +718,5 @@ from the start level's rise. Done then rises with each macro's fail flag
 stable, and both hold until the start level falls, which returns the engine to
 idle. The fail bits read as zero while done is low, and Test-Logic-Reset
 clears the start level. The macros belong to the BIST engine only while a run
-is active.
+is active. Each fail flag compares the data read from its macro, taken ahead of
+the scan bypass.
