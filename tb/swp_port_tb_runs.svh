@@ -1055,6 +1055,8 @@
     if ($realtime < defect_end_ns)
       #(defect_end_ns - $realtime);
     apply_reset();
+
+    // the TAP's copy of done falls through its synchronizer
     u_tap.idle(4);
     u_tap.shift_dr(64'd0, MBIST_STATUS_BITS, captured);
     check(captured[1:0] == 2'b10 && captured[MBIST_STATUS_BITS-1:2] == '0, "mbist_reset_clears",

@@ -58,11 +58,11 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | static IR drop, own check | 3% at 1.25 times the workload | VDD 2.32% (1.86% at 1.0 x), VSS 2.28% (1.83%), each macro at its stated figure alone (82.3 mW); estimates | `make ir-check` (commit 163ee6d), run e |
 | static IR drop, next grid | as above | VDD 1.64%, VSS 1.49% on the sign-off's accounting, from the grid solver on a copy of run e with the run f grid rebuilt; an estimate, not a sign-off figure | run f grid study, `doc/spec.rst` |
 | power | reported | 82.3 mW at SS over the workload window (cells 43.3 mW, macros 39.0 mW as stated); an estimate | full sign-off, run e |
-| gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all ten runs pass on both netlists, from three random starts and from all ones (20 of 20) | full sign-off (`gatesim`), run e |
+| gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all ten runs pass on both netlists, from three random starts and from all ones (20 of 20); `mbist_defect`, added later, not yet run on a netlist | full sign-off (`gatesim`), run e |
 | scan shift through every chain | every flop shifts | 17 chains, 34,861 flops, 69,722 flop checks, 0 errors on run e's final netlist (and on its clock-tree netlist) | `make scan-shift`, run e |
 | four-state reset | no control output unknown after reset | 16 outputs over 310 cycles, 0 unknown samples, on run e's final netlist | `make fourstate-netlist`, run e |
 | coverage | 90% lines and branches | passes (`coverage`, 3 of 3) | full sign-off; in CI |
-| mutants | 85% of 30, 70% of 20 in control | passes (`mutants`, 2 of 2); survivors 12, 14, 92, 100 | full sign-off; in CI |
+| mutants | 85% of 30, 70% of 20 in control | passes (`mutants`, 2 of 2), 30 of 30 and 18 of 20 caught; survivors 92, 100 | `signoff run --only mutants` with the `mbist_defect` run; in CI |
 
 ## What is closed and what is open
 
@@ -80,10 +80,11 @@ Closed:
   buffer and the arbiter loop (`make model`), each with seeded faults that must
   fail.
 - The whole RTL at full size with `NUM_VLS` = 4. The top-level bench passes
-  all ten runs under `signoff` with every figure at its goal; coverage and
-  mutants pass and run in CI. The gate-level bench passes all ten runs, the
-  BIST run through the TAP on all eleven macros included, on the synthesised
-  and on run e's final netlist, from three random starts and from all ones.
+  all eleven runs under `signoff` with every figure at its goal; coverage and
+  mutants pass and run in CI. The gate-level bench passes the ten runs that
+  came before `mbist_defect`, the BIST run through the TAP on all eleven
+  macros included, on the synthesised and on run e's final netlist, from three
+  random starts and from all ones.
 - The first full pass of the current RTL (run e): scan flops swapped before
   the floorplan and stitched by location, then again within clock leaves after
   the tree (16 `clk` chains and one `tck` chain, lockup latches where a chain
@@ -139,10 +140,10 @@ Open:
   audits of `func` and `shift` at SS alone took over 25). Their verdicts are
   not known here; the pending rows cover only the checks that had ended, and
   routing, which the router's own count already fails.
-- Surviving mutants 12, 14, 92 and 100 (see the mutant notes of the sign-off
-  run): 12 and 14 change only the BIST fail flags, which no port stimulus can
-  set while the macro models hold their data; 92 and 100 showed no port
-  behaviour in the bench.
+- Surviving mutants 92 and 100 (see the mutant notes of the sign-off run)
+  showed no port behaviour in the bench. Mutants 12 and 14, which change only
+  the BIST fail flags, are caught by the `mbist_defect` run, whose macro
+  models hold one read bit low.
 - The tile is three times the planned 48,000 instances (141,453 logic cells).
   The 512-entry packet array and its read selection set the size.
 
