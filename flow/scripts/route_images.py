@@ -44,7 +44,6 @@ def routed_image(gds, image):
         (50, 0): (0xe0a000, 9),
         (60, 0): (0x00b0b0, 9),
         (70, 0): (0xe04040, 9),
-        (100, 0): (0x808080, 1),
     }
     show_layers(view, styles)
     finish(view, image)
