@@ -12,8 +12,8 @@ IEEE 1149.1 TAP.
 
 ![routed tile](runs/swp_port_routed.png)
 
-The picture is the GDS of run e (`make routed-image`), routed by the
-router's first pass. The global-route congestion map is run f's
+The picture is the GDS of run f (`make routed-image`), routed by the
+router's first pass (run 023). The global-route congestion map is run f's
 (`runs/swp_port_congestion.png`, `make congestion-map`); the placement of run
 008 is `runs/swp_port_place.png`.
 
@@ -27,9 +27,10 @@ routing. Every miss stands in `signoff/pending`. Run f carries the fixes that
 run e asked for: a denser M8/M9 grid and a grid over the map macro for IR,
 arrays mapped to flops so that registers keep their RTL names, port buffers
 and slew repair after the scan restitch, less global-route capacity on M2 and
-M3, and routing in steps within a time budget. Run f has reached global
-routing with no overflow and 40% less demand on M2 than run e (run 022); its
-detailed routing is the next step (see below). The ECO stage met setup and
+M3, and routing in steps within a time budget. Run f reached global routing
+with no overflow and 40% less demand on M2 than run e (run 022), and the
+router's first pass left 55,269 violations against run e's 75,106 (run 023);
+its repair steps are the next step (see below). The ECO stage met setup and
 hold on run e before its own routing (run 019).
 
 ## Targets and results
@@ -47,7 +48,8 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
 | setup and hold after the clock tree | no violation at SS and FF | run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 022 (f, commit c0ebb3b); run 015 (e) |
 | global routing | no overflow | run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 022 (f, commit c0ebb3b); run 017 (e) |
-| detailed routing, GDS | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
+| detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads) | run 023 (f, commit ed5f3b6) |
+| detailed routing, GDS, run e | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | full sign-off (bench `+test=workload`) |
 | one forwarding decision a cycle | 1.0 | 1.0 | full sign-off |
 | arbiter grants every cycle | 1.0 grants a cycle | 1.0 | full sign-off |
@@ -68,10 +70,11 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 ## What is closed and what is open
 
 As of the commit that carries this text (RTL unchanged since fbc4028). CI
-(`.ci/run`) passed on a clean clone of 772dcaf in 68 minutes. Later commits
-change the ECO, route and sign-off scripts, the route settings of
-`flow/config.mk` (used only from the route stage on, which CI does not run),
-`signoff/` and documents.
+(`.ci/run`) was run on a clean clone of c0ebb3b with an empty HOME and four
+cores, and passed in 78 minutes. Later commits add the `mbist_defect` bench
+run and its macro-model defect (the bench, coverage and mutants checks were
+run on exactly those files and passed; the flow part of CI is unchanged),
+run records, `runs/signoff.csv`, the routed picture and documents.
 
 Closed:
 
@@ -81,9 +84,12 @@ Closed:
   buffer and the arbiter loop (`make model`), each with seeded faults that must
   fail.
 - The whole RTL at full size with `NUM_VLS` = 4. The top-level bench passes
-  all eleven runs under `signoff` with every figure at its goal; coverage and
-  mutants pass and run in CI. The gate-level bench passes the ten runs that
-  came before `mbist_defect`, the BIST run through the TAP on all eleven
+  all eleven runs under `signoff` with every figure at its goal (`goals` 5 of
+  5, the figures recorded in `runs/signoff.csv`); coverage and mutants pass
+  and run in CI. The `mbist_defect` run holds one read bit of the buffer
+  macros' models low and checks through the TAP that exactly their fail flags
+  rise, and that reset clears them. The gate-level bench passes the ten runs
+  that came before `mbist_defect`, the BIST run through the TAP on all eleven
   macros included, on the synthesised and on run e's final netlist, from three
   random starts and from all ones.
 - The first full pass of the current RTL (run e): scan flops swapped before
@@ -95,56 +101,76 @@ Closed:
   margin); global routing with no overflow and the antenna check; the router's
   first pass; filler cells (the platform gives no metal-fill rules, so the
   flow's density-fill step copies the database), GDS and the hand-off
-  netlist; the full `signoff run` in
-  `func`, `shift` and `mbist` at SS, TT and FF, whose misses stand in
-  `signoff/pending`. In that run lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, structure, crossings, placement, macros, grid, power,
-  parasitics and corners pass.
+  netlist; the full `signoff run` in `func`, `shift` and `mbist` at SS, TT and
+  FF, whose misses stand in `signoff/pending`. In that run lock, design,
+  bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+  placement, macros, grid, power, parasitics and corners pass.
 - Own checks on run e's final database, each seen to fail on a bad input in
   `tests/cases/`: SLVT share 4.7%, outline 5.02:1 and utilization 52.5%
   (`make check-targets`), static IR per rail at 1.25 times the workload
-  (`make ir-check`, 2.31% and 2.28%), scan shift through all 17 chains
-  (`make scan-shift`, 0 errors), the four-state reset (`make
-  fourstate-netlist`, 0 unknown samples), and the rail feeds on the
-  floorplan (`make check-rails`, in CI).
-- The ECO stage (`make eco`) runs end to end on the platform's small example
-  (run 016); the route is split into a first pass and a repair step that
-  starts from its database (`make route-repair`).
+  (`make ir-check`, 2.32% and 2.28%, each macro at its stated power), scan
+  shift through all 17 chains (`make scan-shift`, 0 errors), the four-state
+  reset (`make fourstate-netlist`, 0 unknown samples), and the rail feeds on
+  the floorplan (`make check-rails`, in CI). On run f's tree the targets check
+  reads SLVT 4.8%, 5.016:1 and 52.5%.
+- The ECO stage (`make eco`): on run e before routing, with the sign-off's
+  parasitics, it buffered the 14 bare scan ports, repaired slew on 24 nets and
+  met setup (+0.2 ps) and hold (+8.7 ps) (run 019). Routing in steps within a
+  time budget, with a checkpoint (`make route-steps`, `make route-repair`, and
+  inside the ECO stage), runs on the platform's small example.
+- Run f (runs 022 and 023): the fixes that run e asked for, through global
+  routing with no overflow, the router's first pass, filler cells and GDS.
+- `levels` and `faults` have nothing to judge (one level; no project fault
+  listed). The early run in CI passes `sdc`, `constrained` and `exceptions` on
+  the placed database with ideal clocks.
 
 Open:
 
-- Routing is not clean: the router's repair passes have not run on run e
-  (75,106 violations after its first pass; LVS finds 3,826 shorts, DRC 17
-  rules). Its first pass took 2 h 46 min and the whole of the machine's 47 GB
-  at 12 threads; the repair step from the saved database is next, alone on
-  the machine.
+- Routing is not clean on any run. Run e's first pass left 75,106
+  violations (LVS 3,826 shorts, DRC 17 rules); its repair from the saved
+  database stopped with DRT-1231 on pins of unchanged nets (run 020). Run f
+  routes from its global route in one session (`make route-steps`).
+  Run f's first pass from its global route took 2 h 27 min at 12 threads and
+  left 55,269 violations (M2 shorts 7,089 down to 2,633), with no DRT-1231
+  (run 023); its repair steps from the checkpoint are next, alone on the
+  machine. Run f's GDS from that first pass is written, so routing, DRC and
+  LVS are expected to fail on it as on run e.
+- The databases and GDS of run e were lost with the build folder when the
+  machine changed; its figures stand in the run records, and run f was built
+  again from the committed files.
 - Metal fill: none is inserted. The platform has no fill configuration, so
   the flow's density-fill step only copies the database; no project fill
   script exists yet.
-- Timing after routing: setup -75.5 ps at SS (212 endpoints), hold -7.6 to
-  -29.9 ps in all modes; the ECO stage has not run on the tile.
-- Slew: 594 pins over 0.32 ns, 374 of them scan-enable pins; the scan-enable
-  net is not rebuffered after the restitch. 14 scan ports have no port
-  buffer.
-- Static IR in `signoff`: 3.51% (VDD) and 3.21% (VSS) against 2.4%, worst at
-  the forwarding map's register-file macro. The project's own IR check reads
-  1.85% and 1.83% on the same database with the same bumps; the cause of the
-  difference is not yet found, and the own check does not stand in for this
-  item.
-- The `rtl` check: 974 RTL registers have no named partner in the netlist
-  (synthesis gives 761 flops generated names), so the comparison with the RTL
-  is incomplete and reports differences on the transmit credit outputs; it is
-  not yet shown whether any of them is real.
-- The full sign-off run on run e had not ended when this text was written:
-  its checks clocks, sdc, constrained, exceptions, routing, goals, record,
-  levels and faults were still running after 85 minutes (the constraint
-  audits of `func` and `shift` at SS alone took over 25). Their verdicts are
-  not known here; the pending rows cover only the checks that had ended, and
-  routing, which the router's own count already fails.
-- Surviving mutants 92 and 100 (see the mutant notes of the sign-off run)
-  showed no port behaviour in the bench. Mutants 12 and 14, which change only
-  the BIST fail flags, are caught by the `mbist_defect` run, whose macro
-  models hold one read bit low.
+- Timing after routing: run e's setup -75.5 ps at SS (212 endpoints), hold
+  -7.6 to -29.9 ps in all modes; the ECO stage has not yet run on a routed
+  tile.
+- Slew and port buffers: run e had 594 pins over 0.32 ns and 14 bare scan
+  ports. Run f buffers the ports and repairs slew after the restitch (25 port
+  buffers, 31 slew buffers on 14 nets); the sign-off has not yet judged it.
+- Static IR in `signoff` on run e: 3.51% (VDD) and 3.21% (VSS) against 2.4%,
+  worst at the forwarding map's register-file macro. The sign-off counts each
+  macro at its Liberty power plus the stated figure (112.8 mW in all), while
+  the requirements count the stated figure alone (82.3 mW), on which the own
+  check reads 1.86% and 1.83% (run 021). Run f's grid read 1.64% and 1.49% on
+  the sign-off's accounting in a study on a copy of run e, an estimate until
+  run f is signed off.
+- The `rtl` check: on run e, 974 RTL registers had no named partner in the
+  netlist. Run f's synthesis maps arrays to flops as the design is read, which
+  leaves 220 unpaired and 4 outputs reported different; the rest come from
+  duplicate registers that synthesis merges (the arbiter's credit and grant
+  copies, the BIST collars' broadcast registers), not yet shown equal by the
+  check.
+- `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on any run.
+  On run e they were stopped before they ended (the constraint audits take
+  about 90 minutes a mode at SS), and they need a routed database, so run f's
+  tree could not stand in (run 022). `record` has the bench's figures only;
+  the first full run with `--record` adds the rest.
+- Surviving mutants 92 and 100 (see the mutant notes of the sign-off run and
+  `tb/README.rst`): neither changes a port result that the interface
+  specification defines. A scratch proof of the AHB slave alone against 92
+  found every output equal; it is not part of the repository. The
+  `mbist_defect` run exercises only the buffer collars' fail path, not the
+  table's or the map's, and has not yet run on a netlist.
 - The tile is three times the planned 48,000 instances (141,453 logic cells).
   The 512-entry packet array and its read selection set the size.
 
