@@ -48,9 +48,51 @@ the router's repair passes clear, and none has run on the tile yet: at the first
 pass's pace a full stock repair pass would take about two hours, so the repair steps
 visit only tiles with violations.
 
-Next. Resume the repair steps from the checkpoint in a session of their own
-(``make route-repair FLOW_VARIANT=f SWP_REPAIR_FROM=5_2_route_repair.odb``), alone
-on the machine. Taking the nets over from the database is where DRT-1231 stopped run
-e (run 020), and ``SWP_REPAIR_CLEAR_PINS`` names any pin that it reports.
+Timing on the first pass
+------------------------
 
-Not done here: repair passes, the ECO stage, and the full sign-off on run f.
+The sign-off's timing checks were started on run f's ``5_route.odb`` (``signoff run
+... -D variant=f -D final=5_route --only clocks,sdc,constrained,exceptions -j 12``).
+Its extraction and the nine timing runs (three modes at SS, TT and FF, two at a time,
+about 16 minutes each) ended within 45 minutes; the constraint audits at SS that
+followed had not ended when the session stopped, so the four checks still have no
+verdict. The worst slacks in the timing runs' own path reports:
+
+=========  ===============  ===============
+mode       setup, SS        hold, FF / SS
+=========  ===============  ===============
+func       -116.9 ps        -80.5 / -46.0 ps
+mbist      -116.9 ps        -80.5 / -46.0 ps
+shift      +2,244 ps        -80.5 / -46.0 ps
+=========  ===============  ===============
+
+The worst setup path is run e's (``walk_offset[1][0]`` through four buffers with
+fanouts of 26 to 100 to ``fetch_fields[25]`` in the receive queue), 41 ps worse than
+there. The worst hold path is a scan link between two packet slots
+(``g_slot[75].value[15]`` QN to ``g_slot[73].value[15]`` SI through one hold buffer),
+where the capture clock comes 152 ps after the launch clock. Two stages on the
+capture side are slow: 67 ps at ``clkbuf_leaf_18_clk`` and 92 ps at the slot's
+gated-clock leaf buffer (each the wire into it and the cell), against 15 to 30 ps
+elsewhere, which points at clock wires detoured by the first pass. Both are first-pass
+figures, before the router's repair passes and the ECO stage.
+
+Resuming from the checkpoint
+----------------------------
+
+A trial resume from a copy of the checkpoint (variant ``f_resume``,
+``flow/route_repair.tcl`` with ``SWP_REPAIR_FROM`` set, 8 threads) raised, in its
+first batch of tiles, the error that stopped run e's repair::
+
+   swp route steps: step {7 0 8 8 32 16 0.95 0 0} left 0 violations in 0 s
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [ERROR DRT-1231] Pin u_rx_side.u_queue.grant_queue_select\[1\]$_DFF_P_/D does not have access point
+
+The net was not changed, and the check found no pin without a stored access point
+before the router started. So a repair that takes the routed nets over from a
+database still fails on this tile. The trial was stopped before its step ended.
+
+Next. The repair steps follow the first pass in the same session (``make
+route-steps`` with a budget that leaves room for them after a first pass of about
+2.5 hours), alone on the machine.
+
+Not done here: repair passes, the ECO stage, the verdicts of the four timing checks, and the rest of the full sign-off on run f.

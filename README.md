@@ -44,6 +44,7 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| fabric clock, setup and hold, run f's first pass | 900 MHz, no violation | worst slack in the sign-off's timing runs: setup -116.9 ps at SS in `func` and `mbist`; hold -80.5 ps at FF, -46.0 ps at SS; the checks' verdicts not reached | run 023 (f) |
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
 | setup and hold after the clock tree | no violation at SS and FF | run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 022 (f, commit c0ebb3b); run 015 (e) |
@@ -132,8 +133,9 @@ Open:
   routes from its global route in one session (`make route-steps`).
   Run f's first pass from its global route took 2 h 27 min at 12 threads and
   left 55,269 violations (M2 shorts 7,089 down to 2,633), with no DRT-1231
-  (run 023); its repair steps from the checkpoint are next, alone on the
-  machine. Run f's GDS from that first pass is written, so routing, DRC and
+  (run 023). A repair resumed from its checkpoint raised DRT-1231 again on a
+  pin of an unchanged net, so the repair steps must follow the first pass in
+  one session, alone on the machine. Run f's GDS from that first pass is written, so routing, DRC and
   LVS are expected to fail on it as on run e.
 - The databases and GDS of run e were lost with the build folder when the
   machine changed; its figures stand in the run records, and run f was built
