@@ -34,4 +34,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 020,2026-12-21,fbc4028+86cb899,route,,,,0,,,"run e route repair in steps stopped twice by DRT-1231 on pins of unchanged nets; global-route capacities 0.6/0.5/0.35/0.15 took M2 demand 670k to 405k with no overflow (020_route_repair_steps.rst)"
 021,2026-12-21,fbc4028+163ee6d,ir,,,,,,,"run e IR: sign-off counts Liberty plus stated macro power (112.8 mW); own check fixed (solver adds instance power); M9 spreading 10.6 mV; dense M8/M9 and a map-macro grid read 1.64%/1.49% on a copy of run e (021_ir_grid_study.rst)"
 022,2026-12-21,fbc4028+c0ebb3b,global_route,-21.2,-353,-3.0,0,,39341,"run f rebuilt from committed files after the build folder was lost: 154471 cells, tree setup -21.2 ps hold -3.0 ps; global route no overflow, M2 demand 404k (run e 670k), 26.96%, 1.71 m; timing checks need a routed database (022_run_f_to_global_route.rst)"
-023,2026-12-21,fbc4028+ed5f3b6,route,,,,0,55269,,"run f router first pass from global route in one session (make route-steps): 2 h 27 min at 12 threads, 47.7 GB peak, 55269 violations (run e 75106), M2 shorts 7089 -> 2633; no DRT-1231; checkpoint written, no repair step fitted the budget (023_run_f_first_route.rst)"
+023,2026-12-21,fbc4028+ed5f3b6,route,-116.9,,-80.5,0,55269,,"run f router first pass from global route in one session (make route-steps): 2 h 27 min at 12 threads, 47.7 GB peak, 55269 violations (run e 75106), M2 shorts 7089 -> 2633; sign-off timing runs on it: setup -116.9 ps SS, hold -80.5 ps FF (no verdicts); resume from checkpoint raised DRT-1231 again (023_run_f_first_route.rst)"
