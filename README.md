@@ -73,9 +73,10 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 As of the commit that carries this text (RTL unchanged since fbc4028). CI
 (`.ci/run`) was run on a clean clone of c0ebb3b with an empty HOME and four
 cores, and passed in 78 minutes. Later commits add the `mbist_defect` bench
-run and its macro-model defect (the bench, coverage and mutants checks were
-run on exactly those files and passed; the flow part of CI is unchanged),
-run records, `runs/signoff.csv`, the routed picture and documents.
+run and its macro-model defect, run records, `runs/signoff.csv`, the routed
+picture and documents; CI's `make bench` part (lock, design, bench, coverage,
+mutants) was run again on a clean clone of 6786ea2 with an empty HOME and
+passed in 17 minutes, and CI's flow part is unchanged since c0ebb3b.
 
 Closed:
 
@@ -163,9 +164,10 @@ Open:
   copies, the BIST collars' broadcast registers), not yet shown equal by the
   check.
 - `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on any run.
-  On run e they were stopped before they ended (the constraint audits take
-  about 90 minutes a mode at SS), and they need a routed database, so run f's
-  tree could not stand in (run 022). `record` has the bench's figures only;
+  They need a routed database, so run f's tree could not stand in (run 022).
+  On run e and on run f's first pass they were stopped with the session
+  before the constraint audits at SS ended (each over an hour); run f's nine
+  timing runs ended in 45 minutes (run 023). `record` has the bench's figures only;
   the first full run with `--record` adds the rest.
 - Surviving mutants 92 and 100 (see the mutant notes of the sign-off run and
   `tb/README.rst`): neither changes a port result that the interface
