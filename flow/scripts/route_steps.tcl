@@ -119,8 +119,13 @@ namespace eval swp {
     }
 
     # A step cannot be stopped once started, so the next one starts only when the last
-    # one's time still fits in the budget, with 15 minutes kept for writing.
+    # one's time still fits in the budget, with 15 minutes kept for writing. The first
+    # repair step visits only tiles with violations and rips up only their nets, so the
+    # first pass's time overstates it; SWP_REPAIR_STEP_ESTIMATE (seconds) stands in for it.
     set last_seconds $seed_seconds
+    if {[env_var_exists_and_non_empty SWP_REPAIR_STEP_ESTIMATE]} {
+      set last_seconds $::env(SWP_REPAIR_STEP_ESTIMATE)
+    }
     foreach step $steps {
       if {$::swp::step_failed} {
         break
