@@ -35,3 +35,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 021,2026-12-21,fbc4028+163ee6d,ir,,,,,,,"run e IR: sign-off counts Liberty plus stated macro power (112.8 mW); own check fixed (solver adds instance power); M9 spreading 10.6 mV; dense M8/M9 and a map-macro grid read 1.64%/1.49% on a copy of run e (021_ir_grid_study.rst)"
 022,2026-12-21,fbc4028+c0ebb3b,global_route,-21.2,-353,-3.0,0,,39341,"run f rebuilt from committed files after the build folder was lost: 154471 cells, tree setup -21.2 ps hold -3.0 ps; global route no overflow, M2 demand 404k (run e 670k), 26.96%, 1.71 m; timing checks need a routed database (022_run_f_to_global_route.rst)"
 023,2026-12-21,fbc4028+ed5f3b6,route,-116.9,,-80.5,0,55269,,"run f router first pass from global route in one session (make route-steps): 2 h 27 min at 12 threads, 47.7 GB peak, 55269 violations (run e 75106), M2 shorts 7089 -> 2633; sign-off timing runs on it: setup -116.9 ps SS, hold -80.5 ps FF (no verdicts); resume from checkpoint raised DRT-1231 again (023_run_f_first_route.rst)"
+024,2026-12-22,fbc4028+2dbb031,route,-116.9,,-80.5,0,26894,,"run f first pass again (55269, identical) and the first repair step in the same session: 26894 after 70% of its tiles in 2 h 16 min, about the first pass's pace; timing checks on the first pass: sdc, constrained, exceptions pass, clocks fails (port skew 59.4 ps, clock slew 134.9 ps at TT) (024_run_f_repair_step_and_timing_verdicts.rst)"

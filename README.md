@@ -30,8 +30,11 @@ and slew repair after the scan restitch, less global-route capacity on M2 and
 M3, and routing in steps within a time budget. Run f reached global routing
 with no overflow and 40% less demand on M2 than run e (run 022), and the
 router's first pass left 55,269 violations against run e's 75,106 (run 023);
-its repair steps are the next step (see below). The ECO stage met setup and
-hold on run e before its own routing (run 019).
+the first repair step, in the same session, had taken them to 26,894 after
+70% of its tiles when it was stopped for time (run 024). On that first pass the
+sign-off's `sdc`, `constrained` and `exceptions` pass and `clocks` fails on
+port skew and clock slew (run 024). The ECO stage met setup and hold on run e
+before its own routing (run 019).
 
 ## Targets and results
 
@@ -44,12 +47,13 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fabric clock, setup and hold, run f's first pass | 900 MHz, no violation | worst slack in the sign-off's timing runs: setup -116.9 ps at SS in `func` and `mbist`; hold -80.5 ps at FF, -46.0 ps at SS; the checks' verdicts not reached | run 023 (f) |
+| fabric clock, setup and hold, run f's first pass | 900 MHz, no violation | worst slack in the sign-off's timing runs: setup -116.9 ps at SS in `func` and `mbist`; hold -80.5 ps at FF, -46.0 ps at SS (`slack` not run) | runs 023 and 024 (f, commit 2dbb031) |
+| clock and constraint checks, run f's first pass | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` fails 5 of 24: port skew 59.4 ps against 55.55 ps at SS (one AHB register), clock slew 134.9 ps against 60 ps at TT (49 pins) | run 024 (f_pass0, a copy of run 023's database; commit 2dbb031) |
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
 | setup and hold after the clock tree | no violation at SS and FF | run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 022 (f, commit c0ebb3b); run 015 (e) |
 | global routing | no overflow | run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 022 (f, commit c0ebb3b); run 017 (e) |
-| detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads) | run 023 (f, commit ed5f3b6) |
+| detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads); in a second session the first pass repeated 55,269 and the first repair step had reached 26,894 after 70% of its tiles (2 h 16 min) when stopped for time | run 023 (f, commit ed5f3b6); run 024 (commit 2dbb031) |
 | detailed routing, GDS, run e | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | full sign-off (bench `+test=workload`) |
 | one forwarding decision a cycle | 1.0 | 1.0 | full sign-off |
@@ -71,12 +75,10 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 ## What is closed and what is open
 
 As of the commit that carries this text (RTL unchanged since fbc4028). CI
-(`.ci/run`) was run on a clean clone of c0ebb3b with an empty HOME and four
-cores, and passed in 78 minutes. Later commits add the `mbist_defect` bench
-run and its macro-model defect, run records, `runs/signoff.csv`, the routed
-picture and documents; CI's `make bench` part (lock, design, bench, coverage,
-mutants) was run again on a clean clone of 6786ea2 with an empty HOME and
-passed in 17 minutes, and CI's flow part is unchanged since c0ebb3b.
+(`.ci/run`) passed on cd2b454 in 66 minutes. The commits after it change the
+route-step script's budget rule (`flow/scripts/route_steps.tcl`, which CI does
+not run), run records, `signoff/pending` and documents. The figures of run 024
+come from commit 2dbb031.
 
 Closed:
 
@@ -124,7 +126,8 @@ Closed:
   routing with no overflow, the router's first pass, filler cells and GDS.
 - `levels` and `faults` have nothing to judge (one level; no project fault
   listed). The early run in CI passes `sdc`, `constrained` and `exceptions` on
-  the placed database with ideal clocks.
+  the placed database with ideal clocks, and on run f's routed first pass they
+  pass with propagated clocks and extracted wires (run 024).
 
 Open:
 
@@ -137,7 +140,13 @@ Open:
   (run 023). A repair resumed from its checkpoint raised DRT-1231 again on a
   pin of an unchanged net, so the repair steps must follow the first pass in
   one session, alone on the machine. Run f's GDS from that first pass is written, so routing, DRC and
-  LVS are expected to fail on it as on run e.
+  LVS are expected to fail on it as on run e. In run 024 the first pass
+  repeated exactly, and the first repair step, which visits nearly every
+  tile, ran at about the first pass's pace (55,269 to 26,894 over 70% of its
+  tiles in 2 h 16 min), so a clean route does not fit in one session by
+  repair time alone. The violations follow the cells' density over all the
+  logic; the placer's target density (0.56) is above the cells' share of the
+  free area (44.7%), and a lower target is the next change to try.
 - The databases and GDS of run e were lost with the build folder when the
   machine changed; its figures stand in the run records, and run f was built
   again from the committed files.
@@ -163,12 +172,15 @@ Open:
   duplicate registers that synthesis merges (the arbiter's credit and grant
   copies, the BIST collars' broadcast registers), not yet shown equal by the
   check.
-- `clocks`, `sdc`, `constrained` and `exceptions` have no verdict on any run.
-  They need a routed database, so run f's tree could not stand in (run 022).
-  On run e and on run f's first pass they were stopped with the session
-  before the constraint audits at SS ended (each over an hour); run f's nine
-  timing runs ended in 45 minutes (run 023). `record` has the bench's figures only;
-  the first full run with `--record` adds the rest.
+- `clocks` fails on run f's first pass (run 024): port skew 59.4 ps against
+  55.55 ps at SS in `func` and `mbist` (one AHB register), and clock slew
+  134.9 ps against 60 ps at TT (49 clock pins in the receive queue). Neither
+  is traced yet. The four timing checks took 4 h 41 min beside the router.
+  `record` has the bench's figures only; the first full run with `--record`
+  adds the rest.
+- Data slew: run f's first pass still has about 576 pins over 0.32 ns at SS
+  (worst 0.493 ns), mostly scan-enable pins of the receive queue's packet
+  slots, despite the repair after the restitch (run 024).
 - Surviving mutants 92 and 100 (see the mutant notes of the sign-off run and
   `tb/README.rst`): neither changes a port result that the interface
   specification defines. A scratch proof of the AHB slave alone against 92
