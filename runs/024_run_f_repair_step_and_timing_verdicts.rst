@@ -107,11 +107,20 @@ limit at SS (worst 0.493 ns at ``place32649/A``, then scan-enable pins of the re
 queue's packet slots), so the slew repair after the restitch did not hold up on the
 routed wires.
 
-The clock misses are not yet traced. The port-skew miss is one AHB register clocked
-59 ps after the port registers' mean, 3.8 ps over the limit; the clock-slew miss is a
-receive-queue leaf at 134.9 ps at TT. Run 023 found clock stages slowed by wires that
-the first pass detoured (67 and 92 ps against 15 to 30 ps elsewhere), which may be the
-same cause; that has not been shown.
+The port-skew miss is one AHB register (``u_ahb_regs.word[10]``) clocked 59 ps after
+the port registers' mean, 3.8 ps over the limit; its leaf (``clkbuf_leaf_208_clk_regs``,
+13 registers within 18 um) looks ordinary in the database, and the miss is not yet
+traced. The clock-slew miss was traced in the first pass's database (``odb`` queries
+on ``f_pass0/5_route.odb``): the register ``g_newest[0].value[32]`` sits at (291.1,
+113.1) um in the row above the macros, and its clock net ``net33137`` comes from
+``wire33144``, a BUFx16f at (416.6, 102.9) um on the gated-clock leaf of
+``g_newest[0]``, whose other registers sit near x 470 um. Five such buffers
+(``wire33140`` to ``wire33144``, one on each of the leaves of ``g_newest[0]`` to
+``[4]``) each drive four registers over nets about 125 um wide; they are the tree
+builder's own repair of long clock wires (``RSZ-0048 Inserted 10 buffers in 7 nets``
+in the tree step's log). So the worst pin is one of 20 registers that placement put
+125 um from the rest of their gated group; the other 48 pins over the limit were not
+matched against them, and are not yet traced.
 
 Not done here: the rest of the repair steps, the ECO stage on a routed database, the
 final report and GDS of this run, and the full sign-off on run f.

@@ -174,8 +174,10 @@ Open:
   check.
 - `clocks` fails on run f's first pass (run 024): port skew 59.4 ps against
   55.55 ps at SS in `func` and `mbist` (one AHB register), and clock slew
-  134.9 ps against 60 ps at TT (49 clock pins in the receive queue). Neither
-  is traced yet. The four timing checks took 4 h 41 min beside the router.
+  134.9 ps against 60 ps at TT (49 clock pins in the receive queue). The worst
+  is one of 20 receive-queue registers placed 125 um from the rest of their
+  gated group and reached through the tree builder's long-wire buffers; the
+  other pins and the port-skew miss are not yet traced. The four timing checks took 4 h 41 min beside the router.
   `record` has the bench's figures only; the first full run with `--record`
   adds the rest.
 - Data slew: run f's first pass still has about 576 pins over 0.32 ns at SS
