@@ -47,7 +47,11 @@ end of each batch of tiles::
        elapsed time = 02:00:30, memory = 43128.91 (MB).
        Completing 70% with 26894 violations.
        elapsed time = 02:16:10, memory = 43845.40 (MB).
-STEP_END_PLACEHOLDER
+
+The step was stopped there, 2 h 24 min into it, since at its pace the rest would have
+run past the session's end, and the checkpoint is written only after a step ends; so
+this session kept no database of it, and run f's results still hold the first pass of
+run 023.
 
 Diagnosis. The step clears violations steadily (55,269 to 26,894 over 60% of the
 tiles), but it takes about as long as the first pass: the first pass leaves
@@ -82,6 +86,27 @@ blockage. The placer works to a target density of 0.56 (``PLACE_DENSITY``) while
 cells fill 44.7% of the free area (``GPL-0019``), so the logic sits denser than it
 needs to. A lower target density that spreads the cells over the free rows is the
 change that this map supports for the next run; it has not been run.
+
+A resume with fresh pin access
+------------------------------
+
+With the routing run stopped, the resume of run 023 was tried once more from a copy of
+the first pass's checkpoint (variant ``f_resume2``, ``make route-repair
+SWP_REPAIR_FROM=5_2_route_pass0.odb NUM_CORES=12``), this time with the pin access
+computed afresh instead of taken from the database (``SWP_REPAIR_PIN_ACCESS=1``, new in
+``flow/scripts/route_steps.tcl``). Pin access took 15 min 30 s and found an access
+point on every pin (``#stdCellPinNoAp = 0``), and the check step then raised the
+same error on the same pin as run 023's trial, in its first batch::
+
+   swp route steps: step {7 0 8 8 32 16 0.95 0 0} left 0 violations in 0 s
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [ERROR DRT-1231] Pin u_rx_side.u_queue.grant_queue_select\[1\]$_DFF_P_/D does not have access point
+       Completing 10% with 0 violations.
+
+So the stored access points are not the cause: the error comes with the routed nets
+that the router takes over from the database, on this pin every time. The trial was
+stopped there. A resume remains closed to the tile, and with it a repair that spans
+sessions and the ECO stage's route on a routed database.
 
 The timing checks' verdicts
 ---------------------------
@@ -122,5 +147,5 @@ in the tree step's log). So the worst pin is one of 20 registers that placement 
 125 um from the rest of their gated group; the other 48 pins over the limit were not
 matched against them, and are not yet traced.
 
-Not done here: the rest of the repair steps, the ECO stage on a routed database, the
+Not done here: the rest of the repair steps, a look at why that one pin fails, the ECO stage on a routed database, the
 final report and GDS of this run, and the full sign-off on run f.

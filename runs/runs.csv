@@ -36,3 +36,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 022,2026-12-21,fbc4028+c0ebb3b,global_route,-21.2,-353,-3.0,0,,39341,"run f rebuilt from committed files after the build folder was lost: 154471 cells, tree setup -21.2 ps hold -3.0 ps; global route no overflow, M2 demand 404k (run e 670k), 26.96%, 1.71 m; timing checks need a routed database (022_run_f_to_global_route.rst)"
 023,2026-12-21,fbc4028+ed5f3b6,route,-116.9,,-80.5,0,55269,,"run f router first pass from global route in one session (make route-steps): 2 h 27 min at 12 threads, 47.7 GB peak, 55269 violations (run e 75106), M2 shorts 7089 -> 2633; sign-off timing runs on it: setup -116.9 ps SS, hold -80.5 ps FF (no verdicts); resume from checkpoint raised DRT-1231 again (023_run_f_first_route.rst)"
 024,2026-12-22,fbc4028+2dbb031,route,-116.9,,-80.5,0,26894,,"run f first pass again (55269, identical) and the first repair step in the same session: 26894 after 70% of its tiles in 2 h 16 min, about the first pass's pace; timing checks on the first pass: sdc, constrained, exceptions pass, clocks fails (port skew 59.4 ps, clock slew 134.9 ps at TT) (024_run_f_repair_step_and_timing_verdicts.rst)"
+025,2026-12-22,fbc4028+2dbb031,route,,,,,,,"run f resume from the first pass checkpoint with fresh pin access (SWP_REPAIR_PIN_ACCESS=1): pin access 15.5 min, no pin without access point, then DRT-1231 on grant_queue_select[1]/D again in the first batch; stopped (024_run_f_repair_step_and_timing_verdicts.rst)"

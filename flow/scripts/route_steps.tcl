@@ -46,6 +46,11 @@ namespace eval swp {
       }
     }
     set pin_access_args [expr {$bare_pins == 0 ? "-no_pin_access" : ""}]
+    # SWP_REPAIR_PIN_ACCESS=1 computes pin access afresh even when every pin has a stored
+    # access point (a trial against DRT-1231 on a resumed database).
+    if {[env_var_equals SWP_REPAIR_PIN_ACCESS 1]} {
+      set pin_access_args ""
+    }
     puts "swp route steps: $bare_pins pins without an access point"
 
     # Nets whose pins the router could not reach from their stored access points (DRT-1231

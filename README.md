@@ -138,8 +138,10 @@ Open:
   Run f's first pass from its global route took 2 h 27 min at 12 threads and
   left 55,269 violations (M2 shorts 7,089 down to 2,633), with no DRT-1231
   (run 023). A repair resumed from its checkpoint raised DRT-1231 again on a
-  pin of an unchanged net, so the repair steps must follow the first pass in
-  one session, alone on the machine. Run f's GDS from that first pass is written, so routing, DRC and
+  pin of an unchanged net, and again with the pin access computed afresh
+  (run 024), so the repair steps must follow the first pass in one session,
+  alone on the machine, and the ECO stage cannot yet route on a routed
+  database. Run f's GDS from that first pass is written, so routing, DRC and
   LVS are expected to fail on it as on run e. In run 024 the first pass
   repeated exactly, and the first repair step, which visits nearly every
   tile, ran at about the first pass's pace (55,269 to 26,894 over 70% of its
