@@ -104,7 +104,10 @@ same error on the same pin as run 023's trial, in its first batch::
        Completing 10% with 0 violations.
 
 So the stored access points are not the cause: the error comes with the routed nets
-that the router takes over from the database, on this pin every time. The trial was
+that the router takes over from the database, on this pin every time. In the
+database the pin is the D input of a mirrored (``MX``) SDFHx1 at (191.1, 103.4) um,
+on a two-pin net (``net35007``) from a hold buffer (``hold35014``, HB4xp67), with one
+stored access point on M2; its wires were not read in this session. The trial was
 stopped there. A resume remains closed to the tile, and with it a repair that spans
 sessions and the ECO stage's route on a routed database.
 
