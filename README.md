@@ -76,9 +76,10 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 
 As of the commit that carries this text (RTL unchanged since fbc4028). CI
 (`.ci/run`) passed on cd2b454 in 66 minutes. The commits after it change the
-route-step script's budget rule (`flow/scripts/route_steps.tcl`, which CI does
-not run), run records, `signoff/pending` and documents. The figures of run 024
-come from commit 2dbb031.
+route-step script's budget rule and add a switch for fresh pin access
+(`flow/scripts/route_steps.tcl`, which CI does not run), run records,
+`signoff/pending` and documents. The figures of run 024 come from commit
+2dbb031, and the resume trial (run 025) ran the script of bdf5206.
 
 Closed:
 
