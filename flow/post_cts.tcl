@@ -3,6 +3,14 @@
 source $::env(SWP_FLOW_SCRIPTS)/clock_pins.tcl
 swp::attach_macro_clock_pins
 
+# Registers more than 70 um from their clock driver get a buffer half way to them. On
+# run f's tree (estimated, SS) this took the worst register clock slew from 139.7 to
+# 85.3 ps and the clock pins over 60 ps from 117 to 86, with 13 buffers.
+# (insert_buffer stops with EST-0104 unless the parasitics are estimated first)
+source $::env(SWP_FLOW_SCRIPTS)/clock_far_loads.tcl
+estimate_parasitics -placement
+swp::buffer_far_clock_loads $::env(CTS_BUF_LIST) 70
+
 # A shift path has about 15 ps of hold room at FF, less than the derates on the clock
 # path that two flops on different leaves do not share, so the clk chains are stitched
 # again leaf by leaf. On run d's tree this took the FF hold misses before repair from
