@@ -37,3 +37,5 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 023,2026-12-21,fbc4028+ed5f3b6,route,-116.9,,-80.5,0,55269,,"run f router first pass from global route in one session (make route-steps): 2 h 27 min at 12 threads, 47.7 GB peak, 55269 violations (run e 75106), M2 shorts 7089 -> 2633; sign-off timing runs on it: setup -116.9 ps SS, hold -80.5 ps FF (no verdicts); resume from checkpoint raised DRT-1231 again (023_run_f_first_route.rst)"
 024,2026-12-22,fbc4028+2dbb031,route,-116.9,,-80.5,0,26894,,"run f first pass again (55269, identical) and the first repair step in the same session: 26894 after 70% of its tiles in 2 h 16 min, about the first pass's pace; timing checks on the first pass: sdc, constrained, exceptions pass, clocks fails (port skew 59.4 ps, clock slew 134.9 ps at TT) (024_run_f_repair_step_and_timing_verdicts.rst)"
 025,2026-12-22,fbc4028+2dbb031,route,,,,,,,"run f resume from the first pass checkpoint with fresh pin access (SWP_REPAIR_PIN_ACCESS=1): pin access 15.5 min, no pin without access point, then DRT-1231 on grant_queue_select[1]/D again in the first batch; stopped (024_run_f_repair_step_and_timing_verdicts.rst)"
+026,2026-12-22,fbc4028+315d31a,signoff,-116.9,-5947,-80.5,0,55269,,"full sign-off of run f's first router pass (variant f_pass0): IR passes 1.62% VDD 1.47% VSS (run e 3.51/3.21), gatesim 22 of 22 with mbist_defect on both netlists, port buffers pass; lvs 2264 shorts, drc 17 rules incl. M9.W.5 and M9.S.8 at the bumps (landings 1 um off the straps, fixed in 8384010), slew 576 pins at SS, rtl 2 outputs (026_run_f_full_signoff.rst)"
+027,2026-12-22,fbc4028+2dbb031,place,0.4,,,,,,"placement trials on run f's floorplan: g density 0.50 (HPWL +14%, WNS -285.8 ps after placement repair), h padding 1 in global and detailed placement at 0.62 (+8%, -83.4 ps), i padding 1 in the legaliser only (+1%, +0.4 ps, no abutting cells against 34.7% in f); i taken on (027_placement_spreading_trials.rst)"
