@@ -84,7 +84,18 @@ What it settled
 - ``rtl``: 2 outputs differ (run e: 6), from the arbiter's merged credit and grant
   registers; 207 RTL registers without a partner.
 
+The timing audits behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` were
+stopped after about 90 minutes, to free memory for the router's run beside it (run
+028); run 024 gave their verdicts on the same database. So the run wrote no overall
+verdict and nothing to ``runs/signoff.csv`` despite ``--record``, and ``routing``,
+``goals``, ``levels``, ``faults`` and ``record`` did not report.
+
+The project's own checks on the same layout (run f's ``6_final.odb``, of which f_pass0
+is a copy): ``make check-targets FLOW_VARIANT=f`` passes (SLVT 4.8%, 8,071 of 167,243
+cells; core 5.016:1; 52.5% at the floorplan), and ``make ir-check
+FLOW_VARIANT=f_pass0`` with this run's activity passes at 1.25 times the workload:
+VDD 6.96 mV (1.10%), VSS 6.24 mV (0.99%), each macro at its stated power (80.05 mW at
+SS in all, placement-estimated wires for the power); estimates.
+
 Not done here: the router's repair, the ECO stage, and a sign-off of a routed database
-without router violations. The timing audits behind ``clocks``, ``sdc``,
-``constrained`` and ``exceptions`` were still running when this record was written; run
-024 gave their verdicts on the same database.
+without router violations.

@@ -33,8 +33,15 @@ router's first pass left 55,269 violations against run e's 75,106 (run 023);
 the first repair step, in the same session, had taken them to 26,894 after
 70% of its tiles when it was stopped for time (run 024). On that first pass the
 sign-off's `sdc`, `constrained` and `exceptions` pass and `clocks` fails on
-port skew and clock slew (run 024). The ECO stage met setup and hold on run e
-before its own routing (run 019).
+port skew and clock slew (run 024). The full sign-off of that first pass (run
+026) passes IR drop on run f's grid (1.62% and 1.47% against 2.4%), the
+gate-level bench on both netlists with the BIST defect run, and the port
+buffers; it found the bumps' M9 landings 1 um off their straps, which the flow
+now lands exactly (commit 8384010). Of three placements tried for the router
+(run 027), only padding in the legaliser kept run f's placement; that run (i)
+goes through the tree with a new step for far clock loads and to the router's
+first pass (run 028). The ECO stage met setup and hold on run e before its own
+routing (run 019).
 
 ## Targets and results
 
@@ -47,12 +54,14 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fabric clock, setup and hold, run f's first pass | 900 MHz, no violation | worst slack in the sign-off's timing runs: setup -116.9 ps at SS in `func` and `mbist`; hold -80.5 ps at FF, -46.0 ps at SS (`slack` not run) | runs 023 and 024 (f, commit 2dbb031) |
+| fabric clock, setup and hold, run f's first pass | 900 MHz, no violation | `slack`: setup -116.9 ps at SS in `func` and `mbist` (247 endpoints, TNS -5.95 ns); hold -80.5 ps at FF (234 endpoints in `func`, 260 in `shift`), -46.0 ps at SS | run 026 (f_pass0, commit 315d31a) |
+| data slew, run f's first pass | Liberty's 0.32 ns | 576 pins over at SS (worst 0.4935 ns), 387 at TT, 478 at FF; port buffers pass | run 026 |
+| LVS and DRC, run f's first pass | clean | LVS trace: 2,264 shorts (run e 3,826); DRC: 17 judged rules broken in 182 of 910 windows, most on M4 (M4.S.2 216 markers), and M9.W.5 and M9.S.8 at the bumps | run 026 |
 | clock and constraint checks, run f's first pass | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` fails 5 of 24: port skew 59.4 ps against 55.55 ps at SS (one AHB register), clock slew 134.9 ps against 60 ps at TT (49 pins) | run 024 (f_pass0, a copy of run 023's database; commit 2dbb031) |
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
-| setup and hold after the clock tree | no violation at SS and FF | run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 022 (f, commit c0ebb3b); run 015 (e) |
-| global routing | no overflow | run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 022 (f, commit c0ebb3b); run 017 (e) |
+| setup and hold after the clock tree | no violation at SS and FF | run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
+| global routing | no overflow | run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
 | detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads); in a second session the first pass repeated 55,269 and the first repair step had reached 26,894 after 70% of its tiles (2 h 16 min) when stopped for time | run 023 (f, commit ed5f3b6); run 024 (commit 2dbb031) |
 | detailed routing, GDS, run e | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | full sign-off (bench `+test=workload`) |
@@ -60,13 +69,12 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | arbiter grants every cycle | 1.0 grants a cycle | 1.0 | full sign-off |
 | header to crossbar request | at most 8 cycles | 6 | full sign-off |
 | size | about 48,000 instances planned; 144,000 logic cells at most (1.5 x 96,000) | 153,930 synthesised cells in all; `size` passes; 176,131 instances after the tree | full sign-off; run 015 |
-| SLVT share | at most 28% of cells | 4.7% (7,810 of 167,316) on the final database | `make check-targets`, run e |
+| SLVT share | at most 28% of cells | run f: 4.8% (8,071 of 167,243) on the final database; run e: 4.7% | `make check-targets FLOW_VARIANT=f` (commit 315d31a); run e |
 | outline | about 5:1 at 52% utilization | core 636.6 x 126.9 um (5.02:1), die 640.6 x 131.3 um (0.0841 mm2); 52.5% at the floorplan, 55.2% routed without fillers | `make check-targets`, run e |
-| static IR drop, sign-off | 2.4% at the workload's power (3% at 1.25 times) | VDD 3.51%, VSS 3.21%, worst at the map macro; the sign-off counts each macro at its Liberty power plus the stated figure (112.8 mW) | full sign-off, run e |
-| static IR drop, own check | 3% at 1.25 times the workload | VDD 2.32% (1.86% at 1.0 x), VSS 2.28% (1.83%), each macro at its stated figure alone (82.3 mW); estimates | `make ir-check` (commit 163ee6d), run e |
-| static IR drop, next grid | as above | VDD 1.64%, VSS 1.49% on the sign-off's accounting, from the grid solver on a copy of run e with the run f grid rebuilt; an estimate, not a sign-off figure | run f grid study, `doc/spec.rst` |
+| static IR drop, sign-off | 2.4% at the workload's power (3% at 1.25 times) | run f: VDD 1.62% (10.2 mV), VSS 1.47% (9.27 mV), passes; the sign-off counts each macro at its Liberty power plus the stated figure (112.8 mW); estimates; run e: 3.51% and 3.21% | run 026 (f_pass0, commit 315d31a); full sign-off, run e |
+| static IR drop, own check | 3% at 1.25 times the workload | run f: VDD 1.10% (0.88% at 1.0 x), VSS 0.99% (0.79%), each macro at its stated figure alone (80.05 mW at SS in all); run e: 2.32% and 2.28%; estimates | `make ir-check FLOW_VARIANT=f_pass0` with run 026's activity (commit 315d31a); run e |
 | power | reported | 82.3 mW at SS over the workload window (cells 43.3 mW, macros 39.0 mW as stated); an estimate | full sign-off, run e |
-| gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all ten runs pass on both netlists, from three random starts and from all ones (20 of 20); `mbist_defect`, added later, not yet run on a netlist | full sign-off (`gatesim`), run e |
+| gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | run f: all eleven runs, `mbist_defect` included, pass on both netlists (22 of 22); run e: the ten runs before `mbist_defect` (20 of 20) | run 026 (f_pass0, commit 315d31a); full sign-off, run e |
 | scan shift through every chain | every flop shifts | 17 chains, 34,861 flops, 69,722 flop checks, 0 errors on run e's final netlist (and on its clock-tree netlist) | `make scan-shift`, run e |
 | four-state reset | no control output unknown after reset | 16 outputs over 310 cycles, 0 unknown samples, on run e's final netlist | `make fourstate-netlist`, run e |
 | coverage | 90% lines and branches | passes (`coverage`, 3 of 3) | full sign-off; in CI |
@@ -75,11 +83,15 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 ## What is closed and what is open
 
 As of the commit that carries this text (RTL unchanged since fbc4028). CI
-(`.ci/run`) passed on cd2b454 in 66 minutes. The commits after it change the
-route-step script's budget rule and add a switch for fresh pin access
-(`flow/scripts/route_steps.tcl`, which CI does not run), run records,
-`signoff/pending` and documents. The figures of run 024 come from commit
-2dbb031, and the resume trial (run 025) ran the script of bdf5206.
+(`.ci/run`) last passed on 253e3ad. Since then two files that CI uses have
+changed: `flow/bumps.tcl` (the bump landings) and the generated
+`signoff/swp_port.sources.toml`; on a floorplan and placement of the
+committed flow (variant `bt`) the floorplan, rail, targets and early
+sign-off checks of `make ci` pass, and the whole of `.ci/run` has not been
+run on them before this commit. The other changes are in the tree step
+(`flow/post_cts.tcl`, `flow/scripts/clock_far_loads.tcl`), which CI does not
+run, and in records. The figures of runs 026 to 028 come from commits
+315d31a, 2dbb031 and 8384010 as their records say.
 
 Closed:
 
@@ -93,10 +105,11 @@ Closed:
   5, the figures recorded in `runs/signoff.csv`); coverage and mutants pass
   and run in CI. The `mbist_defect` run holds one read bit of the buffer
   macros' models low and checks through the TAP that exactly their fail flags
-  rise, and that reset clears them. The gate-level bench passes the ten runs
-  that came before `mbist_defect`, the BIST run through the TAP on all eleven
-  macros included, on the synthesised and on run e's final netlist, from three
-  random starts and from all ones.
+  rise, and that reset clears them. The gate-level bench passes all eleven
+  runs, the BIST run through the TAP on all eleven macros and `mbist_defect`
+  included, on the synthesised and on run f's final netlist (run 026); on run
+  e's it passed the ten that came before `mbist_defect`, from three random
+  starts and from all ones.
 - The first full pass of the current RTL (run e): scan flops swapped before
   the floorplan and stitched by location, then again within clock leaves after
   the tree (16 `clk` chains and one `tck` chain, lockup latches where a chain
@@ -156,22 +169,19 @@ Open:
 - Metal fill: none is inserted. The platform has no fill configuration, so
   the flow's density-fill step only copies the database; no project fill
   script exists yet.
-- Timing after routing: run e's setup -75.5 ps at SS (212 endpoints), hold
-  -7.6 to -29.9 ps in all modes; the ECO stage has not yet run on a routed
-  tile.
-- Slew and port buffers: run e had 594 pins over 0.32 ns and 14 bare scan
-  ports. Run f buffers the ports and repairs slew after the restitch (25 port
-  buffers, 31 slew buffers on 14 nets); the sign-off has not yet judged it.
-- Static IR in `signoff` on run e: 3.51% (VDD) and 3.21% (VSS) against 2.4%,
-  worst at the forwarding map's register-file macro. The sign-off counts each
-  macro at its Liberty power plus the stated figure (112.8 mW in all), while
-  the requirements count the stated figure alone (82.3 mW), on which the own
-  check reads 1.86% and 1.83% (run 021). Run f's grid read 1.64% and 1.49% on
-  the sign-off's accounting in a study on a copy of run e, an estimate until
-  run f is signed off.
+- Timing after routing: run f's first pass reads setup -116.9 ps at SS (247
+  endpoints) and hold -80.5 ps at FF (run 026; run e: -75.5 ps and -29.9 ps);
+  the ECO stage has not yet run on a routed tile.
+- IR drop, stated here because the accounting differs: the sign-off counts
+  each macro at its Liberty power plus the stated figure (112.8 mW in all),
+  while the requirements count the stated figure alone (82.3 mW). Run f's grid
+  passes on the sign-off's accounting (1.62% and 1.47%, run 026), and the own
+  check at 1.25 times the workload on the stated figures reads 1.10% and 0.99%.
+  Both rest on the macros' stated powers and are estimates.
 - The `rtl` check: on run e, 974 RTL registers had no named partner in the
-  netlist. Run f's synthesis maps arrays to flops as the design is read, which
-  leaves 220 unpaired and 4 outputs reported different; the rest come from
+  netlist. Run f's synthesis maps arrays to flops as the design is read; on
+  run f's final netlist 207 are unpaired and 2 outputs reported different
+  (run 026); the rest come from
   duplicate registers that synthesis merges (the arbiter's credit and grant
   copies, the BIST collars' broadcast registers), not yet shown equal by the
   check.
@@ -179,19 +189,24 @@ Open:
   55.55 ps at SS in `func` and `mbist` (one AHB register), and clock slew
   134.9 ps against 60 ps at TT (49 clock pins in the receive queue). The worst
   is one of 20 receive-queue registers placed 125 um from the rest of their
-  gated group and reached through the tree builder's long-wire buffers; the
-  other pins and the port-skew miss are not yet traced. The four timing checks took 4 h 41 min beside the router.
-  `record` has the bench's figures only; the first full run with `--record`
-  adds the rest.
-- Data slew: run f's first pass still has about 576 pins over 0.32 ns at SS
-  (worst 0.493 ns), mostly scan-enable pins of the receive queue's packet
-  slots, despite the repair after the restitch (run 024).
+  gated group and reached through the tree builder's long-wire buffers. The
+  flow now buffers such far loads half way (commit 6a8d3f1): on run i's tree,
+  estimated at SS, the worst register clock slew is 85.1 ps and 98 pins read
+  over 60 ps (run f's tree: 139.7 ps and 117), so the limit is not yet met
+  by that step alone; the port-skew miss is not yet traced.
+- Data slew: run f's first pass has 576 pins over 0.32 ns at SS (worst
+  0.4935 ns), mostly scan-enable and data inputs of the receive queue's packet
+  slots, where the tree's estimated wires gave 0.10 to 0.23 ns (run 026); the
+  ECO stage with the sign-off's parasitics is to mend them, as on run e.
+- Bump landings: run f's floorplan, and the runs built from it (i), keep the
+  landings 1 um off their M9 straps (M9.W.5, M9.S.8 at sign-off); the flow's
+  fix (commit 8384010) takes effect from the next floorplan.
 - Surviving mutants 92 and 100 (see the mutant notes of the sign-off run and
   `tb/README.rst`): neither changes a port result that the interface
   specification defines. A scratch proof of the AHB slave alone against 92
   found every output equal; it is not part of the repository. The
   `mbist_defect` run exercises only the buffer collars' fail path, not the
-  table's or the map's, and has not yet run on a netlist.
+  table's or the map's.
 - The tile is three times the planned 48,000 instances (141,453 logic cells).
   The 512-entry packet array and its read selection set the size.
 
