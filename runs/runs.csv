@@ -39,3 +39,5 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 025,2026-12-22,fbc4028+2dbb031,route,,,,,,,"run f resume from the first pass checkpoint with fresh pin access (SWP_REPAIR_PIN_ACCESS=1): pin access 15.5 min, no pin without access point, then DRT-1231 on grant_queue_select[1]/D again in the first batch; stopped (024_run_f_repair_step_and_timing_verdicts.rst)"
 026,2026-12-22,fbc4028+315d31a,signoff,-116.9,-5947,-80.5,0,55269,,"full sign-off of run f's first router pass (variant f_pass0): IR passes 1.62% VDD 1.47% VSS (run e 3.51/3.21), gatesim 22 of 22 with mbist_defect on both netlists, port buffers pass; lvs 2264 shorts, drc 17 rules incl. M9.W.5 and M9.S.8 at the bumps (landings 1 um off the straps, fixed in 8384010), slew 576 pins at SS, rtl 2 outputs (026_run_f_full_signoff.rst)"
 027,2026-12-22,fbc4028+2dbb031,place,0.4,,,,,,"placement trials on run f's floorplan: g density 0.50 (HPWL +14%, WNS -285.8 ps after placement repair), h padding 1 in global and detailed placement at 0.62 (+8%, -83.4 ps), i padding 1 in the legaliser only (+1%, +0.4 ps, no abutting cells against 34.7% in f); i taken on (027_placement_spreading_trials.rst)"
+028,2026-12-22,fbc4028+8384010,route,-56.9,-4660,-24.3,0,,,"run i (legaliser padding 1, far clock loads): tree setup -56.9 ps hold -24.3 ps; global route no overflow 27.28%; router first pass cut off by the machine's shutdown at 80% (26440 violations, run f 27827 there); layer-capacity trial at global route not taken (028_run_i_tree_route.rst)"
+029,2026-12-22,fbc4028+c3ecc81,route,-73.8,-3954,-28.2,0,8094,39341,"run j, committed flow rebuilt on a new machine: tree setup -73.8 ps hold -28.2 ps; global route no overflow 27.01%; router first pass 54920 in 51 min at 11 threads, first repair step to 8094 in 73 min; antenna clean (029_run_j_route_repair_step.rst)"

@@ -39,8 +39,13 @@ gate-level bench on both netlists with the BIST defect run, and the port
 buffers; it found the bumps' M9 landings 1 um off their straps, which the flow
 now lands exactly (commit 8384010). Of three placements tried for the router
 (run 027), only padding in the legaliser kept run f's placement; that run (i)
-goes through the tree with a new step for far clock loads and to the router's
-first pass (run 028). The ECO stage met setup and hold on run e before its own
+went through the tree with a new step for far clock loads, and its router pass
+was cut off at 80% by the machine's shutdown (run 028). On a new machine the
+committed flow was built again from the repository (run j, run 029): the
+router's first pass left 54,920 violations in 51 minutes at 11 threads, and its
+first repair step took them to 8,094 in 73 minutes, with every net routed and
+no antenna violation; the later repair steps did not fit in that session's
+budget. The ECO stage met setup and hold on run e before its own
 routing (run 019).
 
 ## Targets and results
@@ -60,8 +65,9 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | clock and constraint checks, run f's first pass | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` fails 5 of 24: port skew 59.4 ps against 55.55 ps at SS (one AHB register), clock slew 134.9 ps against 60 ps at TT (49 pins) | run 024 (f_pass0, a copy of run 023's database; commit 2dbb031) |
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
-| setup and hold after the clock tree | no violation at SS and FF | run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
-| global routing | no overflow | run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
+| setup and hold after the clock tree | no violation at SS and FF | run j: setup -73.8 ps, TNS -3.95 ns; hold -28.2 ps; run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 029 (j, commit c3ecc81); run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
+| global routing | no overflow | run j: none, 27.0%, M2 at 50.7%, 1.71 m; run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 029 (j, commit c3ecc81); run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
+| detailed routing, run j | routed with no violation | 8,094 violations after the first pass (54,920, 51 min at 11 threads) and one repair step (73 min); every net routed, antenna check clean; later repair steps not run, no GDS of run j yet | run 029 (j, commit c3ecc81) |
 | detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads); in a second session the first pass repeated 55,269 and the first repair step had reached 26,894 after 70% of its tiles (2 h 16 min) when stopped for time | run 023 (f, commit ed5f3b6); run 024 (commit 2dbb031) |
 | detailed routing, GDS, run e | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
 | one block a cycle each way | 460 Gb/s receive and transmit | 460.85 Gb/s and 460.85 Gb/s | full sign-off (bench `+test=workload`) |
@@ -82,16 +88,11 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 
 ## What is closed and what is open
 
-As of the commit that carries this text (RTL unchanged since fbc4028). CI
-(`.ci/run`) last passed on 253e3ad. Since then two files that CI uses have
-changed: `flow/bumps.tcl` (the bump landings) and the generated
-`signoff/swp_port.sources.toml`; on a floorplan and placement of the
-committed flow (variant `bt`) the floorplan, rail, targets and early
-sign-off checks of `make ci` pass, and the whole of `.ci/run` has not been
-run on them before this commit. The other changes are in the tree step
-(`flow/post_cts.tcl`, `flow/scripts/clock_far_loads.tcl`), which CI does not
-run, and in records. The figures of runs 026 to 028 come from commits
-315d31a, 2dbb031 and 8384010 as their records say.
+As of the commit that carries this text (RTL unchanged since fbc4028). The
+whole of `.ci/run` passed on a clean clone of commit c3ecc81, with an empty
+HOME and 4 threads, in 38 minutes; the commit that carries this text changes
+only records and docs since then. The figures of runs 026 to 029 come from
+commits 315d31a, 2dbb031, 8384010 and c3ecc81 as their records say.
 
 Closed:
 
@@ -145,7 +146,10 @@ Closed:
 
 Open:
 
-- Routing is not clean on any run. Run e's first pass left 75,106
+- Routing is not clean on any run. Run j (run 029, the committed flow on a
+  new machine) stands at 8,094 violations after the first pass and one repair
+  step (2 h 4 min in all at 11 threads); the next steps visit only tiles with
+  violations and were not run for the session's budget. The older runs: run e's first pass left 75,106
   violations (LVS 3,826 shorts, DRC 17 rules); its repair from the saved
   database stopped with DRT-1231 on pins of unchanged nets (run 020). Run f
   routes from its global route in one session (`make route-steps`).
@@ -159,8 +163,9 @@ Open:
   LVS are expected to fail on it as on run e. In run 024 the first pass
   repeated exactly, and the first repair step, which visits nearly every
   tile, ran at about the first pass's pace (55,269 to 26,894 over 70% of its
-  tiles in 2 h 16 min), so a clean route does not fit in one session by
-  repair time alone. The violations follow the cells' density over all the
+  tiles in 2 h 16 min), so on that machine a clean route did not fit in one
+  session by repair time alone; on the present one (run 029) the first repair
+  step ended at 8,094 in 73 minutes. The violations follow the cells' density over all the
   logic; the placer's target density (0.56) is above the cells' share of the
   free area (44.7%), and a lower target is the next change to try.
 - The databases and GDS of run e were lost with the build folder when the
