@@ -98,10 +98,35 @@ only because the first step's own time (73 min) no longer fitted in what was lef
 net is routed and the antenna check is clean; the database with fillers
 (``5_route.odb``) and the checkpoint ``5_2_route_repair.odb`` were written.
 
+Resume from the checkpoint (run 030)
+------------------------------------
+
+A copy of run j's checkpoint was resumed in variant ``j_resume`` (``flow/route_repair.tcl``
+with ``SWP_REPAIR_FROM=5_2_route_repair.odb``, 12 threads, 0.6 h), to see whether the
+DRT-1231 of runs 020 and 024 comes back on a fresh build::
+
+   swp route steps: 0 pins without an access point
+   swp route steps: 0 nets without wires
+   swp route steps: step {7 0 8 8 32 16 0.95 0 0} left 0 violations in 0 s
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [ERROR DRT-1231] Pin u_rx_side.u_queue.grant_queue_select\[1\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_rx_side.u_queue.g_packet\[384\].value\[0\]$_DFF_P_/D does not have access point
+   swp route steps: step {21 0 1 8 0 8 0.95 3 1} stopped: DRT-1231
+
+It stopped ten minutes in, on the same pin as run f's resume (run 024) and on one more,
+so the failure repeats from one build to the next and follows the netlist, not the
+machine. From the router's source (``FlexDRWorker::initNets_searchRepair_pin2epMap`` and
+``initNet_term_helper``): a worker takes a pin in when a via or a wire end of its net
+inside the worker's route box lies on the pin's shape, and stops with DRT-1231 when none
+of the pin's access points lies in that box; in the first pass's own session the wires
+end on the access points that the router chose. The next step is to find, before the
+resume, every pin whose net's wires meet its shape away from all of its access points,
+and to clear those nets' wires so that they are routed again from their guides, as
+``SWP_REPAIR_CLEAR_PINS`` already does for named pins; that check is not written yet.
+
 Next. Route in one session from the global route with a budget of about 5 h
 (``SWP_REPAIR_HOURS``), so that the repair steps run to the end, then the ECO stage and
-the full sign-off. The resume from a checkpoint (DRT-1231, runs 020 and 024) was not
-tried again here.
+the full sign-off. A resume from the checkpoint stops with DRT-1231 (run 030, above).
 
 Not done here: the later repair steps, GDS and the final report of run j, the ECO stage,
 and every sign-off check on run j.

@@ -41,3 +41,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 027,2026-12-22,fbc4028+2dbb031,place,0.4,,,,,,"placement trials on run f's floorplan: g density 0.50 (HPWL +14%, WNS -285.8 ps after placement repair), h padding 1 in global and detailed placement at 0.62 (+8%, -83.4 ps), i padding 1 in the legaliser only (+1%, +0.4 ps, no abutting cells against 34.7% in f); i taken on (027_placement_spreading_trials.rst)"
 028,2026-12-22,fbc4028+8384010,route,-56.9,-4660,-24.3,0,,,"run i (legaliser padding 1, far clock loads): tree setup -56.9 ps hold -24.3 ps; global route no overflow 27.28%; router first pass cut off by the machine's shutdown at 80% (26440 violations, run f 27827 there); layer-capacity trial at global route not taken (028_run_i_tree_route.rst)"
 029,2026-12-22,fbc4028+c3ecc81,route,-73.8,-3954,-28.2,0,8094,39341,"run j, committed flow rebuilt on a new machine: tree setup -73.8 ps hold -28.2 ps; global route no overflow 27.01%; router first pass 54920 in 51 min at 11 threads, first repair step to 8094 in 73 min; antenna clean (029_run_j_route_repair_step.rst)"
+030,2026-12-22,fbc4028+2bd9cfe,route,,,,,,,"resume of run j's checkpoint (variant j_resume, 12 threads): DRT-1231 ten minutes in on grant_queue_select[1]/D, the pin of run f's resume, and on g_packet[384].value[0]/D; stopped (029_run_j_route_repair_step.rst)"

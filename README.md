@@ -91,8 +91,8 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 As of the commit that carries this text (RTL unchanged since fbc4028). The
 whole of `.ci/run` passed on a clean clone of commit c3ecc81, with an empty
 HOME and 4 threads, in 38 minutes; the commit that carries this text changes
-only records and docs since then. The figures of runs 026 to 029 come from
-commits 315d31a, 2dbb031, 8384010 and c3ecc81 as their records say.
+only records and docs since then. The figures of runs 026 to 030 come from
+commits 315d31a, 2dbb031, 8384010, c3ecc81 and 2bd9cfe as their records say.
 
 Closed:
 
@@ -149,7 +149,10 @@ Open:
 - Routing is not clean on any run. Run j (run 029, the committed flow on a
   new machine) stands at 8,094 violations after the first pass and one repair
   step (2 h 4 min in all at 11 threads); the next steps visit only tiles with
-  violations and were not run for the session's budget. The older runs: run e's first pass left 75,106
+  violations and were not run for the session's budget. A resume of its
+  checkpoint stopped with DRT-1231 on the same pin as run f's (run 030), so
+  the repair still has to follow the first pass in one session. The older
+  runs: run e's first pass left 75,106
   violations (LVS 3,826 shorts, DRC 17 rules); its repair from the saved
   database stopped with DRT-1231 on pins of unchanged nets (run 020). Run f
   routes from its global route in one session (`make route-steps`).
