@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -147,6 +147,24 @@ check-rails-case:
 
 ci-rails: place
 	$(MAKE) check-rails check-rails-case
+
+# Wire contacts on pins away from their access points, which stop a resumed router with
+# DRT-1231 (flow/scripts/pin_contacts.tcl), on a routed database. The case moves the access
+# points of one pin that a wire reaches and must fail.
+PIN_DB ?= $(RESULTS)/5_2_route_repair.odb
+PIN_OUT = $(BUILD)/pin_contacts/$(FLOW_VARIANT)
+pin-contacts:
+	mkdir -p $(PIN_OUT)
+	SWP_DB=$(PIN_DB) SWP_PIN_REPORT=$(PIN_OUT)/contacts.txt \
+		openroad -exit -no_init -no_splash -threads 1 flow/scripts/pin_contacts_run.tcl
+
+pin-contacts-case:
+	mkdir -p $(PIN_OUT)
+	SWP_DB=$(PIN_DB) SWP_PIN_REPORT=$(PIN_OUT)/access_point_moved.txt \
+		SWP_PIN_CASE=tests/cases/pin_contacts/access_point_moved.tcl \
+		openroad -exit -no_init -no_splash -threads 1 flow/scripts/pin_contacts_run.tcl \
+		> $(PIN_OUT)/access_point_moved.log 2>&1; status=$$?; cat $(PIN_OUT)/access_point_moved.log; \
+		test $$status -ne 0 && grep -q "^FAIL pin contacts" $(PIN_OUT)/access_point_moved.log
 
 # targets that sign-off does not measure: SLVT share, outline, utilization, IR at 1.25x
 TARGETS_DB ?= $(RESULTS)/6_final.odb

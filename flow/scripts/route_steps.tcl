@@ -69,6 +69,24 @@ namespace eval swp {
       }
     }
 
+    # On a routed database, the nets whose stored wires touch a pin away from its access
+    # points (flow/scripts/pin_contacts.tcl) lose their wires too, since the router would
+    # stop on those pins with DRT-1231; SWP_REPAIR_PIN_CONTACTS=0 leaves them.
+    if {!$from_guides && ![env_var_equals SWP_REPAIR_PIN_CONTACTS 0]} {
+      source $::env(SWP_FLOW_SCRIPTS)/pin_contacts.tcl
+      set contacts [swp::pin_contacts $block]
+      set pins [swp::report_pin_contacts $contacts [file rootname $drc_report]_pin_contacts.txt]
+      set cleared 0
+      foreach name $pins {
+        set net [[$block findITerm $name] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      puts "swp route steps: [llength $pins] pins touched away from their access points, wires of $cleared nets cleared"
+    }
+
     # Nets without wires
     set unrouted 0
     foreach net [$block getNets] {
