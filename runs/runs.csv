@@ -42,3 +42,5 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 028,2026-12-22,fbc4028+8384010,route,-56.9,-4660,-24.3,0,,,"run i (legaliser padding 1, far clock loads): tree setup -56.9 ps hold -24.3 ps; global route no overflow 27.28%; router first pass cut off by the machine's shutdown at 80% (26440 violations, run f 27827 there); layer-capacity trial at global route not taken (028_run_i_tree_route.rst)"
 029,2026-12-22,fbc4028+c3ecc81,route,-73.8,-3954,-28.2,0,8094,39341,"run j, committed flow rebuilt on a new machine: tree setup -73.8 ps hold -28.2 ps; global route no overflow 27.01%; router first pass 54920 in 51 min at 11 threads, first repair step to 8094 in 73 min; antenna clean (029_run_j_route_repair_step.rst)"
 030,2026-12-22,fbc4028+2bd9cfe,route,,,,,,,"resume of run j's checkpoint (variant j_resume, 12 threads): DRT-1231 ten minutes in on grant_queue_select[1]/D, the pin of run f's resume, and on g_packet[384].value[0]/D; stopped (029_run_j_route_repair_step.rst)"
+031,2026-12-22,fbc4028+77ba5fc,route,-73.8,-3954,-28.2,0,54920,39341,"run j rebuilt on a slower machine: tree, global route and the router's first pass repeat run 029 exactly (first pass 1 h 51 min at 11 threads, against 51 min); repair step not run for the budget; pin-contact check on its checkpoint: 790 pins (612 nets), both pins of run 030 among them; tree hold misses traced to the late register branch of the tree (031_run_j_rebuild_pin_contacts.rst)"
+032,2026-12-22,fbc4028+77ba5fc,route,,,,,38966,,"resume of run j's checkpoint after the first pass (variant j_resume2, 11 threads, 0.75 h): the pin-contact check cleared 612 nets (790 pins); one step over every tile in 68 min with no DRT-1231, every net routed, antenna clean, 38966 violations recounted; no repair step for the budget (031_run_j_rebuild_pin_contacts.rst)"

@@ -45,8 +45,14 @@ committed flow was built again from the repository (run j, run 029): the
 router's first pass left 54,920 violations in 51 minutes at 11 threads, and its
 first repair step took them to 8,094 in 73 minutes, with every net routed and
 no antenna violation; the later repair steps did not fit in that session's
-budget. The ECO stage met setup and hold on run e before its own
-routing (run 019).
+budget. Rebuilt once more on the next machine (run 031), run j repeated every
+figure of run 029 up to the router's first pass (54,920), which took twice as
+long there. A resumed route used to stop with DRT-1231 (runs 020, 024, 030);
+the flow now clears, before a resume, the nets whose stored wires touch a pin
+away from its access points (`make pin-contacts`), and on run j's checkpoint
+that check named both pins of run 030 among 790 (run 031); a resume with
+those nets cleared then ran a whole step without DRT-1231 (run 032). The ECO stage met
+setup and hold on run e before its own routing (run 019).
 
 ## Targets and results
 
@@ -67,6 +73,7 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
 | setup and hold after the clock tree | no violation at SS and FF | run j: setup -73.8 ps, TNS -3.95 ns; hold -28.2 ps; run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 029 (j, commit c3ecc81); run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
 | global routing | no overflow | run j: none, 27.0%, M2 at 50.7%, 1.71 m; run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 029 (j, commit c3ecc81); run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
+| detailed routing, run j rebuilt | routed with no violation | first pass 54,920 again, every net routed, antenna clean; 1 h 51 min at 11 threads on a slower machine, so the repair step did not fit in the budget; resumed from its checkpoint after the pin-contact check (612 nets cleared): one step over every tile with no DRT-1231, every net routed, antenna clean, 38,966 violations recounted; no repair step yet, no GDS of run j | runs 031 and 032 (j, j_resume2; commit 77ba5fc) |
 | detailed routing, run j | routed with no violation | 8,094 violations after the first pass (54,920, 51 min at 11 threads) and one repair step (73 min); every net routed, antenna check clean; later repair steps not run, no GDS of run j yet | run 029 (j, commit c3ecc81) |
 | detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads); in a second session the first pass repeated 55,269 and the first repair step had reached 26,894 after 70% of its tiles (2 h 16 min) when stopped for time | run 023 (f, commit ed5f3b6); run 024 (commit 2dbb031) |
 | detailed routing, GDS, run e | routed with no violation | every net routed and the GDS written, but the router's first pass left 75,106 violations; the sign-off's LVS trace finds 3,826 shorts and its DRC 17 rules broken | run 017 (e), full sign-off |
@@ -89,10 +96,12 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 ## What is closed and what is open
 
 As of the commit that carries this text (RTL unchanged since fbc4028). The
-whole of `.ci/run` passed on a clean clone of commit c3ecc81, with an empty
-HOME and 4 threads, in 38 minutes; the commit that carries this text changes
-only records and docs since then. The figures of runs 026 to 030 come from
-commits 315d31a, 2dbb031, 8384010, c3ecc81 and 2bd9cfe as their records say.
+whole of `.ci/run` passed on a clean clone of commit 77ba5fc (the pin-contact
+check), with an empty HOME and 4 threads, in 87 minutes beside run 031's
+build; the commit that carries this text changes only records and docs since
+then. The figures of runs 026 to 030 come from commits 315d31a, 2dbb031,
+8384010, c3ecc81 and 2bd9cfe, and those of run 031 from commit 77ba5fc, as
+their records say.
 
 Closed:
 
@@ -132,6 +141,12 @@ Closed:
   reset (`make fourstate-netlist`, 0 unknown samples), and the rail feeds on
   the floorplan (`make check-rails`, in CI). On run f's tree the targets check
   reads SLVT 4.8%, 5.016:1 and 52.5%.
+- The pin-contact check (`make pin-contacts`, and inside every resumed route):
+  the pins that a stored wire touches away from their access points, which
+  stop a resumed router with DRT-1231, and whose nets it clears before the
+  router starts. It finds none on the platform's routed example, its case (an
+  access point moved) fails, and on run j's checkpoint it named 790 pins,
+  both pins of run 030's DRT-1231 among them (run 031).
 - The ECO stage (`make eco`): on run e before routing, with the sign-off's
   parasitics, it buffered the 14 bare scan ports, repaired slew on 24 nets and
   met setup (+0.2 ps) and hold (+8.7 ps) (run 019). Routing in steps within a
@@ -150,8 +165,14 @@ Open:
   new machine) stands at 8,094 violations after the first pass and one repair
   step (2 h 4 min in all at 11 threads); the next steps visit only tiles with
   violations and were not run for the session's budget. A resume of its
-  checkpoint stopped with DRT-1231 on the same pin as run f's (run 030), so
-  the repair still has to follow the first pass in one session. The older
+  checkpoint stopped with DRT-1231 on the same pin as run f's (run 030).
+  Rebuilt on a slower machine, run j repeated the first pass exactly (54,920,
+  1 h 51 min at 11 threads) and its budget left no room for the repair step
+  (run 031). With the pin-contact check clearing 612 nets first, a resume of
+  that checkpoint ran a whole step over every tile with no DRT-1231, routed
+  every net, kept the antenna check clean and recounted 38,966 violations
+  (run 032), so the repair can now go on from a checkpoint in a later session;
+  the repair steps after it have not run yet. The older
   runs: run e's first pass left 75,106
   violations (LVS 3,826 shorts, DRC 17 rules); its repair from the saved
   database stopped with DRT-1231 on pins of unchanged nets (run 020). Run f
@@ -201,7 +222,13 @@ Open:
   flow now buffers such far loads half way (commit 6a8d3f1): on run i's tree,
   estimated at SS, the worst register clock slew is 85.1 ps and 98 pins read
   over 60 ps (run f's tree: 139.7 ps and 117), so the limit is not yet met
-  by that step alone; the port-skew miss is not yet traced.
+  by that step alone. The port-skew miss has a cause (run 031): the AHB
+  registers hang on the tree's register branch, which starts with six delay
+  buffers that the tree builder put in to match the gated branch, so their
+  leaf's clock comes about 74 ps after a gated leaf at FF on run j's tree; the
+  only two hold misses after run j's tree (u_ahb_regs.phase[1] -28.2 ps at SS,
+  phase[3] -11.0 ps at FF, from the AHB address inputs) come from the same
+  late leaf. Not yet mended.
 - Data slew: run f's first pass has 576 pins over 0.32 ns at SS (worst
   0.4935 ns), mostly scan-enable and data inputs of the receive queue's packet
   slots, where the tree's estimated wires gave 0.10 to 0.23 ns (run 026); the
@@ -270,6 +297,7 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make route-steps` | detailed routing from the global route: the router's first pass and its repair steps in one session, within `SWP_REPAIR_HOURS`, writing the checkpoint `5_2_route_repair.odb`, then filler cells (`flow/route_repair.tcl`) |
 | `make route-repair` | the repair steps on a routed database (`SWP_REPAIR_FROM`, the first pass's by default, or the checkpoint), then filler cells |
 | `make route` | the stock route stage: global routing and the router's first pass only |
+| `make pin-contacts`, `make pin-contacts-case` | wire contacts on pins away from their access points, on a routed database (`PIN_DB`, the router's checkpoint by default), which stop a resumed router with DRT-1231; and an access point moved, which must fail |
 | `make eco` | the ECO stage on the routed database, into a variant of its own; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
 | `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
 | `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
