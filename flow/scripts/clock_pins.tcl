@@ -124,7 +124,17 @@ proc swp::attach_macro_clock_pins {} {
     error "swp: no ungated leaf net of the register tree found"
   }
 
-  # each pin to the nearest leaf driver of its own clock
+  # Each pin goes to the nearest leaf of its own clock, on a buffer of its own that the
+  # leaf's parent net drives, so that it arrives with the leaf's registers without loading
+  # them. Hung on the leaf itself, the table macro's two clock pins made their leaf on run
+  # j's tree (estimated, SS) about 17 ps later than its neighbours, and the port registers on
+  # it (u_ahb_regs.word[10] and six more) the latest of all, which on run f's routed first
+  # pass broke the port-skew limit (59.4 ps against 55.55). On run j's placement (run 034,
+  # estimated, SS) the buffers took the latest port register from 683.7 to 674.6 ps against
+  # a mean of 641 ps, and the macros' clocks from 657 to 736 ps to 656 to 678 ps: on run j
+  # the two table macros were at 731 and 736 ps, behind buffers that the far-load step
+  # (clock_far_loads.tcl) put half way to their outlines' centres.
+  set groups [dict create]
   foreach pin_entry $macro_clock_pins {
     lassign $pin_entry inst_name pin_name root
     set inst [$block findInst $inst_name]
@@ -148,8 +158,48 @@ proc swp::attach_macro_clock_pins {} {
     if {$best eq ""} {
       error "swp: no leaf net of $root near $inst_name/$pin_name"
     }
-    $iterm connect $best
-    puts [format "swp: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+    dict lappend groups [list $inst_name [$best getName]] [list $iterm $px $py]
+    puts [format "swp: %s/%s by %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  set count 0
+  dict for {key pins} $groups {
+    lassign $key inst_name leaf_name
+    set leaf [$block findNet $leaf_name]
+    set leaf_driver ""
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf_driver [$candidate getInst]
+      }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      error "swp: leaf driver [$leaf_driver getName] has no input net"
+    }
+    # at the pins' centre, for the legalizer to settle next to the macro
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      lassign $pin iterm px py
+      incr sx $px
+      incr sy $py
+    }
+    set cx [expr {$sx / [llength $pins]}]
+    set cy [expr {$sy / [llength $pins]}]
+    set name "clkmacro_$count"
+    incr count
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      [lindex $pin 0] connect $net
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    puts [format "swp: %s on %s (parent of %s) drives %d clock pins of %s" $name [$parent getName] \
+      $leaf_name [llength $pins] $inst_name]
   }
 }
