@@ -92,6 +92,14 @@ global_route -start_incremental
 source $::env(SWP_FLOW_SCRIPTS)/port_buffers.tcl
 swp::buffer_bare_ports $::env(SWP_PORT_BUFFER) eco_port
 
+# Macro clock pins on buffers of their own, as the tree step hangs them from commit
+# b6c6c25 on (flow/scripts/clock_pins.tcl); a no-op on a tree built that way. On run j's
+# tree (estimated, SS) this took the latest port register from 683.7 to 674.6 ps and the
+# macros' clocks from 657-736 ps to 652-676 ps, and removed the two far-load buffers that
+# stood in front of the table macros.
+source $::env(SWP_FLOW_SCRIPTS)/clock_pins.tcl
+swp::rehang_macro_clock_pins
+
 # slew, capacitance and fanout, on the extracted parasitics (the scan-enable branches that
 # the restitch lengthened)
 repair_design -verbose

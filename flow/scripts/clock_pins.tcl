@@ -203,3 +203,108 @@ proc swp::attach_macro_clock_pins {} {
       $leaf_name [llength $pins] $inst_name]
   }
 }
+
+# The same arrangement on a database whose tree was built before it (run j and earlier,
+# for the ECO stage): each macro's clock pins leave the register leaf that they hang on,
+# or the far-load buffer behind it, for a buffer of their own on that leaf's parent net.
+# Buffers that then drive nothing are removed. Macros already on such a buffer are left.
+proc swp::rehang_macro_clock_pins {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set already 0
+  foreach iterm [swp::macro_clock_iterms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "swp: macro clock pin [$iterm getName] is not connected"
+    }
+    if {[string match clkmacro_* [$net getName]]} {
+      incr already
+      continue
+    }
+    # up through buffers to the register leaf
+    set leaf $net
+    for {set depth 0} {$depth < 4 && ![string match clknet_leaf_* [$leaf getName]]} {incr depth} {
+      set driver ""
+      foreach candidate [$leaf getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "swp: no register leaf above [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set leaf [[$driver findITerm A] getNet]
+    }
+    if {![string match clknet_leaf_* [$leaf getName]]} {
+      error "swp: no register leaf above [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict lappend groups [list [[$iterm getInst] getName] [$leaf getName]] $iterm
+  }
+
+  set count 0
+  while {[$block findInst "clkmacro_$count"] ne "NULL"} {
+    incr count
+  }
+  set old_nets {}
+  dict for {key iterms} $groups {
+    lassign $key inst_name leaf_name
+    set leaf [$block findNet $leaf_name]
+    set leaf_driver ""
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf_driver [$candidate getInst]
+      }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend old_nets [[$iterm getNet] getName]
+    }
+    set name "clkmacro_$count"
+    incr count
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "swp: %s on %s (parent of %s) drives %d clock pins of %s" $name [$parent getName] \
+      $leaf_name [llength $iterms] $inst_name]
+  }
+
+  # buffers left without loads, and their nets
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![string match clknet_leaf_* [$net getName]]} {
+      set loads 0
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq ""} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $above
+    }
+  }
+  puts "swp: [dict size $groups] macro clock buffers added, $removed buffers left without loads removed, $already macro pins already on their own buffer"
+  return [dict size $groups]
+}
