@@ -52,7 +52,13 @@ the flow now clears, before a resume, the nets whose stored wires touch a pin
 away from its access points (`make pin-contacts`), and on run j's checkpoint
 that check named both pins of run 030 among 790 (run 031); a resume with
 those nets cleared then ran a whole step without DRT-1231 (run 032). The ECO stage met
-setup and hold on run e before its own routing (run 019).
+setup and hold on run e before its own routing (run 019). The macros' clock pins
+now hang on buffers of their own, driven from the parent of their register leaf
+(run 034, run k): on run j's placement the latest port register then stands
+33.5 ps over the port registers' mean, against 42.7 ps on run j's tree, the
+macros' clocks lie within 22 ps of each other instead of 79 ps, and the tree's
+hold repair ran to its margin; the ECO stage does the same on a tree built
+before.
 
 ## Targets and results
 
@@ -71,8 +77,9 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | clock and constraint checks, run f's first pass | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` fails 5 of 24: port skew 59.4 ps against 55.55 ps at SS (one AHB register), clock slew 134.9 ps against 60 ps at TT (49 pins) | run 024 (f_pass0, a copy of run 023's database; commit 2dbb031) |
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
-| setup and hold after the clock tree | no violation at SS and FF | run j: setup -73.8 ps, TNS -3.95 ns; hold -28.2 ps; run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 029 (j, commit c3ecc81); run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
-| global routing | no overflow | run j: none, 27.0%, M2 at 50.7%, 1.71 m; run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 029 (j, commit c3ecc81); run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
+| setup and hold after the clock tree | no violation at SS and FF | run k: setup -73.0 ps, TNS -4.58 ns; hold -2.4 ps (estimated wires); run j: setup -73.8 ps, TNS -3.95 ns; hold -28.2 ps; run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 034 (k, commit b6c6c25); run 029 (j, commit c3ecc81); run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
+| port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run k: latest 33.5 ps over the mean (674.6 against 641.1 ps at SS); run j: 42.7 ps (683.7 ps, on the leaf that also carried the table macro) | run 034 (k, commit b6c6c25) |
+| global routing | no overflow | run k: none, 26.88%, 1.71 m, after the router took the non-default rule off five gated-clock roots; run j: none, 27.0%, M2 at 50.7%, 1.71 m; run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 034 (k, commit b6c6c25); run 029 (j, commit c3ecc81); run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
 | detailed routing, run j rebuilt | routed with no violation | first pass 54,920 again, every net routed, antenna clean; 1 h 51 min at 11 threads on a slower machine, so the repair step did not fit in the budget; resumed from its checkpoint after the pin-contact check (612 nets cleared): one step over every tile with no DRT-1231, every net routed, antenna clean, 38,966 violations recounted; no repair step yet, no GDS of run j | runs 031 and 032 (j, j_resume2; commit 77ba5fc) |
 | detailed routing, run j | routed with no violation | 8,094 violations after the first pass (54,920, 51 min at 11 threads) and one repair step (73 min); every net routed, antenna check clean; later repair steps not run, no GDS of run j yet | run 029 (j, commit c3ecc81) |
 | detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads); in a second session the first pass repeated 55,269 and the first repair step had reached 26,894 after 70% of its tiles (2 h 16 min) when stopped for time | run 023 (f, commit ed5f3b6); run 024 (commit 2dbb031) |
@@ -213,7 +220,10 @@ Open:
   (run 026); the rest come from
   duplicate registers that synthesis merges (the arbiter's credit and grant
   copies, the BIST collars' broadcast registers), not yet shown equal by the
-  check.
+  check. The check alone on run j's synthesised netlist (run 035) gives the
+  same picture (4 outputs, 220 RTL registers unpaired), so the differences come
+  from synthesis; among the unpaired are registers that the check names after
+  the top-level nets they drive and the netlist after their own unit.
 - `clocks` fails on run f's first pass (run 024): port skew 59.4 ps against
   55.55 ps at SS in `func` and `mbist` (one AHB register), and clock slew
   134.9 ps against 60 ps at TT (49 clock pins in the receive queue). The worst
@@ -227,8 +237,17 @@ Open:
   buffers that the tree builder put in to match the gated branch, so their
   leaf's clock comes about 74 ps after a gated leaf at FF on run j's tree; the
   only two hold misses after run j's tree (u_ahb_regs.phase[1] -28.2 ps at SS,
-  phase[3] -11.0 ps at FF, from the AHB address inputs) come from the same
-  late leaf. Not yet mended.
+  phase[3] -11.0 ps at FF, from the AHB address inputs) were read as coming
+  from the same late branch. The latest port registers sat on the leaf that
+  also carried the table macro's two clock pins (run 034), and the two table
+  macros were clocked about 75 ps after the registers, behind far-load
+  buffers. The flow now gives each macro's clock pins a buffer of their own
+  (commit b6c6c25; the ECO stage on older trees, commit b844b8b): on run j's
+  placement (run k) the latest port register stands 33.5 ps over the mean
+  (42.7 ps before) and the tree's hold repair ran to its margin (-2.4 ps after
+  legalisation), estimated; not yet judged by the sign-off on a routed run.
+  Clock-pin slew on run k's tree, estimated at SS: 74 pins over 60 ps, the
+  worst 84.6 ps (g_newest[1]), as on run j.
 - Data slew: run f's first pass has 576 pins over 0.32 ns at SS (worst
   0.4935 ns), mostly scan-enable and data inputs of the receive queue's packet
   slots, where the tree's estimated wires gave 0.10 to 0.23 ns (run 026); the
