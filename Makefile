@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -120,6 +120,15 @@ signoff: signoff/swp_port.sources.toml
 # worst setup and hold path of each mode and corner from the full sign-off, for the run records
 path-excerpts:
 	python3 flow/scripts/path_excerpts.py build/signoff_full runs/paths "run $(FLOW_VARIANT)"
+
+# clock-pin slew and port-register clock spread at TT on a tree (a report; estimated wires)
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SDC ?= $(RESULTS)/4_cts.sdc
+clock-tt:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SWP_FLOW_SCRIPTS=$(PROJECT)/flow/scripts \
+		SWP_CONSTRAINTS=$(PROJECT)/constraints SWP_DB=$(CLOCK_DB) SWP_SDC=$(CLOCK_SDC) \
+		openroad -exit -no_init -no_splash -threads 2 flow/scripts/clock_report_tt.tcl 2>&1 \
+		| grep -v STA-1212 | tee $(RESULTS)/clock_tt.log
 
 # checks on the placed design
 early: place

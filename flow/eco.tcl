@@ -100,6 +100,11 @@ swp::buffer_bare_ports $::env(SWP_PORT_BUFFER) eco_port
 source $::env(SWP_FLOW_SCRIPTS)/clock_pins.tcl
 swp::rehang_macro_clock_pins
 
+# Clock buffers away from their loads move to the loads' centre, as after the tree from
+# run 036 on (flow/scripts/clock_far_loads.tcl); they are then legalized with the new cells.
+source $::env(SWP_FLOW_SCRIPTS)/clock_far_loads.tcl
+swp::center_clock_leaf_drivers 20
+
 # slew, capacitance and fanout, on the extracted parasitics (the scan-enable branches that
 # the restitch lengthened)
 repair_design -verbose
@@ -117,12 +122,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_cells
 
-# Only new and resized cells move in legalization; the rest stay where they were routed.
+# Only new, resized and moved cells move in legalization; the rest stay where they were routed.
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places_before $name]
       && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $places_before $name] 1] eq [$inst getLocation]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst

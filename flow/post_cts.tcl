@@ -8,6 +8,10 @@ swp::attach_macro_clock_pins
 # 85.3 ps and the clock pins over 60 ps from 117 to 86, with 13 buffers.
 # (insert_buffer stops with EST-0104 unless the parasitics are estimated first)
 source $::env(SWP_FLOW_SCRIPTS)/clock_far_loads.tcl
+# The tree builder's buffers more than 20 um from the centre of their loads move there
+# first: on run k's tree this took the clock pins over 60 ps at TT from 60 to none
+# (worst 80.8 to 47.5 ps, estimated), with 38 buffers moved (run 036).
+swp::center_clock_leaf_drivers 20
 estimate_parasitics -placement
 swp::buffer_far_clock_loads $::env(CTS_BUF_LIST) 70
 

@@ -57,4 +57,55 @@ namespace eval swp {
     puts "swp clock far loads: $buffered buffers for $moved clock pins over $max_um um from their driver"
     return $buffered
   }
+  # Leaf buffers of the tree that stand away from the registers they drive. On run k's
+  # tree the last gated leaves of the receive queue's g_newest[0] to [4] each had their
+  # buffer about 30 to 55 um west of all of their 10 to 13 registers, and all 60 clock pins
+  # over 60 ps at TT (estimated; worst 80.8 ps) were theirs (run 036). Moving such a buffer
+  # to its loads' centre puts the long wire in front of it, where it drives one pin.
+  # min_um: distance (Manhattan, um) from the loads' centre beyond which a buffer moves
+  proc center_clock_leaf_drivers {min_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} { dict set nets [get_full_name $net] $net }
+    }
+    set moved 0
+    dict for {name net} $nets {
+      set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $drivers] != 1} { continue }
+      set drv_inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+      # the tree builder's own buffers only: its long-wire buffers (wire*) and the flow's
+      # far-load buffers stand half way on purpose
+      if {![string match BUF* [[$drv_inst getMaster] getName]]
+          || ![string match clkbuf_* [$drv_inst getName]]} { continue }
+      set drv_box [$drv_inst getBBox]
+      set dx [expr {([$drv_box xMin] + [$drv_box xMax]) / 2}]
+      set dy [expr {([$drv_box yMin] + [$drv_box yMax]) / 2}]
+      set sx 0
+      set sy 0
+      set n 0
+      set macro 0
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        if {[[$inst getMaster] isBlock]} { set macro 1 }
+        set box [$inst getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr n
+      }
+      if {$n == 0 || $macro} { continue }
+      set cx [expr {$sx / $n}]
+      set cy [expr {$sy / $n}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance <= $min_um * $dbu} { continue }
+      $drv_inst setLocation [expr {$cx - [$drv_box getDX] / 2}] [expr {$cy - [$drv_box getDY] / 2}]
+      incr moved
+      puts [format "swp clock leaf drivers: %s moved %.1f um to the centre of its %d loads" \
+        [$drv_inst getName] [expr {double($distance) / $dbu}] $n]
+    }
+    puts "swp clock leaf drivers: $moved buffers moved"
+    return $moved
+  }
 }
