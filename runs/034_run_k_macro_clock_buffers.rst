@@ -66,7 +66,8 @@ margin) from its 1,580th pass to its end, so it ended with that miss and
 ``phase[3]``; run k's repair ran to its margin (last line +10.001 ps), and legalisation
 left one endpoint at -2.4 ps. Why ``phase[1]`` no longer binds was not traced: its leaf
 (204) is not the one that changed, and the input delays refer to a register pin that
-``at_mean_arrival`` picks from the whole tree. Setup TNS is 0.6 ns worse; not traced either. These are
+``at_mean_arrival`` picks from the whole tree. (Run 036's tree, with one more change,
+stopped on ``phase[1]`` again: the clean hold of run k was not the buffers' doing.) Setup TNS is 0.6 ns worse; not traced either. These are
 estimates on the tree; the limit is judged on a routed run by the sign-off.
 
 Clock-pin slew, same probe conditions (slow corner, estimated; the sign-off's limit is

@@ -56,9 +56,11 @@ setup and hold on run e before its own routing (run 019). The macros' clock pins
 now hang on buffers of their own, driven from the parent of their register leaf
 (run 034, run k): on run j's placement the latest port register then stands
 33.5 ps over the port registers' mean, against 42.7 ps on run j's tree, the
-macros' clocks lie within 22 ps of each other instead of 79 ps, and the tree's
-hold repair ran to its margin; the ECO stage does the same on a tree built
-before.
+macros' clocks lie within 22 ps of each other instead of 79 ps; the ECO stage
+does the same on a tree built before. The tree's own buffers now stand at the
+centre of their registers (run 036): on run k2, the committed tree step on run
+j's placement, no clock pin reads over 60 ps at TT (estimated; worst 47.5 ps,
+against 80.8 ps on run k).
 
 ## Targets and results
 
@@ -77,7 +79,8 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | clock and constraint checks, run f's first pass | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` fails 5 of 24: port skew 59.4 ps against 55.55 ps at SS (one AHB register), clock slew 134.9 ps against 60 ps at TT (49 pins) | run 024 (f_pass0, a copy of run 023's database; commit 2dbb031) |
 | fabric clock, setup at SS, routed | 900 MHz, no violation | WNS -75.5 ps, 212 endpoints, TNS -5.23 ns in `func` and `mbist` (after the router's first pass only; -22.5 ps after the tree) | full sign-off, run e |
 | hold at FF and SS, routed | no violation | `func` FF -11.5 ps (30 endpoints), SS -7.6 ps (6); `shift` TT -8.4 ps (7) | full sign-off, run e |
-| setup and hold after the clock tree | no violation at SS and FF | run k: setup -73.0 ps, TNS -4.58 ns; hold -2.4 ps (estimated wires); run j: setup -73.8 ps, TNS -3.95 ns; hold -28.2 ps; run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 034 (k, commit b6c6c25); run 029 (j, commit c3ecc81); run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
+| setup and hold after the clock tree | no violation at SS and FF | run k2: setup -70.5 ps, TNS -3.75 ns; hold -22.8 ps; run k: setup -73.0 ps, TNS -4.58 ns; hold -2.4 ps (estimated wires); run j: setup -73.8 ps, TNS -3.95 ns; hold -28.2 ps; run i: setup -56.9 ps, TNS -4.66 ns; hold -24.3 ps; run f: setup -21.2 ps, TNS -0.35 ns; hold -3.0 ps, TNS -6.3 ps (estimated wires); run e: setup -22.5 ps, hold -7.3 ps | run 036 (k2, commit a5f1c2b); run 034 (k, commit b6c6c25); run 029 (j, commit c3ecc81); run 028 (i, commit 6a8d3f1); run 022 (f, commit c0ebb3b); run 015 (e) |
+| clock-pin slew after the clock tree, estimated | 60 ps at TT | run k2: 0 of 35,629 pins over, worst 47.5 ps; run k: 60 over, worst 80.8 ps (`make clock-tt`) | run 036 (k2, commit a5f1c2b) |
 | port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run k: latest 33.5 ps over the mean (674.6 against 641.1 ps at SS); run j: 42.7 ps (683.7 ps, on the leaf that also carried the table macro) | run 034 (k, commit b6c6c25) |
 | global routing | no overflow | run k: none, 26.88%, 1.71 m, after the router took the non-default rule off five gated-clock roots; run j: none, 27.0%, M2 at 50.7%, 1.71 m; run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 034 (k, commit b6c6c25); run 029 (j, commit c3ecc81); run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
 | detailed routing, run j rebuilt | routed with no violation | first pass 54,920 again, every net routed, antenna clean; 1 h 51 min at 11 threads on a slower machine, so the repair step did not fit in the budget; resumed from its checkpoint after the pin-contact check (612 nets cleared): one step over every tile with no DRT-1231, every net routed, antenna clean, 38,966 violations recounted; no repair step yet, no GDS of run j | runs 031 and 032 (j, j_resume2; commit 77ba5fc) |
@@ -244,10 +247,15 @@ Open:
   buffers. The flow now gives each macro's clock pins a buffer of their own
   (commit b6c6c25; the ECO stage on older trees, commit b844b8b): on run j's
   placement (run k) the latest port register stands 33.5 ps over the mean
-  (42.7 ps before) and the tree's hold repair ran to its margin (-2.4 ps after
-  legalisation), estimated; not yet judged by the sign-off on a routed run.
-  Clock-pin slew on run k's tree, estimated at SS: 74 pins over 60 ps, the
-  worst 84.6 ps (g_newest[1]), as on run j.
+  (42.7 ps before), estimated at SS; not yet judged by the sign-off on a
+  routed run. Run k's tree hold repair ran to its margin (-2.4 ps), but on
+  run k2 it stopped again on u_ahb_regs.phase[1] (-22.8 ps), so that was not
+  the buffers' doing (run 036). Clock-pin slew: on run k's tree, read at TT
+  with estimated wires (`make clock-tt`), 60 pins were over 60 ps (worst
+  80.8 ps), all on six g_newest leaves whose buffers stood 30 to 55 um from
+  their registers; the tree step now moves such buffers to their loads'
+  centre, and run k2 has none over (worst 47.5 ps, run 036); not yet judged by
+  the sign-off on a routed run.
 - Data slew: run f's first pass has 576 pins over 0.32 ns at SS (worst
   0.4935 ns), mostly scan-enable and data inputs of the receive queue's packet
   slots, where the tree's estimated wires gave 0.10 to 0.23 ns (run 026); the
