@@ -79,3 +79,9 @@ repair whenever the register leaf of the AHB registers comes late against the re
 pin that the input delays refer to. The flow reads both corners in one session, where
 that reference is chosen; the sign-off, which reads one corner at a time, did not list
 this endpoint on run f (run 026). Not traced further here.
+
+Run k2's global route (4 threads; started a first time beside run 033's router and
+stopped when the router's memory reached 45 GB of the machine's 47, then run again alone
+with ``make final`` of run 033): no overflow after 11 extra iterations, as on run j, with
+no non-default rule taken off (run k took it off five clock nets), 26.98% of the supply,
+1.712 m of wire, antenna check clean. Run k2 is kept as the start for a rebuilt route.

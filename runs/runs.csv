@@ -44,6 +44,7 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 030,2026-12-22,fbc4028+2bd9cfe,route,,,,,,,"resume of run j's checkpoint (variant j_resume, 12 threads): DRT-1231 ten minutes in on grant_queue_select[1]/D, the pin of run f's resume, and on g_packet[384].value[0]/D; stopped (029_run_j_route_repair_step.rst)"
 031,2026-12-22,fbc4028+77ba5fc,route,-73.8,-3954,-28.2,0,54920,39341,"run j rebuilt on a slower machine: tree, global route and the router's first pass repeat run 029 exactly (first pass 1 h 51 min at 11 threads, against 51 min); repair step not run for the budget; pin-contact check on its checkpoint: 790 pins (612 nets), both pins of run 030 among them; tree hold misses traced to the late register branch of the tree (031_run_j_rebuild_pin_contacts.rst)"
 032,2026-12-22,fbc4028+77ba5fc,route,,,,,38966,,"resume of run j's checkpoint after the first pass (variant j_resume2, 11 threads, 0.75 h): the pin-contact check cleared 612 nets (790 pins); one step over every tile in 68 min with no DRT-1231, every net routed, antenna clean, 38966 violations recounted; no repair step for the budget (031_run_j_rebuild_pin_contacts.rst)"
+033,2026-12-23,fbc4028+a15b8db,route,-69.9,-6675,-72.8,0,7752,,"resume of run 032's checkpoint (j_resume2, 11 threads, 4.95 h): pin-contact check cleared 221 nets; step over every tile 37784 in 64 min; first repair step to 7752 in 2 h 35 min (peak 45.8 GB); every net routed, antenna clean; GDS written; timing on the flow's extraction, both corners in one session: setup -69.9 ps, hold -72.8 ps at FF (033_run_j_resume_repair_step.rst)"
 034,2026-12-22,fbc4028+b6c6c25,grt,-73.0,-4579,-2.4,0,,,"run k: run j's placement with each macro's clock pins on a buffer of their own (parent of the nearest register leaf): latest port register 683.7 to 674.6 ps against a mean of 641 ps, macro clocks 657-736 to 656-678 ps (SS, estimated); tree hold -2.4 ps (run j -28.2); global route no overflow 26.88% after NDR taken off five gated-clock roots (034_run_k_macro_clock_buffers.rst)"
 035,2026-12-22,fbc4028+77ba5fc,synth,,,,,,,"signoff rtl check alone on run j's synthesised netlist (1_synth.odb, 23 min): 4 outputs, 2461 registers and 1210 macro inputs differ, 220 RTL registers unpaired, as on run f's final netlist, so the differences come from synthesis; the unpaired names include registers that the check names after top-level nets (035_rtl_check_on_synthesis.rst)"
-036,2026-12-23,fbc4028+a5f1c2b,cts,-70.5,-3746,-22.8,,,,"run k2: run k with the tree's buffers moved to their loads' centre (42 moved): clock pins over 60 ps at TT (estimated) 60 to 0, worst 80.8 to 47.5 ps; port registers 27.7 ps over their mean at TT; tree hold stopped again on u_ahb_regs.phase[1] (036_clock_leaf_drivers_centred.rst)"
+036,2026-12-23,fbc4028+a5f1c2b,grt,-70.5,-3746,-22.8,0,,,"run k2: run k with the tree's buffers moved to their loads' centre (42 moved): clock pins over 60 ps at TT (estimated) 60 to 0, worst 80.8 to 47.5 ps; port registers 27.7 ps over their mean at TT; tree hold stopped again on u_ahb_regs.phase[1]; global route no overflow 26.98%, no NDR taken off (036_clock_leaf_drivers_centred.rst)"

@@ -12,8 +12,9 @@ IEEE 1149.1 TAP.
 
 ![routed tile](runs/swp_port_routed.png)
 
-The picture is the GDS of run f (`make routed-image`), routed by the
-router's first pass (run 023). The global-route congestion map is run f's
+The picture is the GDS of run j's resumed route (`make routed-image
+FLOW_VARIANT=j_resume2`, run 033), after the router's first pass, a step over
+every tile and one repair step, with 7,752 router violations left. The global-route congestion map is run f's
 (`runs/swp_port_congestion.png`, `make congestion-map`); the placement of run
 008 is `runs/swp_port_place.png`.
 
@@ -51,7 +52,10 @@ long there. A resumed route used to stop with DRT-1231 (runs 020, 024, 030);
 the flow now clears, before a resume, the nets whose stored wires touch a pin
 away from its access points (`make pin-contacts`), and on run j's checkpoint
 that check named both pins of run 030 among 790 (run 031); a resume with
-those nets cleared then ran a whole step without DRT-1231 (run 032). The ECO stage met
+those nets cleared then ran a whole step without DRT-1231 (run 032), and the
+next resume took the violations from 37,784 to 7,752 in one repair step (2 h
+35 min at 11 threads), every net routed and antenna clean; its GDS is written
+(run 033). The ECO stage met
 setup and hold on run e before its own routing (run 019). The macros' clock pins
 now hang on buffers of their own, driven from the parent of their register leaf
 (run 034, run k): on run j's placement the latest port register then stands
@@ -83,6 +87,8 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 | clock-pin slew after the clock tree, estimated | 60 ps at TT | run k2: 0 of 35,629 pins over, worst 47.5 ps; run k: 60 over, worst 80.8 ps (`make clock-tt`) | run 036 (k2, commit a5f1c2b) |
 | port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run k: latest 33.5 ps over the mean (674.6 against 641.1 ps at SS); run j: 42.7 ps (683.7 ps, on the leaf that also carried the table macro) | run 034 (k, commit b6c6c25) |
 | global routing | no overflow | run k: none, 26.88%, 1.71 m, after the router took the non-default rule off five gated-clock roots; run j: none, 27.0%, M2 at 50.7%, 1.71 m; run i: none, 27.3%, M2 at 51.4%, 1.74 m; run f: none; 27.0% of the track supply used, M2 at 50.8% of its reduced capacity, 1.71 m of wire; run e: none, 23.2%, 1.68 m | run 034 (k, commit b6c6c25); run 029 (j, commit c3ecc81); run 028 (i, commit 8384010); run 022 (f, commit c0ebb3b); run 017 (e) |
+| detailed routing, run j resumed | routed with no violation | 7,752 violations after one repair step (from 37,784 recounted; 2 h 35 min at 11 threads), every net routed, antenna clean, GDS written; mostly M2 end-of-line keep-out (1,056) and shorts (882), M3 and M4 spacing; hot at x 120 to 160 um and 520 to 560 um | run 033 (j_resume2, commit a15b8db) |
+| timing after routing, run j resumed (flow's extraction, both corners in one session; not the sign-off) | no violation | setup -69.9 ps at SS (u_ahb_regs.select_high), TNS -6.67 ns; hold -72.8 ps at FF (a scan link in the queue), -46.4 ps at SS, TNS -2.12 ns | run 033 |
 | detailed routing, run j rebuilt | routed with no violation | first pass 54,920 again, every net routed, antenna clean; 1 h 51 min at 11 threads on a slower machine, so the repair step did not fit in the budget; resumed from its checkpoint after the pin-contact check (612 nets cleared): one step over every tile with no DRT-1231, every net routed, antenna clean, 38,966 violations recounted; no repair step yet, no GDS of run j | runs 031 and 032 (j, j_resume2; commit 77ba5fc) |
 | detailed routing, run j | routed with no violation | 8,094 violations after the first pass (54,920, 51 min at 11 threads) and one repair step (73 min); every net routed, antenna check clean; later repair steps not run, no GDS of run j yet | run 029 (j, commit c3ecc81) |
 | detailed routing, GDS | routed with no violation | run f: every net routed and the GDS written; the router's first pass left 55,269 violations (2 h 27 min at 12 threads); in a second session the first pass repeated 55,269 and the first repair step had reached 26,894 after 70% of its tiles (2 h 16 min) when stopped for time | run 023 (f, commit ed5f3b6); run 024 (commit 2dbb031) |
@@ -108,10 +114,13 @@ run e's GDS of commit a7c0fba, which also gave `signoff/pending`.
 As of the commit that carries this text (RTL unchanged since fbc4028). The
 whole of `.ci/run` passed on a clean clone of commit 77ba5fc (the pin-contact
 check), with an empty HOME and 4 threads, in 87 minutes beside run 031's
-build; the commit that carries this text changes only records and docs since
-then. The figures of runs 026 to 030 come from commits 315d31a, 2dbb031,
-8384010, c3ecc81 and 2bd9cfe, and those of run 031 from commit 77ba5fc, as
-their records say.
+build. Since then the flow has changed only after placement (clock tree, ECO
+stage) and the Makefile has gained the `clock-tt` report; `make -n ci` on clean
+clones of 77ba5fc and of 24f613a (after the last flow change) lists the same
+19 commands. `.ci/run` itself was not run again on the later commits. The
+figures of runs 026 to 030 come from commits 315d31a, 2dbb031, 8384010,
+c3ecc81 and 2bd9cfe, run 031 from 77ba5fc, run 033 from a15b8db, and runs
+034 to 036 from b6c6c25 and a5f1c2b, as their records say.
 
 Closed:
 
@@ -171,7 +180,15 @@ Closed:
 
 Open:
 
-- Routing is not clean on any run. Run j (run 029, the committed flow on a
+- Routing is not clean on any run. The furthest is run j's resumed route
+  (run 033): 7,752 violations after one repair step from a checkpoint, every
+  net routed, antenna clean, GDS written; the next steps resume from its
+  checkpoint (`make route-repair FLOW_VARIANT=j_resume2
+  SWP_REPAIR_FROM=5_2_route_repair.odb`), each resume first spending about an
+  hour on a step over every tile. Run k2 (run 036: the current tree step, with
+  the macro clock buffers and the centred leaf buffers, on run j's placement)
+  is routed globally with no overflow and is the start for a route of the
+  committed flow. Run j (run 029, the committed flow on a
   new machine) stands at 8,094 violations after the first pass and one repair
   step (2 h 4 min in all at 11 threads); the next steps visit only tiles with
   violations and were not run for the session's budget. A resume of its
@@ -209,8 +226,12 @@ Open:
   the flow's density-fill step only copies the database; no project fill
   script exists yet.
 - Timing after routing: run f's first pass reads setup -116.9 ps at SS (247
-  endpoints) and hold -80.5 ps at FF (run 026; run e: -75.5 ps and -29.9 ps);
-  the ECO stage has not yet run on a routed tile.
+  endpoints) and hold -80.5 ps at FF in the sign-off (run 026; run e: -75.5 ps
+  and -29.9 ps); run j's resumed route reads -69.9 ps and -72.8 ps on the
+  flow's own extraction (run 033, not the sign-off). The ECO stage has not yet
+  run on a routed tile; it now also moves the macro clock pins to buffers of
+  their own and centres the tree's leaf buffers, which has run on run j's tree
+  (estimated) but not yet inside the ECO stage.
 - IR drop, stated here because the accounting differs: the sign-off counts
   each macro at its Liberty power plus the stated figure (112.8 mW in all),
   while the requirements count the stated figure alone (82.3 mW). Run f's grid
