@@ -346,7 +346,8 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make route-repair` | the repair steps on a routed database (`SWP_REPAIR_FROM`, the first pass's by default, or the checkpoint), then filler cells |
 | `make route` | the stock route stage: global routing and the router's first pass only |
 | `make pin-contacts`, `make pin-contacts-case` | wire contacts on pins away from their access points, on a routed database (`PIN_DB`, the router's checkpoint by default), which stop a resumed router with DRT-1231; and an access point moved, which must fail |
-| `make eco` | the ECO stage on the routed database, into a variant of its own; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
+| `make clock-tt` | a report, judging nothing: clock-pin slew and the port registers' clock spread at TT on a tree (`CLOCK_DB`, the tree's database by default), with estimated wires |
+| `make eco` | the ECO stage on the routed database, into a variant of its own: macro clock buffers and centred leaf buffers on an older tree, port buffers, slew, setup and hold repair on extracted wires; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
 | `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
 | `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
 | `make check-targets`, `make ir-check`, `make targets-cases` | our checks of SLVT share, outline, utilization and IR at 1.25 times, and their bad inputs |
