@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: eco-repair eco-route clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -114,6 +114,24 @@ signoff/swp_port.sources.toml: $(RESULTS)/bumps.csv flow/scripts/power_sources.p
 	python3 flow/scripts/power_sources.py $< $@
 
 # the full sign-off on the final database
+# The same stage in two sessions: the repairs up to 6_eco_placed.odb (beside other work),
+# then the router on its own, with the final report and GDS
+eco-repair:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	$(if $(SWP_ECO_SPEF_DIR),,$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_extract \
+		SWP_ECO_STEP=extract run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl)
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_repair SWP_ECO_STEP=repair \
+		$(if $(SWP_ECO_SPEF_DIR),SWP_ECO_SPEF_DIR=$(abspath $(SWP_ECO_SPEF_DIR))) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+
+eco-route:
+	test -f $(ECO_RESULTS)/6_eco_placed.odb
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_route SWP_ECO_STEP=route \
+		run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 signoff: signoff/swp_port.sources.toml
 	signoff run $(SIGNOFF) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out build/signoff_full
 

@@ -1,9 +1,24 @@
 # swp_port ECO on the routed database: the setup and hold misses left after routing
-# Runs with the flow's environment (make eco); reads 6_eco_start.odb of the ECO variant,
-# writes 6_1_fill.odb and .sdc, from which the flow's final report and GDS follow.
+# Runs with the flow's environment (make eco, or make eco-repair then make eco-route); reads
+# 6_eco_start.odb of the ECO variant, writes 6_1_fill.odb and .sdc, from which the flow's
+# final report and GDS follow.
+
+# SWP_ECO_STEP splits the stage into sessions: "extract" (the start database's parasitics),
+# "repair" (the repairs up to 6_eco_placed.odb, without the router) and "route" (from
+# 6_eco_placed.odb, the router and what follows), so that the repairs can run beside other
+# work and the router, which needs most of the machine's memory, later on its own.
+# Unset, one session does the repairs and the routing.
+set eco_step [expr {[info exists ::env(SWP_ECO_STEP)] && $::env(SWP_ECO_STEP) ne "" ? $::env(SWP_ECO_STEP) : "all"}]
+if {[lsearch -exact {all extract repair route} $eco_step] < 0} {
+  error "swp eco: unknown SWP_ECO_STEP $eco_step"
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_start.odb 6_eco_start.sdc
+if {$eco_step eq "route"} {
+  load_design 6_eco_placed.odb 6_eco_start.sdc
+} else {
+  load_design 6_eco_start.odb 6_eco_start.sdc
+}
 
 proc swp_extract {name} {
   define_process_corner -ext_model_index 0 X
@@ -14,7 +29,7 @@ proc swp_extract {name} {
 # Extraction rewrites every routed wire in the database in its own order, and detailed_route
 # then breaks nets that it takes over as routed (DRT-0206 on nets the ECO never touched).
 # The start database is therefore extracted in a session of its own, which ends here.
-if {[env_var_equals SWP_ECO_STEP extract]} {
+if {$eco_step eq "extract"} {
   swp_extract 6_eco_before
   exit
 }
@@ -30,6 +45,7 @@ proc swp_timing {label} {
   report_tns -min -digits 1
 }
 
+if {$eco_step ne "route"} {
 # Extracted parasitics for the repair: sign-off's for each corner when SWP_ECO_SPEF_DIR
 # is set, otherwise this stage's own extraction. They cannot be mixed with estimates
 # (EST-0104), so the nets that the repair creates are timed without wires until
@@ -177,6 +193,11 @@ puts "swp eco: $unrouted nets to route"
 
 # saved before the router, so that a later round can start from here
 orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+if {$eco_step eq "repair"} {
+  exit
+}
+}
+# (end of the repairs, which the route session skips)
 
 # The router takes the untouched nets over as routed and routes the rest in steps
 # (flow/scripts/route_steps.tcl), within SWP_ECO_ROUTE_HOURS.
