@@ -92,9 +92,22 @@ the worst path the launching register ``u_rx_side.u_queue.head_select[4]`` is cl
 733 ps and the slot's gate at 495 ps, as the gate sits above its gated subtree, and the
 path runs through three long-wire buffer pairs (one of them 153 ps), so the queue's head
 selection was placed far from the slots that it enables. On run j the tree step's worst
-was ``walk_offset`` (-73.8 ps). Whether the change to synthesis has a part in this, or only
-the placement that follows from a different netlist, was not traced; it is the first
-question for variant m. Not done here: the flow and the sign-off on a layout of variant m (its
+was ``walk_offset`` (-73.8 ps), and the same gate's worst path had +34.7 ps.
+
+The same path on both trees (a scratch STA session on each ``4_cts.odb``, estimated
+wires, SS; ``report_checks -from head_select[4] -through g_slot[47].u_gate.u_cell/ENA``)::
+
+   run j:      12 cells from head_select[4] to the gate enable, data at 1232 ps,  slack +220.3 ps
+   variant m:  20 cells (a slew buffer, AND5, OAI21, OA21, AO31, OA21, OR3, NOR2, OA211,
+               AND4, OA211 and three long-wire buffer pairs), data at 1650 ps, slack -206.6 ps
+
+So synthesis built the slot enable logic deeper in variant m, and its placement then
+stretched it over three long wires: the regression follows the netlist, not the tree.
+Which part of the change does this (the ``keep`` on every flop, which may hold back
+rewrites of the logic around registers, or the early ``flatten``) was not found. A
+narrower change, ``keep`` only on the registers that the merge removes, is the next
+trial; until a layout of the change meets the tree's timing, the change costs setup at the
+queue's clock gates. Not done here: the flow and the sign-off on a layout of variant m (its
 placement was started in this session), so the final netlist's ``rtl`` verdict, and the
 change's effect on timing and utilisation, are still to come. The 21 compare points that
 rest on random cycles are the check's note, not a pass by proof.

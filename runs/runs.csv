@@ -50,4 +50,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 036,2026-12-23,fbc4028+a5f1c2b,grt,-70.5,-3746,-22.8,0,,,"run k2: run k with the tree's buffers moved to their loads' centre (42 moved): clock pins over 60 ps at TT (estimated) 60 to 0, worst 80.8 to 47.5 ps; port registers 27.7 ps over their mean at TT; tree hold stopped again on u_ahb_regs.phase[1]; global route no overflow 26.98%, no NDR taken off (036_clock_leaf_drivers_centred.rst)"
 037,2026-12-23,fbc4028+997dcdb,signoff,-87.1,-7097,-75.9,0,7752,,"full sign-off of run j's resumed route (j_resume2): IR 1.64% VDD 1.51% VSS, gatesim 22 of 22, equiv, crossings, coverage, mutants pass; lvs 1048 shorts, drc 14 judged rules (307 markers, none on M9), setup -87.1 ps (ahb_haddr[13] to select_high through a 144 ps hold buffer), hold -75.9 ps at FF, slew 608 pins at SS, rtl 4 outputs (037_full_signoff_resumed_route.rst)"
 038,2026-12-23,fbc4028+c0dc754,eco,0.1,0,-29.4,,,,"ECO stage's repair session on j_resume2's final database (make eco-repair), own extraction, new nets unrouted: setup -69.9 to +0.1 ps by sizing, hold -72.8 to -29.4 ps (u_ahb_regs.select_table), 38 slew buffers, 11 macro clock buffers, 38 leaf buffers centred, 1738 nets to route; route session not run (038_eco_repairs_on_routed_tile.rst)"
-039,2026-12-23,fbc4028+ba74a45,synth,,,,,,39518.8,"synthesis keeps duplicate registers apart (variant m): the rtl check passes outputs, registers and macro inputs on its synthesised netlist (was 4 outputs, 2461 registers, 1210 macro inputs); +187 flops, +0.45% cell area; placement WNS -15.1 ps after repair (run j +0.4), HPWL +1.3%; tree step -206.6 ps TNS -19.9 ns hold +1.2 ps (run j -73.8 ps), at the queue slots' clock-gate enables, not yet traced (039_rtl_check_merged_registers.rst)"
+039,2026-12-23,fbc4028+ba74a45,synth,,,,,,39518.8,"synthesis keeps duplicate registers apart (variant m): the rtl check passes outputs, registers and macro inputs on its synthesised netlist (was 4 outputs, 2461 registers, 1210 macro inputs); +187 flops, +0.45% cell area; placement WNS -15.1 ps after repair (run j +0.4), HPWL +1.3%; tree step -206.6 ps TNS -19.9 ns hold +1.2 ps (run j -73.8 ps), at the queue slots' clock-gate enables, whose logic from head_select[4] synthesis built with 20 cells against run j's 12 (039_rtl_check_merged_registers.rst)"

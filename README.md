@@ -37,7 +37,9 @@ on that database met setup on its own extraction and left one hold miss
 duplicate registers apart, and the `rtl` check passes on the synthesised
 netlist of that change (run 039); its layout (variant m) has reached the
 clock tree, where setup reads -206.6 ps at the receive queue's clock-gate
-enables against run j's -73.8 ps, a regression not yet traced.
+enables against run j's -73.8 ps, where synthesis built the enable logic
+deeper (20 cells against 12 on the worst path); the change's cost is not
+yet mended.
 
 ## Targets and results
 
@@ -79,7 +81,7 @@ macro clock buffers and the centred leaf buffers (runs 034 and 036).
 
 ## What is closed and what is open
 
-As of the commit that carries this text. `.ci/run` on a clean clone of commit ba74a45 (the synthesis change), with an empty HOME and 4 threads, had not finished when this text was written; its result is stated in the next commit. The figures of runs 033
+As of the commit that carries this text. The whole of `.ci/run` passed on a clean clone of commit ba74a45 (the synthesis change), with an empty HOME and 4 threads, in 91 minutes beside other runs (utilization 52.8% at the floorplan of that synthesis). The later commits change only `runs/`, `README.md` and `signoff/pending`. The figures of runs 033
 to 039 come from the commits that their records and the table name.
 
 Closed:
@@ -157,8 +159,11 @@ Open, each with its row in `signoff/pending`:
   stays. Variant m's tree step reads setup -206.6 ps (TNS -19.9 ns) at the
   receive queue's slot clock-gate enables, launched from the queue's head
   selection at 733 ps into gates clocked at 495 ps through long wires; run
-  j's read -73.8 ps. Whether the synthesis change or only the different
-  placement causes it is not yet traced.
+  j's read -73.8 ps. The same path from `head_select[4]` to the gate of
+  slot 47 has 12 cells and +220 ps on run j's tree, and 20 cells and
+  -207 ps on variant m's, so the synthesis change built that enable logic
+  deeper (run 039); which part of it does so is not found, and a narrower
+  `keep` (only the registers that the merge removes) is the next trial.
 - Metal fill: none is inserted; the platform has no fill configuration and no
   project fill script exists yet.
 - IR accounting, stated here because it differs: the sign-off counts each
