@@ -71,6 +71,7 @@ export POST_PDN_TCL      = $(FLOW_DIR)/bumps.tcl
 
 # placement
 export PLACE_DENSITY      = 0.56
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL   = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
