@@ -51,3 +51,6 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 037,2026-12-23,fbc4028+997dcdb,signoff,-87.1,-7097,-75.9,0,7752,,"full sign-off of run j's resumed route (j_resume2): IR 1.64% VDD 1.51% VSS, gatesim 22 of 22, equiv, crossings, coverage, mutants pass; lvs 1048 shorts, drc 14 judged rules (307 markers, none on M9), setup -87.1 ps (ahb_haddr[13] to select_high through a 144 ps hold buffer), hold -75.9 ps at FF, slew 608 pins at SS, rtl 4 outputs (037_full_signoff_resumed_route.rst)"
 038,2026-12-23,fbc4028+c0dc754,eco,0.1,0,-29.4,,,,"ECO stage's repair session on j_resume2's final database (make eco-repair), own extraction, new nets unrouted: setup -69.9 to +0.1 ps by sizing, hold -72.8 to -29.4 ps (u_ahb_regs.select_table), 38 slew buffers, 11 macro clock buffers, 38 leaf buffers centred, 1738 nets to route; route session not run (038_eco_repairs_on_routed_tile.rst)"
 039,2026-12-23,fbc4028+ba74a45,synth,,,,,,39518.8,"synthesis keeps duplicate registers apart (variant m): the rtl check passes outputs, registers and macro inputs on its synthesised netlist (was 4 outputs, 2461 registers, 1210 macro inputs); +187 flops, +0.45% cell area; placement WNS -15.1 ps after repair (run j +0.4), HPWL +1.3%; tree step -206.6 ps TNS -19.9 ns hold +1.2 ps (run j -73.8 ps), at the queue slots' clock-gate enables, whose logic from head_select[4] synthesis built with 20 cells against run j's 12 (039_rtl_check_merged_registers.rst)"
+040,2026-12-23,fbc4028+8bb205a,synth,,,,,,39490.3,"five canonicalize variants synthesised again on a new machine: the flatten and bit split of ba74a45 gave the deep receive-queue clock-gate enables (slot 47 path 559.7 ps with keep, 529.8 ps without), keep on every flop alone the shallowest (415.9 ps, no enable slack under 500 ps); a narrow keep list lost 148 flops to the merge; keep alone taken (commit 8bb205a, 35086 flops); rtl check passes on its synthesised netlist (040_synthesis_keep_without_flatten.rst)"
+041,2026-12-23,fbc4028+c28e221,place,5.2,,,,,,"placement of the new synthesis (variant p) ended at -189.1 ps on the arbiter's grant loop: grant_queue_q, no longer merged into its pin copy, followed its queue-side loads to x 400 um; fixed beside the arbiter core for global placement only (variant p2): -101.3 ps before repair, +5.2 ps after (run j +0.4), HPWL 967089 um; rtl check passes on p2's placed netlist (041_arbiter_grant_anchor.rst)"
+042,2026-12-23,fbc4028+c28e221,grt,-16.7,-214,-9.1,0,,,"run p2 tree and global route: tree setup -16.7 ps TNS -0.21 ns hold -9.1 ps (u_ahb_regs.select_table, RSZ-0064; run j -73.8, -3.95 ns, -28.2); at TT no clock pin over 60 ps (worst 45.7), latest port register 49.1 ps over the mean (estimated); global route no overflow 28.21%, 1.775 m (042_run_p2_tree_and_global_route.rst)"
