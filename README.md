@@ -14,8 +14,8 @@ IEEE 1149.1 TAP.
 
 The picture is the GDS of run j's resumed route (`make routed-image
 FLOW_VARIANT=j_resume2`, run 033), after the router's first pass, a step over
-every tile and one repair step, with 7,752 router violations left. The global-route congestion map is run f's
-(`runs/swp_port_congestion.png`, `make congestion-map`); the placement of run
+every tile and one repair step, with 7,752 router violations left. The global-route congestion map is run p2's
+(`runs/swp_port_congestion.png`, `make congestion-map FLOW_VARIANT=p2`, run 042); the placement of run
 008 is `runs/swp_port_place.png`.
 
 The tile is not signed off. The current RTL (unchanged since fbc4028) has
@@ -30,16 +30,19 @@ crossings, coverage, mutants, grid, placement, macros, parasitics and corners
 and port skew pass there. Routing, LVS (1,048 shorts), DRC (14 judged
 rules), setup (-87.1 ps), hold (-75.9 ps at FF), clock-pin slew, data slew
 and `rtl` fail, and each miss stands in `signoff/pending` with its figure and
-cause (the run's verdict was FAIL only for a pending row that no longer
-matched a miss, since removed). The ECO stage's repairs
-on that database met setup on its own extraction and left one hold miss
-(run 038); its route session has not run yet. Synthesis now keeps the RTL's
-duplicate registers apart, and the `rtl` check passes on the synthesised
-netlist of that change (run 039); its layout (variant m) has reached the
-clock tree, where setup reads -206.6 ps at the receive queue's clock-gate
-enables against run j's -73.8 ps, where synthesis built the enable logic
-deeper (20 cells against 12 on the worst path); the change's cost is not
-yet mended.
+cause.
+
+Since then the flow has changed twice, and the committed flow (commit c28e221)
+has been run anew on a new machine as variant p2 (runs 040 to 042). Synthesis
+keeps the RTL's duplicate registers apart without flattening first (run 040),
+so the `rtl` check passes on the synthesised and on the placed netlist; the
+arbiter's grant register, no longer merged with its pin copy, is held beside
+the arbiter core during global placement (run 041). Variant p2 reads +5.2 ps
+after placement, setup -16.7 ps (TNS -0.21 ns) and hold -9.1 ps after the tree
+(run j: -73.8 ps, -3.95 ns, -28.2 ps), no clock pin over 60 ps and the latest
+port register 49.1 ps over the mean at TT (estimated), and global routing with
+no overflow (run 042). Its detailed routing was started in this commit's
+session; the sign-off has not yet run on it.
 
 ## Targets and results
 
@@ -60,12 +63,13 @@ macro clock buffers and the centred leaf buffers (runs 034 and 036).
 | LVS, routed | clean | 1,048 shorts traced in the GDS (run f's first pass 2,264) | run 037 |
 | DRC, routed | no class of error beyond a stock block's | 14 judged rules broken in 182 of 910 windows, 307 markers (M4.S.2 71, V4.S.1-2-3 64, M4.AUX.3 40, M4.S.1 38); none on M9 | run 037 |
 | detailed routing | routed with no violation | sign-off's `routing`: 5,986 rule violations, 0 of 167,208 nets open (run 037); the router's own count: 7,752 violations after the first pass (54,920), a resume and one repair step (37,784 recounted to 7,752 in 2 h 35 min at 11 threads); every net routed, antenna clean | run 033 (j_resume2, commit a15b8db) |
-| global routing | no overflow | run k2: none, 26.98%, 1.712 m; run j: none, 27.0%, 1.71 m | run 036 (k2, commit a5f1c2b); run 029 (j) |
-| setup and hold after the clock tree, estimated wires | no violation at SS and FF | run k2: setup -70.5 ps, TNS -3.75 ns, hold -22.8 ps (`u_ahb_regs.phase[1]`); run j: -73.8 ps, -3.95 ns, -28.2 ps | run 036 (k2, commit a5f1c2b); run 029 (j, commit c3ecc81) |
-| clock-pin slew after the clock tree, estimated | 60 ps at TT | run k2: 0 of 35,629 pins over, worst 47.5 ps; run k: 60 over, worst 80.8 ps (`make clock-tt`) | run 036 (k2, commit a5f1c2b) |
-| port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run k: latest 33.5 ps over the mean (674.6 against 641.1 ps at SS); run j: 42.7 ps | run 034 (k, commit b6c6c25) |
+| placement | within about 5% of the period before the route | run p2: +5.2 ps after the placement repair (-101.3 ps before), HPWL 967,089 um; variant p without the grant anchor: -189.1 ps | run 041 (p2, commit c28e221) |
+| global routing | no overflow | run p2: none, 28.21%, 1.775 m; run j: none, 27.0%, 1.71 m | run 042 (p2, commit c28e221); run 029 (j) |
+| setup and hold after the clock tree, estimated wires | no violation at SS and FF | run p2: setup -16.7 ps, TNS -0.21 ns, hold -9.1 ps (`u_ahb_regs.select_table`); run j: -73.8 ps, -3.95 ns, -28.2 ps | run 042 (p2, commit c28e221); run 029 (j, commit c3ecc81) |
+| clock-pin slew after the clock tree, estimated | 60 ps at TT | run p2: 0 of 35,815 pins over, worst 45.7 ps; run k2: 0 of 35,629, worst 47.5 ps (`make clock-tt`) | run 042 (p2, commit c28e221); run 036 (k2) |
+| port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run p2: latest 49.1 ps over the mean at TT (530.0 against 480.9 ps, `u_tx_side.u_vl_arbiter.after_q[1][6]`); run k: 33.5 ps at SS; run j: 42.7 ps | run 042 (p2, commit c28e221); run 034 (k, commit b6c6c25) |
 | clock and constraint checks, routed | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks`: port skew 54.8 ps against 55.55 ps passes, clock-pin slew 85.6 ps against 60 ps at TT fails (31 pins, worst `u_ahb_regs.apply_lanes[1]`) | run 037 |
-| `rtl`: netlist against the RTL | outputs, registers and macro inputs equal | run j's final netlist: 4 outputs, 2,502 registers and 1,210 macro inputs differ (217 RTL registers unpaired, merged by synthesis); variant m's synthesised netlist (synthesis of commit ba74a45): passes | run 037; run 039 (m, commit ba74a45) |
+| `rtl`: netlist against the RTL | outputs, registers and macro inputs equal | run j's final netlist: 4 outputs, 2,502 registers and 1,210 macro inputs differ (217 RTL registers unpaired, merged by synthesis); the synthesised netlist of commit 8bb205a (variant p) and run p2's placed netlist: pass (16 and 17 of 107,704 points on random cycles, the check's note); a final netlist of that synthesis not yet judged | run 037; runs 040 and 041 (commits 8bb205a, c28e221) |
 | static IR drop, sign-off | 2.4% at the workload's power | VDD 1.64% (10.3 mV), VSS 1.51% (9.53 mV); each macro at its Liberty power plus the stated figure; estimates | run 037 |
 | static IR drop, own check | 3% at 1.25 times the workload | VDD 1.38% (8.66 mV; 1.10% at 1.0 x), VSS 1.09% (6.86 mV), each macro at its stated figure; estimates | `make ir-check FLOW_VARIANT=j_resume2` with run 037's activity (commit 997dcdb) |
 | gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all eleven runs, `mbist_defect` included, pass on both (22 of 22) | run 037 |
@@ -74,15 +78,15 @@ macro clock buffers and the centred leaf buffers (runs 034 and 036).
 | SLVT share | at most 28% of cells | 4.8% (8,040 of 167,475) | `make check-targets FLOW_VARIANT=j_resume2` (run j's floorplan database linked into the variant) |
 | outline | about 5:1 at 52% utilization | core 636.55 x 126.90 um (5.016:1), die 640.61 x 131.32 um (0.0841 mm2); 52.5% at the floorplan | the same |
 | throughput and latency goals | 460 Gb/s each way, a decision and a grant a cycle, at most 8 cycles to request | 460.85 Gb/s each way; one forwarding decision and one arbiter grant a cycle; 6 cycles from header to crossbar request (at most 8); `goals` 5 of 5 | run 037 (bench `+test=workload`) |
-| size | 144,000 logic cells at most (1.5 x 96,000) | 141,711 synthesised cells (run j), 142,490 with the duplicate registers kept (variant m); `size` passes | run 037; run 039 |
+| size | 144,000 logic cells at most (1.5 x 96,000) | 142,661 logic cells, buffers and ties aside, 35,086 registers (synthesis of commit 8bb205a, `signoff --only size` on run p2); run j: 141,711; `size` passes | run 042 (p2); run 037 |
 | power | reported | 112.9 mW at SS over the workload window on the sign-off's accounting (macros 69.9 mW, clock 13.0 mW, leakage 3.6 mW); an estimate | run 037 |
 | coverage | 90% lines and branches | passes (`coverage`, 3 of 3); in CI | run 037 |
 | mutants | 85% of 30, 70% of 20 in control | passes (`mutants`, 2 of 2); survivors 92 and 100 | run 037 |
 
 ## What is closed and what is open
 
-As of the commit that carries this text. The whole of `.ci/run` passed on a clean clone of commit ba74a45 (the synthesis change), with an empty HOME and 4 threads, in 91 minutes beside other runs (utilization 52.8% at the floorplan of that synthesis). The later commits change only `runs/`, `README.md` and `signoff/pending`. The figures of runs 033
-to 039 come from the commits that their records and the table name.
+As of the commit that carries this text. The whole of `.ci/run` passed on a clean clone of commit c28e221 (the synthesis and placement changes), with an empty HOME and 4 threads, in 38 minutes beside other runs (utilization 52.7% at the floorplan); it passed on commit 8bb205a too (51 minutes). The later commits change only `runs/`, `README.md` and `signoff/pending`. The figures of runs 033
+to 042 come from the commits that their records and the table name.
 
 Closed:
 
@@ -153,17 +157,14 @@ Open, each with its row in `signoff/pending`:
   data bit whose driver sees a far too large load; the ECO's slew repair
   buffered 51 nets on the same database (run 038), not yet routed.
 - `rtl`: run j's netlists fail it because synthesis merged duplicate
-  registers (run 039). Synthesis now keeps them apart (commit ba74a45), and
-  the check passes on that synthesis's netlist; the flow from that netlist
-  (variant m) has reached the clock tree, not a final netlist, so the row
-  stays. Variant m's tree step reads setup -206.6 ps (TNS -19.9 ns) at the
-  receive queue's slot clock-gate enables, launched from the queue's head
-  selection at 733 ps into gates clocked at 495 ps through long wires; run
-  j's read -73.8 ps. The same path from `head_select[4]` to the gate of
-  slot 47 has 12 cells and +220 ps on run j's tree, and 20 cells and
-  -207 ps on variant m's, so the synthesis change built that enable logic
-  deeper (run 039); which part of it does so is not found, and a narrower
-  `keep` (only the registers that the merge removes) is the next trial.
+  registers (run 039). Synthesis now sets `keep` on every flop right after
+  the arrays are mapped (commit 8bb205a), and the check passes on that
+  synthesis's netlist and on run p2's placed netlist (runs 040, 041); no final
+  netlist of it has been judged yet, so the row stays. The first form of the
+  change (commit ba74a45: flatten and bit split before the `keep`) built the
+  receive queue's clock-gate enables deeper and was replaced (run 040); the
+  second moved the arbiter's grant register away from the arbiter core, which
+  the placement hook of commit c28e221 mends (run 041).
 - Metal fill: none is inserted; the platform has no fill configuration and no
   project fill script exists yet.
 - IR accounting, stated here because it differs: the sign-off counts each
@@ -189,8 +190,9 @@ macro and the naming of registers in synthesis. The 52% outline gives a die
 of 640.6 x 131.3 um, 0.0841 mm2 (core 636.6 x 126.9 um). From here on an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit message. The `rtl/` folder is still that of fbc4028; the synthesis
-script's change of commit ba74a45 (duplicate registers kept apart, for the
-`rtl` check, run 039) changes the netlist but not the RTL.
+script's change (duplicate registers kept apart, for the `rtl` check, commit
+ba74a45, run 039, in its present form since commit 8bb205a, run 040) changes
+the netlist but not the RTL.
 
 ## Sign-off
 
