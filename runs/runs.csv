@@ -54,3 +54,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 040,2026-12-23,fbc4028+8bb205a,synth,,,,,,39490.3,"five canonicalize variants synthesised again on a new machine: the flatten and bit split of ba74a45 gave the deep receive-queue clock-gate enables (slot 47 path 559.7 ps with keep, 529.8 ps without), keep on every flop alone the shallowest (415.9 ps, no enable slack under 500 ps); a narrow keep list lost 148 flops to the merge; keep alone taken (commit 8bb205a, 35086 flops); rtl check passes on its synthesised netlist (040_synthesis_keep_without_flatten.rst)"
 041,2026-12-23,fbc4028+c28e221,place,5.2,,,,,,"placement of the new synthesis (variant p) ended at -189.1 ps on the arbiter's grant loop: grant_queue_q, no longer merged into its pin copy, followed its queue-side loads to x 400 um; fixed beside the arbiter core for global placement only (variant p2): -101.3 ps before repair, +5.2 ps after (run j +0.4), HPWL 967089 um; rtl check passes on p2's placed netlist (041_arbiter_grant_anchor.rst)"
 042,2026-12-23,fbc4028+c28e221,grt,-16.7,-214,-9.1,0,,,"run p2 tree and global route: tree setup -16.7 ps TNS -0.21 ns hold -9.1 ps (u_ahb_regs.select_table, RSZ-0064; run j -73.8, -3.95 ns, -28.2); at TT no clock pin over 60 ps (worst 45.7), latest port register 49.1 ps over the mean (estimated); global route no overflow 28.21%, 1.775 m (042_run_p2_tree_and_global_route.rst)"
+043,2026-12-23,fbc4028+c28e221,route,,,,0,9169,,"run p2 detailed route in one session (11 threads, budget 2.4 h): first pass 57582 violations in 58 min, one repair step to 9169 in 86 min (run j: 54920, 8094), every net routed, antenna clean, filler placed; peak 47.3 GB; timing not read, ECO and sign-off not run (043_run_p2_detailed_route.rst)"

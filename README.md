@@ -41,8 +41,10 @@ the arbiter core during global placement (run 041). Variant p2 reads +5.2 ps
 after placement, setup -16.7 ps (TNS -0.21 ns) and hold -9.1 ps after the tree
 (run j: -73.8 ps, -3.95 ns, -28.2 ps), no clock pin over 60 ps and the latest
 port register 49.1 ps over the mean at TT (estimated), and global routing with
-no overflow (run 042). Its detailed routing was started in this commit's
-session; the sign-off has not yet run on it.
+no overflow (run 042). Its detailed routing (run 043): the router's first
+pass and one repair step left 9,169 violations (run j: 8,094 after the same
+step), every net routed, antenna clean, filler cells placed; its timing has
+not been read, and the ECO stage and the sign-off have not run on it.
 
 ## Targets and results
 
@@ -86,7 +88,7 @@ macro clock buffers and the centred leaf buffers (runs 034 and 036).
 ## What is closed and what is open
 
 As of the commit that carries this text. The whole of `.ci/run` passed on a clean clone of commit c28e221 (the synthesis and placement changes), with an empty HOME and 4 threads, in 38 minutes beside other runs (utilization 52.7% at the floorplan); it passed on commit 8bb205a too (51 minutes). The later commits change only `runs/`, `README.md` and `signoff/pending`. The figures of runs 033
-to 042 come from the commits that their records and the table name.
+to 043 come from the commits that their records and the table name.
 
 Closed:
 
@@ -129,6 +131,10 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
+- Routing on run p2 (the committed flow): 9,169 router violations after the
+  first pass and one repair step (run 043); the next steps resume from its
+  checkpoint (`make route-repair FLOW_VARIANT=p2
+  SWP_REPAIR_FROM=5_2_route_repair.odb`).
 - Routing, LVS and DRC: run j's resumed route has 7,752 router violations
   (run 033), which the sign-off sees as 1,048 shorts and 14 deck rules broken,
   most at x 120 to 160 um and 520 to 560 um (run 037). The next repair steps
