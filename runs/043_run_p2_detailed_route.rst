@@ -33,3 +33,18 @@ timing on this route was not read, the ECO stage and the full sign-off have not 
 it. The final report and GDS (``make final FLOW_VARIANT=p2``) and the ``rtl`` check on
 the routed netlist were started at the end of the session; their outcome is in the
 README where they ended in time, and otherwise not known.
+
+End of the session: ``make final FLOW_VARIANT=p2 NUM_CORES=10`` wrote ``6_final.odb``,
+``6_final.gds``, the SPEF and the hand-off netlist (rc 0; the stock metric reports are
+skipped, SKIP_REPORT_METRICS, so it printed no slack). ``make routed-image
+FLOW_VARIANT=p2`` wrote ``runs/swp_port_routed.png``. The ``rtl`` check on the routed
+netlist (``signoff run signoff/swp_port.toml -j 3 -D variant=p2 -D final=5_route
+--only rtl --out /var/cache/signoff_rtl_p2_route``, 727 s)::
+
+   FAIL  rtl          7 of 8 items passed, 727 s
+           fail pending/*: nothing fails under the pending row swp_port:rtl:*: remove the row
+           note: compared only with scan_en = 0
+           note: not a full proof: 11 of 107671 compare points rest on 20000 random cycles
+
+Outputs, registers and macro inputs pass on the routed netlist (fill cells, added after
+it, carry no logic), so the ``rtl`` pending row is removed.

@@ -12,9 +12,9 @@ IEEE 1149.1 TAP.
 
 ![routed tile](runs/swp_port_routed.png)
 
-The picture is the GDS of run j's resumed route (`make routed-image
-FLOW_VARIANT=j_resume2`, run 033), after the router's first pass, a step over
-every tile and one repair step, with 7,752 router violations left. The global-route congestion map is run p2's
+The picture is the GDS of run p2 (`make routed-image FLOW_VARIANT=p2`, run
+043), the committed flow after the router's first pass and one repair step,
+with 9,169 router violations left. The global-route congestion map is run p2's
 (`runs/swp_port_congestion.png`, `make congestion-map FLOW_VARIANT=p2`, run 042); the placement of run
 008 is `runs/swp_port_place.png`.
 
@@ -71,7 +71,7 @@ macro clock buffers and the centred leaf buffers (runs 034 and 036).
 | clock-pin slew after the clock tree, estimated | 60 ps at TT | run p2: 0 of 35,815 pins over, worst 45.7 ps; run k2: 0 of 35,629, worst 47.5 ps (`make clock-tt`) | run 042 (p2, commit c28e221); run 036 (k2) |
 | port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run p2: latest 49.1 ps over the mean at TT (530.0 against 480.9 ps, `u_tx_side.u_vl_arbiter.after_q[1][6]`); run k: 33.5 ps at SS; run j: 42.7 ps | run 042 (p2, commit c28e221); run 034 (k, commit b6c6c25) |
 | clock and constraint checks, routed | `clocks`, `sdc`, `constrained`, `exceptions` pass | `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks`: port skew 54.8 ps against 55.55 ps passes, clock-pin slew 85.6 ps against 60 ps at TT fails (31 pins, worst `u_ahb_regs.apply_lanes[1]`) | run 037 |
-| `rtl`: netlist against the RTL | outputs, registers and macro inputs equal | run j's final netlist: 4 outputs, 2,502 registers and 1,210 macro inputs differ (217 RTL registers unpaired, merged by synthesis); the synthesised netlist of commit 8bb205a (variant p) and run p2's placed netlist: pass (16 and 17 of 107,704 points on random cycles, the check's note); a final netlist of that synthesis not yet judged | run 037; runs 040 and 041 (commits 8bb205a, c28e221) |
+| `rtl`: netlist against the RTL | outputs, registers and macro inputs equal | run j's final netlist: 4 outputs, 2,502 registers and 1,210 macro inputs differ (217 RTL registers unpaired, merged by synthesis); the synthesised netlist of commit 8bb205a (variant p), run p2's placed and routed netlists: pass (17, 16 and 11 points on random cycles, the check's note) | run 037; runs 040, 041 and 043 (commits 8bb205a, c28e221) |
 | static IR drop, sign-off | 2.4% at the workload's power | VDD 1.64% (10.3 mV), VSS 1.51% (9.53 mV); each macro at its Liberty power plus the stated figure; estimates | run 037 |
 | static IR drop, own check | 3% at 1.25 times the workload | VDD 1.38% (8.66 mV; 1.10% at 1.0 x), VSS 1.09% (6.86 mV), each macro at its stated figure; estimates | `make ir-check FLOW_VARIANT=j_resume2` with run 037's activity (commit 997dcdb) |
 | gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | all eleven runs, `mbist_defect` included, pass on both (22 of 22) | run 037 |
@@ -165,8 +165,10 @@ Open, each with its row in `signoff/pending`:
 - `rtl`: run j's netlists fail it because synthesis merged duplicate
   registers (run 039). Synthesis now sets `keep` on every flop right after
   the arrays are mapped (commit 8bb205a), and the check passes on that
-  synthesis's netlist and on run p2's placed netlist (runs 040, 041); no final
-  netlist of it has been judged yet, so the row stays. The first form of the
+  synthesis's netlist, on run p2's placed netlist and on its routed netlist
+  (`-D final=5_route`, run 043; 11 of 107,671 points on random cycles, the
+  check's note), so its pending row is removed; the full sign-off has not yet
+  run on run p2. The first form of the
   change (commit ba74a45: flatten and bit split before the `keep`) built the
   receive queue's clock-gate enables deeper and was replaced (run 040); the
   second moved the arbiter's grant register away from the arbiter core, which
