@@ -10,16 +10,15 @@ notes say what the tile expects of the chip around it and what the tile
 delivers. The ports and their rules are in the interface specification, and
 the sizes are derived in the specification.
 
-The tile has been placed and has had a clock tree built, but it is not yet
-routed, so the outline below is final only at RTL freeze and no hand-off view
-has been built.
+The tile has been placed, clocked and routed, and no hand-off view
+has been built yet.
 
 
 Outline and pins
 ================
 
-The core is estimated at about 635 um by 127 um at ``NUM_VLS`` = 4, with a
-2 um margin to the die on every side. It is fixed at RTL freeze. Tiles abut
+The die is 640.6 um by 131.3 um at ``NUM_VLS`` = 4, and the core inside it
+636.6 um by 126.9 um, with a margin of about 2 um on every side. Tiles abut
 along their short edges, so the AHB and test pins of one tile face the
 transmit zone of its neighbour, and the chip routes them from the inner side.
 
@@ -98,7 +97,7 @@ What the tile expects of the crossbar
   falls.
 * The tile's counts assume one register stage inside the crossbar in each
   direction. The request loop is then 9 cycles against 16 tags, the
-  descriptor credit loop 5 cycles against 8 entries, and the grant-to-data
+  descriptor credit loop 6 cycles against 8 entries, and the grant-to-data
   round trip 10 cycles against the 14 that the outstanding-block bound
   allows at full rate. A crossbar with deeper pipelines eats into these
   margins.

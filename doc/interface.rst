@@ -225,28 +225,32 @@ A packet is accepted at its first block if it passes the header checks and
 fits the admit limit of its VL (see "Receive credits"). It is then stored and,
 once its lookup is done, requested from the crossbar. A header block presented
 in cycle h raises its request in cycle h + 6 when no earlier packet of its VL
-is waiting for a tag. Data VL packets take their output VL from the map row of
+is waiting for a tag and no parked packet of another VL takes the request
+register in that cycle. Otherwise it waits as well. A packet that has a free
+tag and waits only for the request register is requested in cycle h + 9, or
+later by one cycle for each other queue with a parked packet that goes first,
+so by cycle h + 8 + NQ at the latest. Data VL packets take their output VL from the map row of
 their output port. VL15 packets skip the map and carry output VL 15.
 
 Errors
 ------
 
-==================================================  ========================================  =====================
-Condition                                           Action                                    Counter
-==================================================  ========================================  =====================
-LVer not 0                                          dropped whole                             ``header_errors``
-VL not in 0 to NV-1 and not 15                      dropped whole                             ``header_errors``
-PktLen below 6 words                                dropped whole                             ``header_errors``
-more than 66 blocks by PktLen                       dropped whole                             ``header_errors``
-more blocks by PktLen than the VL's admit limit     dropped whole (data VLs and VL15)         ``credit_overruns``
-VCRC mismatch                                       forwarded, ``xbar_rxd_bad`` on its end    ``vcrc_errors``
-``pcs_rx_err`` on any block                         forwarded, bad at its end                 none
-``eop`` before the PktLen block                     padded to PktLen blocks, bad at its end   ``length_errors``
-no ``eop`` or wrong ``bytes`` at the PktLen block   PktLen blocks forwarded, bad at its end   ``length_errors``
-gap inside a packet                                 ended at the gap as a short packet        ``length_errors``
-``sop`` while a packet is open                      open packet ended short, new one starts   ``length_errors``
-block without a preceding ``sop``                   discarded                                 none
-==================================================  ========================================  =====================
+==================================================  ============================================================================  =====================
+Condition                                           Action                                                                        Counter
+==================================================  ============================================================================  =====================
+LVer not 0                                          dropped whole                                                                 ``header_errors``
+VL not in 0 to NV-1 and not 15                      dropped whole                                                                 ``header_errors``
+PktLen below 6 words                                dropped whole                                                                 ``header_errors``
+more than 66 blocks by PktLen                       dropped whole                                                                 ``header_errors``
+more blocks by PktLen than the VL's admit limit     dropped whole (data VLs and VL15)                                             ``credit_overruns``
+VCRC mismatch                                       forwarded, ``xbar_rxd_bad`` on its end                                        ``vcrc_errors``
+``pcs_rx_err`` on any block                         forwarded, bad at its end                                                     none
+``eop`` before the PktLen block                     padded to PktLen blocks, bad at its end                                       ``length_errors``
+no ``eop`` or wrong ``bytes`` at the PktLen block   PktLen blocks forwarded with the ``bytes`` that PktLen gives, bad at its end  ``length_errors``
+gap inside a packet                                 ended at the gap as a short packet                                            ``length_errors``
+``sop`` while a packet is open                      open packet ended short, new one starts                                       ``length_errors``
+block without a preceding ``sop``                   discarded                                                                     none
+==================================================  ============================================================================  =====================
 
 A dropped packet stores nothing, raises no request and does not count in ABR.
 A packet with a length error is not also counted in ``vcrc_errors``. The
@@ -306,7 +310,11 @@ VL and the VCRC is regenerated over the rewritten bytes and written into the
 last two valid bytes of the last block. A packet that arrives with
 ``xbar_txd_bad`` leaves with ``pcs_tx_bad`` on its last block, and its VCRC
 is the regenerated one, because the PCS turns it into an end-bad-packet
-delimiter. There may be idle cycles between packets.
+delimiter. In a bad packet whose ``bytes`` is not 2 modulo 4, such as a padded
+short packet with ``bytes`` = 0, the VCRC covers the bytes before byte
+4 x floor(((``bytes`` - 2) mod 64) / 4) of the last block and is written there.
+This also covers a last block with one valid byte. There may be idle cycles
+between packets.
 
 Our FCTBS per data VL counts, modulo 4096, the blocks presented on ``pcs_tx_``
 of that VL in earlier cycles, bad packets included. It is registered alongside
@@ -325,7 +333,8 @@ of ``len`` blocks may be granted only if
 the transmit test of the link-level flow control rules in the InfiniBand
 Architecture Specification, Volume 1. The granted count advances by ``len``
 one cycle after the grant, and the check in that cycle already includes the
-grant. A new FCCL seen in cycle c is used by the check from cycle c + 3.
+grant. A new FCCL seen in cycle c can first allow a grant on ``xbar_txgnt_``
+in cycle c + 5.
 Because the partner's FCCL never falls while the link is up, the later use
 only delays grants. VL15 has no credit check.
 
@@ -333,21 +342,25 @@ Arbitration
 -----------
 
 A descriptor seen on ``xbar_txreq_`` in cycle P can be granted on
-``xbar_txgnt_`` in cycle P + 3. At most one grant is made per cycle. A queue
+``xbar_txgnt_`` in cycle P + 4. At most one grant is made per cycle. A queue
 can be granted when it holds a descriptor, its VL has credit, and the tile is
 open, not paused, within its pacing and within the bound on outstanding blocks.
 VL15 goes first. Otherwise the high- and low-priority tables choose:
 
-* Each table stays on its current entry while that entry's VL is eligible and
-  has weight left, and otherwise moves to the next entry with weight above 0
-  and an eligible VL, wrapping round. Entries naming a VL of NV or above are
-  skipped. A weight counts 64-byte blocks.
+* After reset each table stands before entry 0, and it moves only when it
+  grants. When it moves to an entry it takes that entry's VL and weight, and
+  it stays while that VL is eligible and weight is left, even if the entry is
+  rewritten meanwhile. A rewrite of the current entry applies at the next
+  move. A table moves to the next entry with weight above 0 and an eligible
+  VL, wrapping round. Entries naming a VL of NV or above are skipped. A weight
+  counts 64-byte blocks.
 * The high table may grant while the blocks it has sent since the low table's
   last grant are below 64 x ``HP_LIMIT``. ``HP_LIMIT`` = 255 means no limit,
   and 0 allows one packet. When the limit is reached and the low table has
   nothing eligible, the high table goes on and its count restarts.
-* A write to the tables or to ``HP_LIMIT`` takes effect from the cycle after
-  it reaches the arbiter.
+* A write to the tables, ``HP_LIMIT`` or ``PACE`` that lands in cycle W
+  governs the grants on ``xbar_txgnt_`` from cycle W + 3. A ``PACE`` write is
+  added to the token count from cycle W + 1.
 
 Pacing and pause
 ----------------
@@ -360,9 +373,9 @@ rate of 256 a grant of L blocks is therefore followed by the next no sooner
 than L cycles later, which is one block per cycle. ``PACE`` = 0 stops grants
 once the count is spent.
 
-``pcs_tx_pause`` is registered at the pins. If pause is high in cycle p, a
-grant may still appear on ``xbar_txgnt_`` in cycle p + 1, and none appears in
-later cycles while pause stays high. Blocks already granted still leave.
+``pcs_tx_pause`` is registered at the pins. If pause is high in cycles p to q,
+a grant may still appear on ``xbar_txgnt_`` in cycle p + 1, and none appears
+in cycles p + 2 to q + 2. Blocks already granted still leave.
 
 ::
 
@@ -371,8 +384,8 @@ later cycles while pause stays high. Blocks already granted still leave.
     xbar_txgnt_valid  ‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾‾\_______
                                     last grant
 
-A grant is made only while the blocks granted but not yet seen on
-``xbar_txd_`` are at most 16. After pause the PCS therefore receives at most
+A grant appears in cycle g only while the blocks granted before cycle g, less
+the blocks seen on ``xbar_txd_`` before cycle g - 2, are at most 16. After pause the PCS therefore receives at most
 84 blocks (one 66-block packet, the 16 outstanding blocks and two in the
 transmit pipeline), and it must keep room for them.
 
@@ -383,7 +396,9 @@ Link and crossbar initialization
 ``pcs_link_retrain`` is 1 from reset until ``pcs_link_up`` has been seen 0,
 and then 0. ``xbar_init_req`` is 1 from reset until ``xbar_init_ack`` has been
 seen 1, and then 0. The crossbar then drops ``xbar_init_ack``, which completes
-a four-phase handshake.
+a four-phase handshake. ``pcs_link_retrain`` falls at the edge after the one
+that sees ``pcs_link_up`` low, and ``xbar_init_req`` at the edge after the one
+that sees ``xbar_init_ack`` high.
 
 On ``xbar_init_req`` the crossbar must do the following before it raises
 ``xbar_init_ack``:
@@ -535,8 +550,8 @@ Address           Name                Access  Bits and reset
 0x00010           STATUS              RO      [NQ-1:0] range change pending per queue (VL15 in bit NV), [16] ``link_open``, [17] ``xbar_init_req``
 0x00014           ECC_FLIP_DATA       RW      [31:0] XOR mask on the data bits of the next table write, cleared by it
 0x00018           ECC_FLIP_CHECK      RW      [6:0] XOR mask on the check bits of the next table write, cleared by it
-0x00040 + 4q      REGION[q]           RW      [7:0] first row, [15:8] last row, q = 0 to NV-1
-0x0007C           REGION[VL15]        RW      same layout
+0x00040 + 4q      REGION[q]           RW      [7:0] first row, [15:8] last row, q = 0 to NV-1, reset 0x0000F700 for VL0 and 0x00000001 (first 1, last 0) for the others
+0x0007C           REGION[VL15]        RW      same layout, reset 0x0000FFF8
 0x00080 + 4i      ARB_HIGH[i]         RW      i = 0 to 31, [3:0] VL, [15:8] weight in blocks, reset 0
 0x00100 + 4i      ARB_LOW[i]          RW      same layout, reset VL = i modulo NV, weight 4
 0x00200 + 16q     COUNT[q]            RW      q = 0 to NV-1 and VL15 at q = 15, four 32-bit counters
@@ -592,7 +607,7 @@ Offset     COUNT[q]             Event
 =========  ===================  ==========================================
 +0x0       rx packets           a packet of input queue q is accepted
 +0x4       rx blocks            a block of such a packet is stored
-+0x8       tx packets           a packet of queue q leaves on ``pcs_tx_``
++0x8       tx packets           a packet of queue q leaves on ``pcs_tx_``, counted at its last block
 +0xC       tx blocks            each of its blocks
 =========  ===================  ==========================================
 
@@ -600,13 +615,17 @@ Offset     COUNT[q]             Event
 Offset      ERRORS                    Event
 ==========  ========================  ==================================================
 +0x00       ``vcrc_errors``           VCRC mismatch in a packet without a length error
-+0x04       ``ecc_corrected``         single-bit error, by a lookup or a table read
-+0x08       ``ecc_uncorrected``       double-bit error, by a lookup or a table read
++0x04       ``ecc_corrected``         single-bit error, by a lookup (for any DLID, the word at DLID[13:2]), a table read or the read of a byte or halfword table write
++0x08       ``ecc_uncorrected``       double-bit error, found the same ways
 +0x0C       ``length_errors``         as under "Errors"
 +0x10       ``credit_overruns``       packet dropped for want of space
 +0x14       ``default_port_lookups``  DLID at or above 16,384 sent to the default port
 +0x18       ``header_errors``         packet dropped by a header check
 ==========  ========================  ==================================================
+
+The lookup of every header, dropped packets included, counts ``ecc_*`` and
+``default_port_lookups``. While the tile is closed an arriving packet counts
+nowhere, and one that the closing ends short counts in ``length_errors``.
 
 Counters are 32 bits and wrap, and each counts at most one event per cycle. A
 read returns the count of the events before its address-phase cycle, which is
@@ -659,22 +678,22 @@ Case                                                        Outcome
 ==========================================================  ================================================================
 AHB table access while headers arrive every cycle           the access takes the macros in the next cycle, and decisions run one cycle late until the PCS leaves an idle cycle
 two table accesses in a row under back-to-back headers      both complete, and decisions run two cycles late
-a third access with the header queue full                   waits with ``hreadyout`` low until an idle PCS cycle drains the queue
+a third access with the header queue full                   waits with ``hreadyout`` low for an idle PCS cycle and takes the macros in it, so the two headers still queued are decided three cycles late
 table byte or halfword write                                counts as two accesses above (read, then write)
 lookup of a word that an AHB write changes                  a lookup whose table read is in a later cycle than the write sees the new entry, an earlier one the old
 AHB map write and a lookup's map read of the same row       the write uses the write port at once, and the read in that cycle returns the old row
-AHB map read under back-to-back headers                     as for table accesses, with the map's own header queue
+AHB map read under back-to-back headers                     as for table accesses, with the map's own header queue; a header's delays in the two queues add up
 AHB read or write of a counter while it counts              as under "Counters"
 AHB write then read of one register, back to back           the read returns the written value
 AHB read then write of one register, back to back           the read returns the value before the write
 REGION write then ``STATUS`` reads                          as under "Region registers"
-``pcs_fc_rx`` FCCL in the cycle of a grant's deduction      both apply, the FCCL from three cycles after it is seen
+``pcs_fc_rx`` FCCL in the cycle of a grant's deduction      both apply, and an FCCL seen in cycle c can first allow a grant in c + 5
 ``pcs_fc_rx`` FCTBS in the cycle of an accepted ``sop``     ABR becomes FCTBS plus the new packet's blocks
 region write while the VL has traffic                       pending until the queue is empty and the credit fits
 grants for several input VLs                                one per cycle, in any order, packets leave in grant order
 grants for several tags of one VL                           any order, packets leave in grant order, rows return in arrival order
 ``pcs_tx_pause`` in the cycle of a decision                 that grant stands and its packet leaves, later grants stop
-descriptor push in the cycle of a grant on the same queue   both apply, and the pushed entry is granted no sooner than three cycles later
+descriptor push in the cycle of a grant on the same queue   both apply, and the pushed entry is granted no sooner than four cycles later
 a reset of ``clk`` alone                                    as under "Reset"
 a reset of ``tck`` alone                                    as under "Reset"
 ==========================================================  ================================================================
@@ -698,7 +717,10 @@ TAP and memory BIST
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 0001. ``test_tdo`` changes on the falling edge of ``test_tck`` and is low
-outside the Shift-IR and Shift-DR states. There is no boundary scan.
+outside the Shift-IR and Shift-DR states. There is no boundary scan. After
+``test_trst_n`` rises the TAP stays in Test-Logic-Reset for two rising edges of
+``test_tck``, so TMS must be held high on them. From the third edge it follows
+IEEE 1149.1.
 
 ===========  =====  ==========  ==================================================
 Instruction  Code   DR length   Use

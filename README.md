@@ -105,8 +105,8 @@ Closed:
   on the final netlist (run 037).
 - The full pass of the current RTL on run j (runs 029 to 033): scan flops
   swapped before the floorplan and stitched by location, then again within
-  clock leaves after the tree (16 `clk` chains and one `tck` chain, lockup
-  latches where a chain changes clock); the clock tree from the project's
+  clock leaves after the tree (16 `clk` chains and one `tck` chain; no chain
+  changes clock, so none has a lockup latch); the clock tree from the project's
   hooks (macro clock pins on register leaves, M5 clock wires, BUFx12, gates
   balanced, far loads buffered, the SDC read again after the tree, setup and
   hold repaired at both corners with a 10 ps hold margin); global routing with
