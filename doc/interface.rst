@@ -216,10 +216,14 @@ PktLen counts 4-byte words from the first LRH byte through the ICRC, and the
 ceil((4 x PktLen + 2) / 64) blocks. For example PktLen = 6 gives 26 bytes in
 one block with ``bytes`` = 26, and PktLen = 1039 gives 4158 bytes in 65 blocks.
 
-The VCRC is CRC-16 with polynomial 0x100B (x^16 + x^12 + x^3 + x + 1),
-initial value 0xFFFF, over bytes 0 to 4 x PktLen - 1, most significant bit of
-byte 0 first. The VCRC field holds the complement of the result, most
-significant byte first.
+The VCRC is the variant CRC of the InfiniBand Architecture Specification,
+Volume 1 (link layer, "Variant CRC"). It is CRC-16 with polynomial 0x100B
+(x^16 + x^12 + x^3 + x + 1) and initial value 0xFFFF over bytes 0 to
+4 x PktLen - 1, and each byte enters least significant bit first (the
+reflected form, 0xD008 in a right-shifting register). The VCRC field holds the
+complement of the result, low byte first. For example the PktLen 6 packet with
+bytes 0 to 23 = ``00 02 00 01 00 06 00 02 00 01 02 03`` ... ``0f`` carries
+``e5 34`` in bytes 24 and 25.
 
 A packet is accepted at its first block if it passes the header checks and
 fits the admit limit of its VL (see "Receive credits"). It is then stored and,

@@ -96,12 +96,14 @@ last block travels in byte 63 of the last stored block, which the reader
 clears on output. A packet has 4 x PktLen + 2 bytes, so its last block never
 reaches byte 63.
 
-The VCRC takes the CRC contribution of each 32-bit word, sums four of them per
-128-bit slice into a register, and folds the slice sums into the running CRC
-in the next stage (``VCRC_LATENCY`` = 2). In a short last block the words past
-the covered bytes are masked, and the block sum is moved back over the padding
-by one of 16 matrices chosen by the covered word count, so no byte shifter
-sits in the data path.
+The VCRC reverses the bits of each byte on the way in and of each result byte
+on the way out, which costs wiring only, and runs a left-shifting CRC in
+between. It takes the CRC contribution of each 32-bit word, sums four of them
+per 128-bit slice into a register, and folds the slice sums into the running
+CRC in the next stage (``VCRC_LATENCY`` = 2). In a short last block the words
+past the covered bytes are masked, and the block sum is moved back over the
+padding by one of 16 matrices chosen by the covered word count, so no byte
+shifter sits in the data path.
 
 Lookup latency
 --------------

@@ -1,5 +1,7 @@
 // Packet VCRC, for the receive check and the transmit regeneration
 
+// The VCRC takes the bits of each byte least significant first. We reverse each byte on the way in
+// and each result byte on the way out, which is wiring only, and run a left-shifting CRC in between.
 // We reduce every 32-bit word of a block to its contribution at the block end and sum the four words of
 // each slice into a registered partial, which the next stage folds into the running CRC. In the last
 // block the words past the covered bytes are dropped, so the fold sees a zero-padded block. We then move
@@ -123,6 +125,14 @@ module swp_vcrc
       word_keep[word] = !in_eop || (COUNT_WIDTH'(word) < covered_words);
   end
 
+  // bytes in bit-reversed order
+  logic [BLOCK_BITS-1:0] reversed_data;
+
+  always_comb begin
+    for (int index = 0; index < BLOCK_BITS; index++)
+      reversed_data[index] = in_data[(index & ~7) + 7 - index % 8];
+  end
+
   // word contributions and slice partial sums
   logic [CRC_BITS-1:0] word_sum [WORDS];
   logic [CRC_BITS-1:0] slice_sum [NUM_SLICES];
@@ -131,7 +141,7 @@ module swp_vcrc
     for (int word = 0; word < WORDS; word++) begin
       for (int row = 0; row < CRC_BITS; row++)
         word_sum[word][row] = ^(WORD_ROWS[(word * CRC_BITS + row) * WORD_BITS +: WORD_BITS]
-                                & in_data[BLOCK_BITS - 1 - word * WORD_BITS -: WORD_BITS]);
+                                & reversed_data[BLOCK_BITS - 1 - word * WORD_BITS -: WORD_BITS]);
     end
   end
 
@@ -227,7 +237,17 @@ module swp_vcrc
       state_term = seed_term;
   end
 
-  // result
+  // result, low byte first with each byte reversed
+  logic [CRC_BITS-1:0] result;
+  logic [CRC_BITS-1:0] result_bytes;
+
+  assign result = ~(state_term ^ block_term);
+
+  always_comb begin
+    for (int index = 0; index < CRC_BITS; index++)
+      result_bytes[index] = result[(index & ~7) + 7 - index % 8];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       out_valid <= 1'b0;
@@ -237,7 +257,7 @@ module swp_vcrc
 
   always_ff @(posedge clk) begin
     if (valid_q && eop_q)
-      out_crc <= ~(state_term ^ block_term);
+      out_crc <= result_bytes;
   end
 
 endmodule

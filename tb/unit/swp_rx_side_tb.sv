@@ -154,16 +154,18 @@ module swp_rx_side_tb;
     return (port + sl) % NUM_VLS;
   endfunction
 
+  // InfiniBand VCRC, reflected, as the two field bytes in packet order
   function automatic logic [15:0] vcrc(logic [7:0] bytes [], int count);
     logic [15:0] crc = 16'hFFFF;
     for (int i = 0; i < count; i++)
-      for (int b = 7; b >= 0; b--) begin
-        logic feedback = crc[15] ^ bytes[i][b];
-        crc = {crc[14:0], 1'b0};
+      for (int b = 0; b < 8; b++) begin
+        logic feedback = crc[0] ^ bytes[i][b];
+        crc = crc >> 1;
         if (feedback)
-          crc = crc ^ 16'h100B;
+          crc = crc ^ 16'hD008;
       end
-    return ~crc;
+    crc = ~crc;
+    return {crc[7:0], crc[15:8]};
   endfunction
 
   // ---------------------------------------------------------------------------------------------

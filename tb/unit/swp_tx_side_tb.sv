@@ -168,17 +168,19 @@ module swp_tx_side_tb;
     return (queue == NV) ? 15 : queue;
   endfunction
 
+  // InfiniBand VCRC, reflected, as the two field bytes in packet order
   function automatic logic [15:0] reference_vcrc(byte unsigned data[], int length);
     logic [15:0] state;
     logic feedback;
     state = 16'hFFFF;
     for (int index = 0; index < length - 2; index++) begin
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        feedback = state[15] ^ data[index][bit_index];
-        state = {state[14:0], 1'b0} ^ (feedback ? 16'h100B : 16'h0000);
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        feedback = state[0] ^ data[index][bit_index];
+        state = (state >> 1) ^ (feedback ? 16'hD008 : 16'h0000);
       end
     end
-    return ~state;
+    state = ~state;
+    return {state[7:0], state[15:8]};
   endfunction
 
   // expected output: VL rewritten, VCRC regenerated

@@ -1,4 +1,4 @@
-// Unit testbench of swp_vcrc against a bit-serial VCRC
+// Unit testbench of swp_vcrc against a bit-serial InfiniBand VCRC
 
 `timescale 1ns/1ps
 
@@ -19,18 +19,21 @@ module swp_vcrc_tb;
 
   always #0.5555 clk = !clk;
 
-  // bit-serial reference over bytes 0 .. length-3
+  // Bit-serial InfiniBand VCRC over bytes 0 .. length-3 (reflected polynomial 0xD008), returned as
+  // the two VCRC bytes in packet order.
   function automatic logic [15:0] reference_vcrc(ref byte unsigned packet[$]);
     logic [15:0] state;
-    logic feedback;
     state = 16'hFFFF;
     for (int index = 0; index < packet.size() - 2; index++) begin
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        feedback = state[15] ^ packet[index][bit_index];
-        state = {state[14:0], 1'b0} ^ (feedback ? 16'h100B : 16'h0000);
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (state[0] ^ packet[index][bit_index])
+          state = (state >> 1) ^ 16'hD008;
+        else
+          state = state >> 1;
       end
     end
-    return ~state;
+    state = ~state;
+    return {state[7:0], state[15:8]};
   endfunction
 
   // expected results and their cycles
@@ -63,14 +66,11 @@ module swp_vcrc_tb;
     end
   end
 
-  // one packet of 4*words+2 bytes, back to back blocks, random bytes past its end
-  task automatic send_packet(int words);
-    byte unsigned packet[$];
+  // one packet, back to back blocks, random bytes past its end
+  task automatic send_bytes(byte unsigned packet[$], logic [15:0] expected);
     int length;
     int blocks;
-    length = 4 * words + 2;
-    for (int index = 0; index < length; index++)
-      packet.push_back(8'($urandom));
+    length = packet.size();
     blocks = (length + 63) / 64;
     for (int block = 0; block < blocks; block++) begin
       in_valid <= 1'b1;
@@ -84,7 +84,7 @@ module swp_vcrc_tb;
           in_data[BLOCK_BITS - 1 - 8 * index -: 8] <= 8'($urandom);
       end
       if (block == blocks - 1) begin
-        expected_crc.push_back(reference_vcrc(packet));
+        expected_crc.push_back(expected);
         expected_cycle.push_back(cycle + VCRC_LATENCY);
       end
       @(posedge clk);
@@ -95,6 +95,14 @@ module swp_vcrc_tb;
     in_data <= {16{32'($urandom)}};
   endtask
 
+  // random packet of 4*words+2 bytes against the reference
+  task automatic send_packet(int words);
+    byte unsigned packet[$];
+    for (int index = 0; index < 4 * words + 2; index++)
+      packet.push_back(8'($urandom));
+    send_bytes(packet, reference_vcrc(packet));
+  endtask
+
   task automatic idle(int cycles);
     for (int count = 0; count < cycles; count++)
       @(posedge clk);
@@ -102,11 +110,26 @@ module swp_vcrc_tb;
 
   int packets = 0;
   int words;
+  byte unsigned example[$];
 
   initial begin
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
+
+    // Known packet of 26 bytes (local route header and 16 payload bytes) with its VCRC e5 34, checked
+    // against the reference and then against the fixed value.
+    example = {8'h00, 8'h02, 8'h00, 8'h01, 8'h00, 8'h06, 8'h00, 8'h02, 8'h00, 8'h01};
+    for (int index = 2; index < 16; index++)
+      example.push_back(8'(index));
+    example.push_back(8'he5);
+    example.push_back(8'h34);
+    if (reference_vcrc(example) !== 16'he534) begin
+      $display("ERROR: reference VCRC of the known packet %h, expected e534", reference_vcrc(example));
+      errors++;
+    end
+    send_bytes(example, 16'he534);
+    packets++;
 
     // every last-block class for one, two, three and 66 blocks, back to back
     for (int blocks = 1; blocks <= 3; blocks++) begin
