@@ -401,7 +401,9 @@ On ``xbar_init_req`` the crossbar must do the following before it raises
 
 It must not push a descriptor or send a grant to this port while
 ``xbar_init_req`` or ``xbar_init_ack`` is high. The tile ignores
-``xbar_rxgnt_`` and ``xbar_txreq_`` in that time and holds its requests.
+``xbar_rxgnt_`` and ``xbar_txreq_`` in that time and holds its requests. A
+push or grant seen at edge b of the diagram below, where ``xbar_init_ack`` is
+first seen low, is taken.
 
 The tile is open (``link_open``, ``STATUS`` bit 16) when ``pcs_link_retrain``
 is 0, ``pcs_link_up`` is 1, the handshake is complete, ``test_mbist`` is 0 and

@@ -61,7 +61,9 @@ module swp_link_ctrl (
     end
   end
 
-  assign init_busy = xbar_init_req | init_ack;
+  // The push and grant filters take the window from the pins, so that it ends in the cycle in which
+  // xbar_init_ack is seen low.
+  assign init_busy = xbar_init_req | xbar_init_ack;
 
   // closed after BIST until reset
   always_ff @(posedge clk) begin
@@ -77,7 +79,7 @@ module swp_link_ctrl (
     if (!rst_n) begin
       link_open <= 1'b0;
     end else begin
-      link_open <= !pcs_link_retrain && link_up && !init_busy && !mbist && !mbist_seen;
+      link_open <= !pcs_link_retrain && link_up && !xbar_init_req && !init_ack && !mbist && !mbist_seen;
     end
   end
 

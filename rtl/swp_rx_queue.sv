@@ -351,7 +351,18 @@ module swp_rx_queue
   logic [NQ-1:0]           unread_after_none;
 
   // While the crossbar is being cleared nothing is requested, so the walk and candidate stages hold.
-  assign stall = init_busy;
+  // The window comes from the pins, so we register it here and filter only the grant input with it
+  // directly.
+  logic init_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      init_busy_q <= 1'b1;
+    else
+      init_busy_q <= init_busy;
+  end
+
+  assign stall = init_busy_q;
 
   // The array is read in eight regions, each through 2:1 selects on its own copy of the offset,
   // so that no register has to drive selects across the whole array. Only the region holding the
@@ -384,7 +395,7 @@ module swp_rx_queue
   assign candidate_issue = candidate_valid && !stall;
 
   // the walker has the request register first, so a result meeting it is parked
-  assign direct = packet_valid && (head_select & parked_none & tag_free) != '0 && !init_busy && !candidate_issue;
+  assign direct = packet_valid && (head_select & parked_none & tag_free) != '0 && !init_busy_q && !candidate_issue;
   assign park = packet_valid && !direct;
   assign fire_select = (candidate_issue ? candidate_select : '0) | (direct ? head_select : '0);
 

@@ -90,6 +90,17 @@ module swp_vl_arbiter
     push_len_q <= xbar_txreq_len;
   end
 
+  // Crossbar init window, registered for the grant enable. Only the push filter above takes it
+  // straight from the pins.
+  logic init_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      init_busy_q <= 1'b1;
+    else
+      init_busy_q <= init_busy;
+  end
+
   // pause input register
   logic pause_q;
 
@@ -385,7 +396,7 @@ module swp_vl_arbiter
       tokens_next = TOKEN_WIDTH'(TOKEN_CEILING);
   end
 
-  assign grant_enable = link_open && !init_busy && !pause_q && tokens_ready_q && outstanding_ready_q;
+  assign grant_enable = link_open && !init_busy_q && !pause_q && tokens_ready_q && outstanding_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

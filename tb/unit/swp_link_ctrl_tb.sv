@@ -64,6 +64,45 @@ module swp_link_ctrl_tb;
     expect_state("open", 0, 0, 1, 0);
   endtask
 
+  // push or grant filter of the tile, which takes an input at edge c when init_busy is low then
+  logic push = 1'b0;
+  logic push_taken = 1'b0;
+
+  always @(posedge clk)
+    push_taken <= push && !init_busy;
+
+  // A push in the last cycle with xbar_init_ack high is ignored, and one in the cycle in which it
+  // is seen low is taken.
+  task automatic push_at_ack_fall();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    xbar_init_ack = 1'b1;
+    while (xbar_init_req)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+    push = 1'b1;
+    @(negedge clk);
+    if (push_taken) begin
+      errors++;
+      $display("MISMATCH push taken with xbar_init_ack high");
+    end
+    xbar_init_ack = 1'b0;
+    @(negedge clk);
+    push = 1'b0;
+    if (!push_taken) begin
+      errors++;
+      $display("MISMATCH push ignored in the cycle xbar_init_ack is low");
+    end
+    pcs_link_up = 1'b0;
+    repeat (3) @(negedge clk);
+    pcs_link_up = 1'b1;
+    repeat (3) @(negedge clk);
+    expect_state("open after the push", 0, 0, 1, 0);
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     bring_up(1);
@@ -89,6 +128,7 @@ module swp_link_ctrl_tb;
 
     // reset in the open state starts over
     bring_up(1);
+    push_at_ack_fall();
 
     if (errors == 0) begin
       $display("BENCH PASS");

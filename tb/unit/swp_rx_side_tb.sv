@@ -659,14 +659,18 @@ module swp_rx_side_tb;
     hold = 0;
   end
 
-  // no request is registered while the crossbar is being cleared
+  // No request is registered while the crossbar is being cleared. init_busy is the window at the
+  // pins, and the request hold takes it through a register, so the edge after a high cycle is checked.
   bit init_at_edge = 0;
+  bit init_before_edge = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     init_at_edge <= init_busy;
+    init_before_edge <= init_at_edge;
+  end
 
   always @(negedge clk)
-    if (rst_n && init_at_edge && xbar_rxreq_valid)
+    if (rst_n && init_before_edge && xbar_rxreq_valid)
       fail("request during crossbar init");
 
   // shrink and grow while traffic runs on every VL
