@@ -346,12 +346,17 @@ VL15 goes first. Otherwise the high- and low-priority tables choose:
   has weight left, and otherwise moves to the next entry with weight above 0
   and an eligible VL, wrapping round. Entries naming a VL of NV or above are
   skipped. A weight counts 64-byte blocks.
+* After reset each table stands before entry 0, and it moves only when it
+  grants. When it moves to an entry it takes that entry's VL and weight, and it
+  stays while that VL is eligible and weight is left, even if the entry is
+  rewritten meanwhile; a rewrite of the current entry applies at the next
+  move.
 * The high table may grant while the blocks it has sent since the low table's
   last grant are below 64 x ``HP_LIMIT``. ``HP_LIMIT`` = 255 means no limit,
   and 0 allows one packet. When the limit is reached and the low table has
   nothing eligible, the high table goes on and its count restarts.
-* A write to the tables or to ``HP_LIMIT`` takes effect from the cycle after
-  it reaches the arbiter.
+* A write to the tables, ``HP_LIMIT`` or ``PACE`` that lands in cycle W
+  governs the grants on ``xbar_txgnt_`` from cycle W + 3.
 
 Pacing and pause
 ----------------

@@ -299,14 +299,15 @@ module swp_vl_arbiter
 
   assign eligible = (grant_queue_q & eligible_pop_q) | (~grant_queue_q & eligible_stay_q);
 
-  // Per table entry, its VL as a code and the same eligibility pair. A table write reaches the codes
-  // and the pairs in the same cycle, so they never disagree. The match bit says that the entry's VL
-  // is the one granted now, so the next cycle takes the pop case.
+  // Per table entry, its VL as a code, its weight and the same eligibility pair. A table write reaches
+  // the codes, the weights and the pairs in the same cycle, so a move never takes half an entry. The
+  // match bit says that the entry's VL is the one granted now, so the next cycle takes the pop case.
   logic [CODE_WIDTH-1:0] entry_code_next [TABLES][ARB_ENTRIES];
   logic [NUM_VLS-1:0] entry_decoded_next [TABLES][ARB_ENTRIES];
   logic [TABLES-1:0] entry_enabled_next [ARB_ENTRIES];
-  logic [WEIGHT_WIDTH-1:0] entry_weight [TABLES][ARB_ENTRIES];
+  logic [WEIGHT_WIDTH-1:0] entry_weight_next [TABLES][ARB_ENTRIES];
   logic [CODE_WIDTH-1:0] entry_code_q [TABLES][ARB_ENTRIES];
+  logic [WEIGHT_WIDTH-1:0] entry_weight_q [TABLES][ARB_ENTRIES];
   logic [ARB_ENTRIES-1:0] entry_stay_q [TABLES];
   logic [ARB_ENTRIES-1:0] entry_pop_q [TABLES];
   logic [ARB_ENTRIES-1:0] entry_match_q [TABLES];
@@ -316,8 +317,8 @@ module swp_vl_arbiter
 
   always_comb begin
     for (int entry = 0; entry < ARB_ENTRIES; entry++) begin
-      entry_weight[HIGH][entry] = cfg_arb_high_weight[entry * WEIGHT_WIDTH +: WEIGHT_WIDTH];
-      entry_weight[LOW][entry] = cfg_arb_low_weight[entry * WEIGHT_WIDTH +: WEIGHT_WIDTH];
+      entry_weight_next[HIGH][entry] = cfg_arb_high_weight[entry * WEIGHT_WIDTH +: WEIGHT_WIDTH];
+      entry_weight_next[LOW][entry] = cfg_arb_low_weight[entry * WEIGHT_WIDTH +: WEIGHT_WIDTH];
     end
   end
 
@@ -328,7 +329,7 @@ module swp_vl_arbiter
       field[LOW] = cfg_arb_low_vl[entry * 4 +: 4];
       for (int table_index = 0; table_index < TABLES; table_index++) begin
         entry_code_next[table_index][entry] = CODE_WIDTH'(field[table_index]);
-        entry_enabled_next[entry][table_index] = field[table_index] < 4'(NUM_VLS) && entry_weight[table_index][entry] != '0;
+        entry_enabled_next[entry][table_index] = field[table_index] < 4'(NUM_VLS) && entry_weight_next[table_index][entry] != '0;
         for (int vl = 0; vl < NUM_VLS; vl++)
           entry_decoded_next[table_index][entry][vl] = entry_enabled_next[entry][table_index] && field[table_index] == 4'(vl);
         entry_stay_next[table_index][entry] = |(entry_decoded_next[table_index][entry] & eligible_stay_next[NUM_VLS-1:0]);
@@ -361,8 +362,10 @@ module swp_vl_arbiter
 
   always_ff @(posedge clk) begin
     for (int table_index = 0; table_index < TABLES; table_index++) begin
-      for (int entry = 0; entry < ARB_ENTRIES; entry++)
+      for (int entry = 0; entry < ARB_ENTRIES; entry++) begin
         entry_code_q[table_index][entry] <= entry_code_next[table_index][entry];
+        entry_weight_q[table_index][entry] <= entry_weight_next[table_index][entry];
+      end
     end
   end
 
@@ -561,7 +564,7 @@ module swp_vl_arbiter
       winner_weight[table_index] = '0;
       for (int entry = 0; entry < ARB_ENTRIES; entry++) begin
         if (winner_entry[table_index][entry])
-          winner_weight[table_index] = winner_weight[table_index] | entry_weight[table_index][entry];
+          winner_weight[table_index] = winner_weight[table_index] | entry_weight_q[table_index][entry];
       end
       winner_weight_left[table_index] = winner_weight[table_index] > WEIGHT_WIDTH'(1);
 

@@ -29,7 +29,7 @@ cells="$rtl_dir/swp_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv $rtl_dir/swp_clock_gate
 tx="$rtl_dir/swp_vcrc.sv $rtl_dir/swp_vl_arbiter.sv $rtl_dir/swp_tx_credit.sv $rtl_dir/swp_tx_egress.sv $rtl_dir/swp_tx_side.sv"
 
 run swp_vcrc_tb vcrc "" $rtl_dir/swp_pkg.sv $rtl_dir/swp_vcrc.sv tb/unit/swp_vcrc_tb.sv
-for test in rate starve arbitration pause backlog pace retable random; do
+for test in rate starve arbitration pause backlog pace retable rewrite random; do
   run swp_tx_side_tb tx_$test "+test=$test" $cells $tx tb/unit/swp_tx_side_tb.sv
 done
 

@@ -719,6 +719,15 @@ module swp_tx_side_tb;
     end
   endtask
 
+  // First edge at which the rewrite run's new entry is seen. A configuration register written at edge
+  // W shows its value at edge W + 1, so the write lands in the cycle before.
+  longint rewrite_seen_cycle = -1;
+
+  always @(posedge clk) begin
+    if (test_name == "rewrite" && rewrite_seen_cycle < 0 && cfg_arb_high_weight[7:0] == 8'd33)
+      rewrite_seen_cycle = cycle;
+  end
+
   // runs
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -951,6 +960,72 @@ module swp_tx_side_tb;
           end
         join_none
         wait_drained(400000);
+      end
+
+      // The high table's only entry is rewritten while the table moves to it at every grant. A write
+      // landing in cycle W governs the grants from cycle W + 3, and a rewrite of the current entry
+      // applies at the next move.
+      "rewrite": begin
+        longint write_cycle;
+        int vl_one_grants;
+        int first_new;
+        int run;
+        cfg_hp_limit = 8'd255;
+        cfg_arb_high_vl = '0;
+        cfg_arb_high_weight = '0;
+        cfg_arb_high_weight[7:0] = 8'd1;
+        for (int count = 0; count < 2000; count++) begin
+          source_add(0, make_packet(0, 1));
+          source_add(1, make_packet(1, 1));
+        end
+        start(1'b1);
+        idle(200);
+        grant_vl_log.delete();
+        grant_cycle_log.delete();
+        idle(20);
+
+        // entry 0 becomes VL1 with weight 33
+        cfg_arb_high_vl[3:0] <= 4'd1;
+        cfg_arb_high_weight[7:0] <= 8'd33;
+        idle(2);
+        write_cycle = rewrite_seen_cycle - 1;
+
+        // back to VL0 with weight 1 in the second stay on VL1
+        vl_one_grants = 0;
+        for (int waited = 0; waited < 1000 && vl_one_grants < 40; waited++) begin
+          idle(1);
+          vl_one_grants = 0;
+          foreach (grant_vl_log[index])
+            vl_one_grants += int'(grant_vl_log[index] == 1);
+        end
+        cfg_arb_high_vl[3:0] <= 4'd0;
+        cfg_arb_high_weight[7:0] <= 8'd1;
+        idle(100);
+
+        // last old grant at W + 2, then two whole stays of 33 on VL1, then VL0
+        first_new = -1;
+        foreach (grant_cycle_log[index]) begin
+          if (first_new < 0 && grant_cycle_log[index] >= write_cycle + 3)
+            first_new = index;
+        end
+        if (first_new < 1 || grant_cycle_log[first_new - 1] != write_cycle + 2 || grant_vl_log[first_new - 1] != 0)
+          fail($sformatf("no VL0 grant in cycle W + 2 (write in cycle %0d)", write_cycle));
+        run = 0;
+        if (first_new >= 0) begin
+          while (first_new + run < grant_vl_log.size() && grant_vl_log[first_new + run] == 1)
+            run++;
+          if (run != 66)
+            fail($sformatf("%0d VL1 grants from cycle W + 3 (first on VL %0d in cycle %0d), expected 66",
+                           run, grant_vl_log[first_new], grant_cycle_log[first_new]));
+          else if (first_new + run >= grant_vl_log.size() || grant_vl_log[first_new + run] != 0)
+            fail("no VL0 grant after the second stay on VL1");
+        end
+        $display("rewrite: write in cycle %0d, %0d VL1 grants in a row from cycle %0d", write_cycle, run,
+                 (first_new >= 0) ? grant_cycle_log[first_new] : -1);
+        for (int queue = 0; queue < NQ; queue++)
+          source_clear(queue);
+        default_tables();
+        wait_drained(100000);
       end
 
       // everything at once, with gaps, VL15 and credit limits
