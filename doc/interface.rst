@@ -216,10 +216,14 @@ PktLen counts 4-byte words from the first LRH byte through the ICRC, and the
 ceil((4 x PktLen + 2) / 64) blocks. For example PktLen = 6 gives 26 bytes in
 one block with ``bytes`` = 26, and PktLen = 1039 gives 4158 bytes in 65 blocks.
 
-The VCRC is CRC-16 with polynomial 0x100B (x^16 + x^12 + x^3 + x + 1),
-initial value 0xFFFF, over bytes 0 to 4 x PktLen - 1, most significant bit of
-byte 0 first. The VCRC field holds the complement of the result, most
-significant byte first.
+The VCRC is the variant CRC of the InfiniBand Architecture Specification,
+Volume 1 (link layer, "Variant CRC"). It is CRC-16 with polynomial 0x100B
+(x^16 + x^12 + x^3 + x + 1) and initial value 0xFFFF over bytes 0 to
+4 x PktLen - 1, and each byte enters least significant bit first (the
+reflected form, 0xD008 in a right-shifting register). The VCRC field holds the
+complement of the result, low byte first. For example the PktLen 6 packet with
+bytes 0 to 23 = ``00 02 00 01 00 06 00 02 00 01 02 03`` ... ``0f`` carries
+``e5 34`` in bytes 24 and 25.
 
 A packet is accepted at its first block if it passes the header checks and
 fits the admit limit of its VL (see "Receive credits"). It is then stored and,
@@ -385,9 +389,10 @@ in cycles p + 2 to q + 2. Blocks already granted still leave.
                                     last grant
 
 A grant appears in cycle g only while the blocks granted before cycle g, less
-the blocks seen on ``xbar_txd_`` before cycle g - 2, are at most 16. After pause the PCS therefore receives at most
-84 blocks (one 66-block packet, the 16 outstanding blocks and two in the
-transmit pipeline), and it must keep room for them.
+the blocks seen on ``xbar_txd_`` before cycle g - 2, are at most 16. After
+pause the PCS therefore receives at most 84 blocks (one 66-block packet, the
+16 outstanding blocks and two in the transmit pipeline), and it must keep room
+for them.
 
 
 Link and crossbar initialization
@@ -412,7 +417,9 @@ On ``xbar_init_req`` the crossbar must do the following before it raises
 
 It must not push a descriptor or send a grant to this port while
 ``xbar_init_req`` or ``xbar_init_ack`` is high. The tile ignores
-``xbar_rxgnt_`` and ``xbar_txreq_`` in that time and holds its requests.
+``xbar_rxgnt_`` and ``xbar_txreq_`` in that time and holds its requests. A
+push or grant seen at edge b of the diagram below, where ``xbar_init_ack`` is
+first seen low, is taken.
 
 The tile is open (``link_open``, ``STATUS`` bit 16) when ``pcs_link_retrain``
 is 0, ``pcs_link_up`` is 1, the handshake is complete, ``test_mbist`` is 0 and

@@ -96,12 +96,14 @@ last block travels in byte 63 of the last stored block, which the reader
 clears on output. A packet has 4 x PktLen + 2 bytes, so its last block never
 reaches byte 63.
 
-The VCRC takes the CRC contribution of each 32-bit word, sums four of them per
-128-bit slice into a register, and folds the slice sums into the running CRC
-in the next stage (``VCRC_LATENCY`` = 2). In a short last block the words past
-the covered bytes are masked, and the block sum is moved back over the padding
-by one of 16 matrices chosen by the covered word count, so no byte shifter
-sits in the data path.
+The VCRC reverses the bits of each byte on the way in and of each result byte
+on the way out, which costs wiring only, and runs a left-shifting CRC in
+between. It takes the CRC contribution of each 32-bit word, sums four of them
+per 128-bit slice into a register, and folds the slice sums into the running
+CRC in the next stage (``VCRC_LATENCY`` = 2). In a short last block the words
+past the covered bytes are masked, and the block sum is moved back over the
+padding by one of 16 matrices chosen by the covered word count, so no byte
+shifter sits in the data path.
 
 Lookup latency
 --------------
@@ -300,7 +302,8 @@ The arbiter decides one grant per cycle from local state, VL15 first, then the
 high- and low-priority tables under the high-priority limit. Everything the
 grant cycle needs is registered a cycle ahead. For each table entry we keep
 its VL's eligibility both if that VL is granted now and if it is not, and the
-grant picks between them. Weight, limit, pacing and the outstanding-block
+grant picks between them. The entry's VL and weight are registered with these,
+so a table write reaches all of them in the same cycle. Weight, limit, pacing and the outstanding-block
 bound are flags too. The grant cycle then only selects, walks both tables in
 groups of eight entries and picks the VL. This loop is the tile's hardest
 path, 19 levels and 751 ps at SS after repair with no wire load, about 50 ps
