@@ -303,8 +303,8 @@ high- and low-priority tables under the high-priority limit. Everything the
 grant cycle needs is registered a cycle ahead. For each table entry we keep
 its VL's eligibility both if that VL is granted now and if it is not, and the
 grant picks between them. The entry's VL and weight are registered with these,
-so a table write reaches all of them in the same cycle. Weight, limit, pacing and the outstanding-block
-bound are flags too. The grant cycle then only selects, walks both tables in
+so a table write reaches all of them in the same cycle. Weight, limit, pacing
+and the outstanding-block bound are flags too. The grant cycle then only selects, walks both tables in
 groups of eight entries and picks the VL. This loop is the tile's hardest
 path, 19 levels and 751 ps at SS after repair with no wire load, about 50 ps
 over the 700 ps we aim for before placement. Placement decides whether it
