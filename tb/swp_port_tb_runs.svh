@@ -9,14 +9,55 @@
   // transmit grant trace
   bit watch_grants;
   int grant_vl_trace[$];
+  longint grant_edge_trace[$];
+
+  // last blocks of packets on xbar_rxd_ and pcs_tx_
+  bit watch_rx_end;
+  int rx_end_count;
+  block_t rx_end_block;
+  logic [BYTES_WIDTH-1:0] rx_end_bytes;
+  logic rx_end_bad;
+  bit watch_tx_end;
+  int tx_end_count;
+  block_t tx_end_block;
+  logic [BYTES_WIDTH-1:0] tx_end_bytes;
+  logic tx_end_bad;
+
+  // cycle in which a register write to one address lands, the cycle after its data phase
+  bit watch_write;
+  logic [31:0] watch_write_address;
+  bit watch_write_data;
+  longint write_land_edge;
 
   always @(posedge clk) begin
     if (region_watch) begin
       fccl_trace.push_back(pcs_fc_tx_fccl[CREDIT_WIDTH * region_watch_vl +: CREDIT_WIDTH]);
       fccl_trace_edge.push_back(cycle);
     end
-    if (watch_grants && xbar_txgnt_valid)
+    if (watch_grants && xbar_txgnt_valid) begin
       grant_vl_trace.push_back(int'(xbar_txgnt_vl));
+      grant_edge_trace.push_back(cycle);
+    end
+    if (watch_rx_end && xbar_rxd_valid && xbar_rxd_eop) begin
+      rx_end_count++;
+      rx_end_block = xbar_rxd_data;
+      rx_end_bytes = xbar_rxd_bytes;
+      rx_end_bad = xbar_rxd_bad;
+    end
+    if (watch_tx_end && pcs_tx_valid && pcs_tx_eop) begin
+      tx_end_count++;
+      tx_end_block = pcs_tx_data;
+      tx_end_bytes = pcs_tx_bytes;
+      tx_end_bad = pcs_tx_bad;
+    end
+    if (watch_write_data && ahb_hreadyout) begin
+      write_land_edge = cycle + 1;
+      watch_write_data = 0;
+    end
+    if (watch_write && ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == watch_write_address && ahb_hreadyout) begin
+      watch_write_data = 1;
+      watch_write = 0;
+    end
   end
 
   // ---------------------------------------------------------------
@@ -193,6 +234,78 @@
     end
   endtask
 
+  // The VCRC example of the InfiniBand form: PktLen 6, DLID 1, SLID 2, a payload
+  // of 00 to 0f and VCRC bytes e5 34.
+  localparam byte unsigned VCRC_EXAMPLE[26] = '{8'h00, 8'h02, 8'h00, 8'h01, 8'h00, 8'h06, 8'h00, 8'h02,
+                                                8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07,
+                                                8'h08, 8'h09, 8'h0a, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f,
+                                                8'he5, 8'h34};
+
+  function automatic swp_packet vcrc_example();
+    swp_packet p = new;
+    p.id = next_packet_id++;
+    p.vl = 4'd0;
+    p.lver = 4'd0;
+    p.sl = 4'd0;
+    p.lnh = 2'd2;
+    p.dlid = 16'd1;
+    p.slid = 16'd2;
+    p.pktlen = 11'd6;
+    foreach (VCRC_EXAMPLE[i])
+      p.bytes.push_back(VCRC_EXAMPLE[i]);
+    bytes_to_blocks(p);
+    return p;
+  endfunction
+
+  // the example is taken as good on receive, and the tile writes the same VCRC on transmit
+  task automatic run_vcrc_example();
+    swp_packet p;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    // LID 1 is routed by word 0, written in both macros
+    for (int macro_index = 0; macro_index < 2; macro_index++) begin
+      logic [31:0] value = $urandom;
+      int lid = macro_index * 8192;
+      for (int e = 0; e < 4; e++) begin
+        table_shadow[lid + e] = value[8 * e +: 8];
+        table_written[lid + e] = 1;
+      end
+      reg_write(REG_TABLE + 32'(lid), value);
+    end
+
+    p = vcrc_example();
+    check(vcrc16(p.bytes, 24) == 16'h34E5, "rx_vcrc_example",
+          $sformatf("reference model gives VCRC %h for the example, expected 34e5", vcrc16(p.bytes, 24)));
+    reg_read(REG_ERRORS + 32'(4 * ERR_VCRC), count_before);
+    rx_end_count = 0;
+    watch_rx_end = 1;
+    rx_send_q.push_back(p);
+    wait_quiet(1000, "drain");
+    watch_rx_end = 0;
+    reg_read(REG_ERRORS + 32'(4 * ERR_VCRC), count_after);
+    check(rx_end_count == 1 && rx_end_bad === 1'b0 && rx_end_bytes == 6'd26 && count_after == count_before, "rx_vcrc_example",
+          $sformatf("VCRC e5 34: %0d packets out, xbar_rxd_bad %b, bytes %0d, vcrc_errors %0d to %0d", rx_end_count,
+          rx_end_bad, rx_end_bytes, count_before, count_after));
+
+    // the crossbar sends the example with its VCRC field cleared, so only the regenerated VCRC shows
+    p = vcrc_example();
+    p.bytes[24] = 8'h00;
+    p.bytes[25] = 8'h00;
+    bytes_to_blocks(p);
+    p.src = 5;
+    p.grant_vl = 0;
+    tx_end_count = 0;
+    watch_tx_end = 1;
+    tx_source_q[0].push(p);
+    wait_quiet(1000, "drain");
+    watch_tx_end = 0;
+    check(tx_end_count == 1 && byte_of(tx_end_block, 24) == 8'he5 && byte_of(tx_end_block, 25) == 8'h34 &&
+          tx_end_bytes == 6'd26 && tx_end_bad === 1'b0, "tx_vcrc_example",
+          $sformatf("%0d packets out, bytes 24 and 25 %h %h expected e5 34, bytes %0d, bad %b", tx_end_count,
+          byte_of(tx_end_block, 24), byte_of(tx_end_block, 25), tx_end_bytes, tx_end_bad));
+  endtask
+
   task automatic run_rxerrors();
     swp_packet p;
     int capacity;
@@ -205,9 +318,12 @@
     require("rx_vl15_limit");
     require("rx_no_drop_within_credit");
     require("rx_overrun_drop");
+    require("rx_vcrc_example");
+    require("tx_vcrc_example");
     require("counters");
     cycle_limit = 16000;
     bring_up(LAYOUT_LARGE);
+    run_vcrc_example();
 
     // every short last block, the smallest and the largest packet
     for (int words = MIN_PKTLEN; words < MIN_PKTLEN + 16; words++)
@@ -725,6 +841,7 @@
     require("tap_idcode_after_reset");
     require("rx_data");
     require("tx_data");
+    require("xbar_push_after_init");
     cycle_limit = 16000;
     bring_up();
     for (int v = 0; v < NUM_VLS; v++)
@@ -854,7 +971,53 @@
       check(captured[31:0] == IDCODE, "tap_idcode_after_reset", $sformatf("IDCODE %h after test reset", captured[31:0]));
     end
     wait_quiet(4000, "drain");
+
+    // a descriptor pushed in the cycle in which xbar_init_ack falls, and one a cycle later
+    push_after_init(0);
+    push_after_init(1);
     check_counters("counters");
+  endtask
+
+  // Fabric reset with one VL1 descriptor waiting in the crossbar, which pushes it
+  // in the cycle offset cycles after the one in which xbar_init_ack falls. The
+  // tile must queue it, grant it once open, and return its credit.
+  task automatic push_after_init(input int offset);
+    swp_packet p;
+    int waited;
+    init_push_offset = offset;
+    tx_push_enable = 0;
+    p = make_tx_packet(1, 1);
+    tx_source_q[1].push(p);
+    apply_reset();
+    reset_shadows();
+    reset_arbitration_model();
+    clear_counter_model();
+    tx_push_enable = 1;
+    waited = 0;
+    while (p.t_push < 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(p.t_push >= 0 && u_xbar.ack_low_edge >= 0 && p.t_push == u_xbar.ack_low_edge + offset, "xbar_push_after_init",
+          $sformatf("descriptor pushed at %0d, xbar_init_ack low at %0d, offset %0d", p.t_push, u_xbar.ack_low_edge,
+          offset));
+    waited = 0;
+    while (p.t_deliver < 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(2);
+    check(p.t_deliver >= 0 && u_xbar.tx_credit[1] == TX_QUEUE_DEPTH && link_open, "xbar_push_after_init",
+          $sformatf("VL1 descriptor pushed %0d cycles after xbar_init_ack fell: %s, crossbar holds %0d of %0d credits, link open %0b",
+          offset, (p.t_deliver >= 0) ? "granted" : "never granted", u_xbar.tx_credit[1], TX_QUEUE_DEPTH, link_open));
+
+    // a lost descriptor would hold the crossbar's credit and stall every later drain
+    if (p.t_deliver < 0) begin
+      tx_tile_q[1].clear();
+      u_xbar.tx_credit[1] = TX_QUEUE_DEPTH;
+    end
+    init_push_offset = 0;
+    wait_quiet(1000, "drain");
   endtask
 
   // ---------------------------------------------------------------
@@ -1523,6 +1686,7 @@
     require("tx_vl15_first");
     require("tx_data");
     require("tx_high_entry");
+    require("tx_high_rewrite");
     cycle_limit = 36000;
     bring_up();
 
@@ -1606,6 +1770,7 @@
     reset_arbitration_model();
     reg_write(REG_HP_LIMIT, 32'd255);
     run_high_entries();
+    run_high_rewrite();
 
     // VL15 goes ahead of a backlogged data VL
     tx_packets_on(2, 1, 1, 200);
@@ -1632,6 +1797,60 @@
       reg_write(REG_ARB_HIGH + 32'(4 * i), 32'd0);
     end
     wait_quiet(1000, "drain");
+  endtask
+
+  // The high table's only entry names VL0 with weight 1, so with VL0 backlogged the
+  // table moves to it in every cycle. The entry is rewritten to VL1 with weight 33.
+  // The low table is empty, so every grant comes from the high table. A write that
+  // lands in cycle W governs the grants from cycle W + 3, and an entry is taken
+  // whole at a move, so at most the old entry's one block of VL0 follows.
+  task automatic run_high_rewrite();
+    longint governs;
+    int vl0_before;
+    int vl0_after;
+    int vl1_after;
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'd0, 4'd0, 4'(i % NUM_VLS)});
+      arb_low_weight[i] = 0;
+    end
+    reg_write(REG_ARB_HIGH, {16'd0, 8'd1, 4'd0, 4'd0});
+    tx_packets_on(0, 1, 1, 300);
+    tx_packets_on(1, 1, 1, 100);
+    wait_cycles(60);
+    grant_vl_trace.delete();
+    grant_edge_trace.delete();
+    watch_grants = 1;
+    write_land_edge = -1;
+    watch_write_address = REG_ARB_HIGH;
+    watch_write = 1;
+    reg_write(REG_ARB_HIGH, {16'd0, 8'd33, 4'd0, 4'd1});
+    wait_cycles(80);
+    watch_grants = 0;
+    watch_write = 0;
+    governs = write_land_edge + 3;
+    vl0_before = 0;
+    vl0_after = 0;
+    vl1_after = 0;
+    foreach (grant_vl_trace[i]) begin
+      if (grant_edge_trace[i] >= governs - 4 && grant_edge_trace[i] < governs - 1 && grant_vl_trace[i] == 0)
+        vl0_before++;
+      if (grant_edge_trace[i] >= governs && grant_vl_trace[i] == 0)
+        vl0_after++;
+      if (grant_edge_trace[i] >= governs && grant_vl_trace[i] == 1)
+        vl1_after++;
+    end
+    check(write_land_edge >= 0 && vl0_before == 3, "tx_high_rewrite",
+          $sformatf("write landed at %0d, the table moved to VL0 in %0d of cycles %0d to %0d", write_land_edge, vl0_before,
+          governs - 4, governs - 2));
+    check(vl0_after <= 1 && vl1_after >= 33, "tx_high_rewrite",
+          $sformatf("entry rewritten from VL0 weight 1 to VL1 weight 33, landing at %0d: from %0d, %0d VL0 grants and %0d VL1",
+          write_land_edge, governs, vl0_after, vl1_after));
+
+    reg_write(REG_ARB_HIGH, 32'd0);
+    for (int i = 0; i < ARB_ENTRIES; i++)
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'd4, 4'd0, 4'(i % NUM_VLS)});
+    reset_arbitration_model();
+    wait_quiet(3000, "drain");
   endtask
 
   task automatic run_hp_limit(input int hp_limit);

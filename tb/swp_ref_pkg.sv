@@ -258,16 +258,14 @@ package swp_ref_pkg;
     return block[BLOCK_BITS - 1 - 8 * index -: 8];
   endfunction
 
-  // CRC-16 0x100B, preset ones, MSB of each byte first, sent complemented
+  // CRC-16 0x100B in its reflected form, preset ones, least significant bit of
+  // each byte first, sent complemented and low byte first
   function automatic logic [15:0] vcrc16(ref byte unsigned data[$], input int count);
     logic [15:0] crc = 16'hFFFF;
     for (int i = 0; i < count; i++) begin
-      for (int b = 7; b >= 0; b--) begin
-        logic feedback = crc[15] ^ data[i][b];
-        crc = {crc[14:0], 1'b0};
-        if (feedback)
-          crc = crc ^ 16'h100B;
-      end
+      crc = crc ^ 16'(data[i]);
+      for (int b = 0; b < 8; b++)
+        crc = crc[0] ? ((crc >> 1) ^ 16'hD008) : (crc >> 1);
     end
     return ~crc;
   endfunction
@@ -275,8 +273,8 @@ package swp_ref_pkg;
   function automatic void set_vcrc(swp_packet p);
     int n = 4 * int'(p.pktlen);
     logic [15:0] crc = vcrc16(p.bytes, n);
-    p.bytes[n] = crc[15:8];
-    p.bytes[n + 1] = crc[7:0];
+    p.bytes[n] = crc[7:0];
+    p.bytes[n + 1] = crc[15:8];
   endfunction
 
   function automatic bit vcrc_matches(swp_packet p);
@@ -285,7 +283,7 @@ package swp_ref_pkg;
     if (p.bytes.size() < n + 2)
       return 0;
     crc = vcrc16(p.bytes, n);
-    return (p.bytes[n] == crc[15:8]) && (p.bytes[n + 1] == crc[7:0]);
+    return (p.bytes[n] == crc[7:0]) && (p.bytes[n + 1] == crc[15:8]);
   endfunction
 
   function automatic void bytes_to_blocks(swp_packet p);
@@ -492,6 +490,7 @@ package swp_ref_pkg;
   int tx_random_delay_max;
   int tx_random_delay_percent;
   bit tx_deliver_hold;
+  int init_push_offset;
 
   // directed transfers that the models drive whatever the tile's state
   bit force_txreq;

@@ -47,6 +47,7 @@ module swp_xbar_bfm
   // initialization
   int init_count;
   bit init_busy;
+  longint ack_low_edge;
 
   // receive side
   swp_packet outstanding[NUM_QUEUES][RX_TAGS];
@@ -91,6 +92,7 @@ module swp_xbar_bfm
     xbar_txd_bad = 0;
     init_count = 0;
     init_busy = 0;
+    ack_low_edge = -1;
     rx_current = null;
     tx_current = null;
     tx_active = 0;
@@ -170,10 +172,24 @@ module swp_xbar_bfm
     end else if (xbar_init_ack && !xbar_init_req) begin
       xbar_init_ack <= 0;
       xbar_init_done = 1;
+      ack_low_edge = cycle + 1;
     end
     if (xbar_init_req)
       xbar_init_done = 0;
   end
+
+  // The tile takes pushes and grants in every cycle in which xbar_init_req and
+  // xbar_init_ack are both low, from the cycle in which the acknowledgement
+  // falls. Outside reset that holds for every cycle driven from an edge that sees
+  // xbar_init_req low. init_push_offset holds the first push and grant after a
+  // handshake back by that many cycles.
+  function automatic bit next_cycle_open();
+    if (in_reset || xbar_init_req)
+      return 0;
+    if (xbar_init_ack)
+      return init_push_offset == 0;
+    return xbar_init_done && cycle + 1 >= ack_low_edge + init_push_offset;
+  endfunction
 
   // ---------------------------------------------------------------
   // receive side: requests
@@ -243,7 +259,7 @@ module swp_xbar_bfm
     int pick;
     xbar_rxgnt_valid <= 0;
     pick = -1;
-    if (!init_busy && !in_reset && rx_grant_enable) begin
+    if (next_cycle_open() && rx_grant_enable) begin
       if (rx_grant_mode == 2) begin
         if (rx_grant_cmd_vl.size() > 0) begin
           int q;
@@ -429,7 +445,7 @@ module swp_xbar_bfm
       xbar_txreq_src <= 6'd63;
       xbar_txreq_len <= 7'd1;
       force_txreq = 0;
-    end else if (!init_busy && !in_reset && xbar_init_done && tx_push_enable) begin
+    end else if (next_cycle_open() && tx_push_enable) begin
       for (int k = 0; k < NUM_QUEUES; k++) begin
         int q;
         q = (push_queue + k) % NUM_QUEUES;
