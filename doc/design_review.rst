@@ -274,10 +274,12 @@ runs are named as in the specification's section on protocol models, with
        on one edge the gate can glitch low, and the TAP may sample a busy
        engine as idle with done still low.
      - medium
-     - ``mbist_busy`` is a register of its own with the same value, so one
-       flip-flop feeds the synchronizer.
+     - The engine's state crosses as a three-bit Johnson count held in
+       flip-flops, which changes one bit per step, so no gate feeds the
+       synchronizer and bits that resolve apart still give a real state.
      - Sign-off crossings on the placed tile (the scheme of the crossing
-       was ambiguous before). Bench ``mbist``.
+       was ambiguous before). Bench ``mbist``. Unit ``mbist`` with each
+       status bit delayed by one ``tck`` cycle in turn.
    * - R26
      - The tree builder balances the clock gates' clock pins, not the flops
        behind them, against the free flops. After the first tree the gated

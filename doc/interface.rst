@@ -720,3 +720,20 @@ idle. The fail bits read as zero while done is low, and Test-Logic-Reset
 clears the start level. The macros belong to the BIST engine only while a run
 is active. Each fail flag compares the data read from its macro, taken ahead of
 the scan bypass.
+
+The engine's state reaches the TAP through a synchronizer on ``test_tck``, so
+Capture-DR shows it as it was two or three ``test_tck`` edges earlier. Each
+capture shows one of the engine's three states:
+
+=====  =====  ==========================================================
+done   busy   State
+=====  =====  ==========================================================
+0      0      idle: no run, or a run stopped by the start level, ``test_mbist`` or ``rst_n``
+0      1      busy: a run under way
+1      0      done: the run has ended, and the fail bits hold its result
+=====  =====  ==========================================================
+
+Done and busy are never captured together. A run reads idle, then busy, then
+done, without going back, and a stop moves it straight to idle. The fail flags
+keep their values after a stop or an ``rst_n`` until the next run ends, so a
+capture that still shows done after a stop shows that run's fail bits.

@@ -507,9 +507,11 @@ counters, arbitration tables) are clock gated with ICG cells. ``tck`` enters on
 the left edge and clocks only the TAP, a few hundred flip-flops.
 
 Control crosses from ``tck`` to ``clk`` as a synchronized level (BIST start),
-and status crosses back as a synchronized done with fail flags that are stable
-while done is high. No other signal crosses between the domains. ``rst_n`` is
-asserted asynchronously and released synchronously by ``swp_reset_sync``.
+and status crosses back as the engine's state (idle, busy or done) in a
+three-bit Johnson count, which changes one bit per step, with fail flags that
+are stable while it shows done. No other signal crosses between the domains.
+``rst_n`` is asserted asynchronously and released synchronously by
+``swp_reset_sync``.
 
 
 Test

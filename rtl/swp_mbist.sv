@@ -4,7 +4,8 @@
 // It sweeps word addresses 0 to 2047 upwards and 2047 to 0 downwards, one read
 // or write a cycle, and each collar acts only on the addresses of its own macro.
 // A run starts when the TAP's start level is high while test_mbist is high, and
-// done stays high with the fail flags frozen until the start level falls.
+// done stays high with the fail flags frozen until the start level falls. The TAP
+// reads the engine's state as a Johnson count that changes one bit at a time.
 
 module swp_mbist
   import swp_pkg::*;
@@ -15,8 +16,7 @@ module swp_mbist
 
   // TAP side
   input  logic                       mbist_start,
-  output logic                       mbist_done,
-  output logic                       mbist_busy,
+  output logic [2:0]                 mbist_status,
   output logic [NUM_MACROS-1:0]      mbist_fail,
 
   // broadcast bus to the collars
@@ -54,6 +54,11 @@ module swp_mbist
   logic                       op_write;
   logic                       read_one;
   logic                       op_data;
+  logic                       mbist_busy;
+  logic                       mbist_done;
+  logic                       status_idle;
+  logic                       status_busy;
+  logic                       status_done;
 
   // start level from the TCK domain
   swp_sync u_start_sync (
@@ -117,9 +122,24 @@ module swp_mbist
     end
   end
 
-  // mbist_busy is its own register, equal to running || draining, because the
-  // test clock domain samples it through a synchronizer and a gate could glitch
-  // as running hands over to draining.
+  // Status for the TAP. The count runs 000 idle, 001 busy, 011 done, 111 idle,
+  // 110 busy, 100 done and back to 000, so a run steps it forward one bit at a
+  // time and a stop in mid-run steps it back by one. The TAP synchronizes each bit
+  // on its own, and a sample taken across a step is still the state before or
+  // after it. A reset moves to the nearer idle code, which is also one bit away.
+  assign status_idle = mbist_status[2] == mbist_status[1] && mbist_status[1] == mbist_status[0];
+  assign status_busy = mbist_status[2] == mbist_status[1] && mbist_status[1] != mbist_status[0];
+  assign status_done = mbist_status[2] != mbist_status[1] && mbist_status[1] == mbist_status[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_status <= {3{mbist_status[1]}};
+    end else if ((status_idle && mbist_busy) || (status_busy && mbist_done) || (status_done && !mbist_done)) begin
+      mbist_status <= {mbist_status[1:0], !mbist_status[2]};
+    end else if (status_busy && !mbist_busy) begin
+      mbist_status <= {!mbist_status[0], mbist_status[2:1]};
+    end
+  end
 
   // bus registers
   always_ff @(posedge clk) begin
@@ -140,11 +160,11 @@ module swp_mbist
     end
   end
 
-  // fail flags, frozen while done
+  // Fail flags, loaded as done rises. They are neither reset nor cleared, so they
+  // still hold while the TAP's copy of the status shows done after a stop or a
+  // reset, and the TAP masks them outside done.
   always_ff @(posedge clk) begin
-    if (!rst_n || (!mbist_busy && !mbist_done)) begin
-      mbist_fail <= '0;
-    end else if (draining && drain_count == 4'(DRAIN_CYCLES - 1)) begin
+    if (draining && drain_count == 4'(DRAIN_CYCLES - 1)) begin
       mbist_fail <= bist_fail;
     end
   end

@@ -233,8 +233,7 @@ module swp_port
 
   // memory BIST through the TAP
   logic                       mbist_start;
-  logic                       mbist_done;
-  logic                       mbist_busy;
+  logic [2:0]                 mbist_status;
   logic [NUM_MACROS-1:0]      mbist_fail;
   logic                       bist_active;
   logic                       bist_write;
@@ -245,32 +244,30 @@ module swp_port
   logic [NUM_MACROS-1:0]      bist_fail;
 
   swp_tap u_tap (
-    .tck         (test_tck),
-    .rst_n       (test_rst_n),
-    .tms         (test_tms),
-    .tdi         (test_tdi),
-    .tdo         (test_tdo),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_busy  (mbist_busy),
-    .mbist_fail  (mbist_fail)
+    .tck          (test_tck),
+    .rst_n        (test_rst_n),
+    .tms          (test_tms),
+    .tdi          (test_tdi),
+    .tdo          (test_tdo),
+    .mbist_start  (mbist_start),
+    .mbist_status (mbist_status),
+    .mbist_fail   (mbist_fail)
   );
 
   swp_mbist u_mbist (
-    .clk         (clk),
-    .rst_n       (fabric_rst_n),
-    .test_mbist  (test_mbist),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_busy  (mbist_busy),
-    .mbist_fail  (mbist_fail),
-    .bist_active (bist_active),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_data   (bist_data),
-    .bist_clear  (bist_clear),
-    .bist_addr   (bist_addr),
-    .bist_fail   (bist_fail)
+    .clk          (clk),
+    .rst_n        (fabric_rst_n),
+    .test_mbist   (test_mbist),
+    .mbist_start  (mbist_start),
+    .mbist_status (mbist_status),
+    .mbist_fail   (mbist_fail),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_data    (bist_data),
+    .bist_clear   (bist_clear),
+    .bist_addr    (bist_addr),
+    .bist_fail    (bist_fail)
   );
 
   // receive side

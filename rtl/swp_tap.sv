@@ -2,9 +2,10 @@
 //
 // A standard TAP controller on test_tck with a 4-bit instruction register.
 // IDCODE is selected after reset, MBIST_CTRL holds the level that starts the
-// engine in the clk domain, and MBIST_STATUS reads back its done and busy levels
-// through a synchronizer together with the fail flags, which the engine keeps
-// stable while done is high. Every other code selects BYPASS.
+// engine in the clk domain, and MBIST_STATUS reads back done and busy, decoded
+// from the engine's synchronized status count, together with the fail flags,
+// which the engine keeps stable while done is high. Every other code selects
+// BYPASS.
 
 module swp_tap
   import swp_pkg::*;
@@ -17,8 +18,7 @@ module swp_tap
 
   // memory BIST engine in the clk domain
   output logic                  mbist_start,
-  input  logic                  mbist_done,
-  input  logic                  mbist_busy,
+  input  logic [2:0]            mbist_status,
   input  logic [NUM_MACROS-1:0] mbist_fail
 );
 
@@ -56,6 +56,7 @@ module swp_tap
   logic        select_idcode;
   logic        select_ctrl;
   logic        select_status;
+  logic [2:0]  status;
   logic        done;
   logic        busy;
 
@@ -110,15 +111,19 @@ module swp_tap
   assign select_ctrl = instruction == MBIST_CTRL_CODE;
   assign select_status = instruction == MBIST_STATUS_CODE;
 
-  // engine status from the clk domain
+  // Engine status from the clk domain. The count changes one bit per step, so
+  // the bits may resolve in different tck cycles.
   swp_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_status_sync (
     .clk   (tck),
     .rst_n (rst_n),
-    .d     ({mbist_busy, mbist_done}),
-    .q     ({busy, done})
+    .d     (mbist_status),
+    .q     (status)
   );
+
+  assign done = status[2] != status[1] && status[1] == status[0];
+  assign busy = status[2] == status[1] && status[1] != status[0];
 
   // Data registers share one shift register, and TDI enters at the selected
   // register's last bit. The fail flags are read only while done is high,

@@ -137,10 +137,15 @@ reason = "the TAP reset is an outside pin, released through a two-stage reset sy
 # memory BIST handshake between the TAP (test_tck) and the engine (clk)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_start", "u_mbist.mbist_done", "u_mbist.mbist_busy"]
-reason = "single-bit levels that change at most once per test, each through a two-stage synchronizer"
+from = ["u_tap.mbist_start"]
+reason = "single-bit start level that changes at most once per test, through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_status"]
+reason = "the engine's state as a three-bit Johnson count (idle, busy, done) that changes one bit per step, each bit through its own two-stage synchronizer on test_tck; the steps of a run are a start, a run and a TAP update apart, so bits that resolve in different cycles still give the state before or after a step"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.mbist_fail"]
-reason = "the fail flags are loaded in the cycle that mbist_done rises and held until the engine is stopped, and the TAP captures them only while its synchronized copy of mbist_done is high (a capture in the two test clock cycles after a stop can see them clear)"
+reason = "the fail flags are loaded on the clk edge before the status count steps to done and are neither reset nor cleared, so they hold until the next run ends; the TAP captures them only while its synchronized count shows done"

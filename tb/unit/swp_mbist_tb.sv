@@ -1,6 +1,7 @@
 // Unit bench of the TAP, the March C- engine and the eleven memory wrappers.
 // With +fault the buffer macro model has a stuck bit, so the fail flags of the
-// eight buffer macros must be set and no other.
+// eight buffer macros must be set and no other. The status bits can be skewed
+// on their way to the TAP, to model synchronizer flops that resolve apart.
 
 `timescale 1ns/1ps
 
@@ -28,6 +29,7 @@ module swp_mbist_tb;
   logic                       rst_n;
   logic                       tck_rst_n;
   logic                       mbist_start;
+  logic [2:0]                 mbist_status;
   logic                       mbist_done;
   logic                       mbist_busy;
   logic [NUM_MACROS-1:0]      mbist_fail;
@@ -42,14 +44,34 @@ module swp_mbist_tb;
   swp_reset_sync u_reset_sync (.clk (clk), .rst_n_in (rst_n_pin), .test_mode (1'b0), .rst_n_out (rst_n));
   swp_reset_sync u_test_reset_sync (.clk (tck), .rst_n_in (trst_n_pin), .test_mode (1'b0), .rst_n_out (tck_rst_n));
 
+  // engine state as the count shows it
+  assign mbist_busy = mbist_status == 3'b001 || mbist_status == 3'b110;
+  assign mbist_done = mbist_status == 3'b011 || mbist_status == 3'b100;
+
+  // Synchronizer skew: status bit skew_bit reaches the TAP one tck cycle late,
+  // as when its first stage resolves to the old value. -1 skews no bit.
+  localparam int STATUS_WIDTH = $bits(mbist_status);
+
+  int                      skew_bit = -1;
+  logic [STATUS_WIDTH-1:0] status_late;
+  logic [STATUS_WIDTH-1:0] status_at_tap;
+
+  always @(posedge tck) status_late <= mbist_status;
+
+  always_comb begin
+    for (int index = 0; index < STATUS_WIDTH; index++) begin
+      status_at_tap[index] = index == skew_bit ? status_late[index] : mbist_status[index];
+    end
+  end
+
   swp_tap u_tap (
     .tck (tck), .rst_n (tck_rst_n), .tms (tms), .tdi (tdi), .tdo (tdo),
-    .mbist_start (mbist_start), .mbist_done (mbist_done), .mbist_busy (mbist_busy), .mbist_fail (mbist_fail)
+    .mbist_start (mbist_start), .mbist_status (status_at_tap), .mbist_fail (mbist_fail)
   );
 
   swp_mbist u_mbist (
     .clk (clk), .rst_n (rst_n), .test_mbist (test_mbist),
-    .mbist_start (mbist_start), .mbist_done (mbist_done), .mbist_busy (mbist_busy), .mbist_fail (mbist_fail),
+    .mbist_start (mbist_start), .mbist_status (mbist_status), .mbist_fail (mbist_fail),
     .bist_active (bist_active), .bist_write (bist_write), .bist_read (bist_read), .bist_data (bist_data),
     .bist_clear (bist_clear), .bist_addr (bist_addr), .bist_fail (bist_fail)
   );
@@ -186,6 +208,50 @@ module swp_mbist_tb;
     if (!done) fail("BIST did not finish");
   endtask
 
+  // Capture done and busy every seven tck cycles, once in each phase of the
+  // cadence per skewed bit, and check that the captures follow the engine: idle,
+  // busy and done in that order, and from done to idle when test_mbist falls.
+  task automatic skew_sweep();
+    logic [63:0] captured;
+    int          order;
+    int          state;
+    int          polls;
+    for (int bit_index = 0; bit_index < STATUS_WIDTH; bit_index++) begin
+      for (int phase = 0; phase < 7; phase++) begin
+        skew_bit = bit_index;
+        set_start(1);
+        instruction(STATUS_CODE);
+        repeat (phase) @(negedge tck);
+        order = 0;
+        polls = 0;
+        do begin
+          shift_dr(2, '0, captured);
+          state = captured[0] ? 2 : captured[1] ? 1 : 0;
+          if (captured[1:0] == 2'b11) fail($sformatf("skew on bit %0d, phase %0d: busy and done together", bit_index, phase));
+          if (state < order) fail($sformatf("skew on bit %0d, phase %0d: %0s after %0s", bit_index, phase,
+                                            state == 0 ? "idle" : "busy", order == 1 ? "busy" : "done"));
+          if (state > order) order = state;
+          polls++;
+        end while (order < 2 && polls < 400);
+        if (order < 2) fail($sformatf("skew on bit %0d, phase %0d: done never captured", bit_index, phase));
+
+        // stop while done
+        test_mbist = 1'b0;
+        order = 0;
+        repeat (8) begin
+          shift_dr(2, '0, captured);
+          if (captured[1]) fail($sformatf("skew on bit %0d, phase %0d: busy after the stop", bit_index, phase));
+          if (order == 1 && captured[0]) fail($sformatf("skew on bit %0d, phase %0d: done after idle", bit_index, phase));
+          if (!captured[0]) order = 1;
+        end
+        if (order == 0) fail($sformatf("skew on bit %0d, phase %0d: done held after the stop", bit_index, phase));
+        set_start(0);
+        test_mbist = 1'b1;
+      end
+    end
+    skew_bit = -1;
+  endtask
+
   task automatic check_idcode();
     logic [63:0] captured;
     shift_dr(32, 64'hFFFF_FFFF, captured);
@@ -257,6 +323,12 @@ module swp_mbist_tb;
     $display("BIST operations: %0d writes, %0d reads", write_count, read_count);
     if (write_count != 5 * 2048 || read_count != 5 * 2048) fail("operation count is not 10 per address");
 
+    // skewed status bits at the end of a run and at a stop
+    set_start(0);
+    skew_sweep();
+    set_start(1);
+    wait_done(flags, busy_seen);
+
     // flags hold while done
     repeat (50) @(negedge tck);
     read_status(done, busy, flags);
@@ -313,7 +385,7 @@ module swp_mbist_tb;
   end
 
   initial begin
-    #2ms;
+    #4ms;
     $display("BENCH FAIL watchdog");
     $finish;
   end
