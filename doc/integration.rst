@@ -155,6 +155,12 @@ and ``test_mbist`` hands the macros to the BIST engine. The TAP has a 4-bit
 instruction register and IDCODE 0x15350001, so the 64 tiles can share one
 daisy chain through ``test_tdi`` and ``test_tdo``.
 
+``test_mbist`` is asynchronous to ``clk`` and may change while the tile runs.
+It passes a two-stage synchronizer, so its effect starts two or three ``clk``
+edges after it changes. The tile's constraints bound the path from the pin to
+the synchronizer to one ``clk`` period, and the chip's route to the pin needs
+no timing of its own.
+
 
 Hand-off views
 ==============

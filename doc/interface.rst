@@ -401,7 +401,9 @@ It must not push a descriptor or send a grant to this port while
 
 The tile is open (``link_open``, ``STATUS`` bit 16) when ``pcs_link_retrain``
 is 0, ``pcs_link_up`` is 1, the handshake is complete, ``test_mbist`` is 0 and
-``test_mbist`` has not been 1 since the last ``rst_n``. While it is not open:
+``test_mbist`` has not been 1 since the last ``rst_n``, with ``test_mbist``
+taken through its synchronizer as described under "TAP and memory BIST". While
+it is not open:
 
 * No transmit grant is made, though a packet already granted completes.
 * A packet whose first block arrives is dropped whole, and one that is being
@@ -519,7 +521,8 @@ next transfer on.
     hrdata                            D
 
 Table and map accesses wait with ``hreadyout`` low, as described under
-"Forwarding table and map". While ``test_mbist`` is 1 they get ERROR.
+"Forwarding table and map". While ``test_mbist`` is 1 they get ERROR, from
+the edge given under "TAP and memory BIST".
 
 
 Register map
@@ -737,3 +740,19 @@ Done and busy are never captured together. A run reads idle, then busy, then
 done, without going back, and a stop moves it straight to idle. The fail flags
 keep their values after a stop or an ``rst_n`` until the next run ends, so a
 capture that still shows done after a stop shows that run's fail bits.
+
+``test_mbist`` is asynchronous to ``clk``. It passes one two-stage
+synchronizer on ``clk``, and the tile's open state, the AHB window decode and
+the BIST engine all act on its output, so they change on the same edge. When
+the pin changes in cycle c and the first stage takes it at edge c, the new
+level acts from edge c+2. A change close to edge c can be taken one edge
+later, and then acts from edge c+3. For a rise in cycle c:
+
+* a table or map access whose address phase is seen at edge c+1 is served,
+  and one seen at edge c+2 or later gets ERROR,
+* the tile closes at edge c+2, so ``pcs_fc_tx_fctbs`` is zero from edge c+3,
+* a run can start at edge c+2 if the start level is high.
+
+For a fall in cycle c, accesses seen at edge c+2 or later are served again and
+a run stops at edge c+2. The synchronizer is in reset with the logic, so a pin
+that is 1 through a reset acts from edge R+4 (R as under "Reset").

@@ -511,7 +511,9 @@ and status crosses back as the engine's state (idle, busy or done) in a
 three-bit Johnson count, which changes one bit per step, with fail flags that
 are stable while it shows done. No other signal crosses between the domains.
 ``rst_n`` is asserted asynchronously and released synchronously by
-``swp_reset_sync``.
+``swp_reset_sync``. The ``test_mbist`` pin is asynchronous to ``clk`` as well
+and passes one two-stage synchronizer, whose output alone serves the link
+control, the AHB window decode and the BIST engine.
 
 
 Test

@@ -16,7 +16,7 @@ module swp_ahb_regs
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
-  input  logic                                 test_mbist,
+  input  logic                                 mbist_mode,
 
   // AHB-Lite slave
   input  logic                                 ahb_hsel,
@@ -138,7 +138,6 @@ module swp_ahb_regs
   logic        select_errors;
   logic        select_table;
   logic        writable;
-  logic        mbist;
 
   // pending register write
   logic        apply;
@@ -229,7 +228,7 @@ module swp_ahb_regs
 
   assign fault = !aligned
               || !(hit_table || hit_map || hit_misc || hit_region || hit_high || hit_low || hit_count || hit_errors)
-              || ((hit_table || hit_map) && mbist);
+              || ((hit_table || hit_map) && mbist_mode);
 
   // little-endian byte lanes
   always_comb begin
@@ -238,14 +237,6 @@ module swp_ahb_regs
       3'd1: strobe = ahb_haddr[1] ? 4'b1100 : 4'b0011;
       default: strobe = 4'b1111;
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mbist <= 1'b0;
-    end else begin
-      mbist <= test_mbist;
-    end
   end
 
   // response state

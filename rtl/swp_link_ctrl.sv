@@ -11,7 +11,7 @@
 module swp_link_ctrl (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mbist,
+  input  logic mbist_mode,
 
   // PCS and crossbar
   input  logic pcs_link_up,
@@ -26,7 +26,6 @@ module swp_link_ctrl (
 
   logic link_up;
   logic init_ack;
-  logic mbist;
   logic mbist_seen;
 
   // The link register starts high, so that only a link seen down after reset
@@ -35,11 +34,9 @@ module swp_link_ctrl (
     if (!rst_n) begin
       link_up <= 1'b1;
       init_ack <= 1'b0;
-      mbist <= 1'b0;
     end else begin
       link_up <= pcs_link_up;
       init_ack <= xbar_init_ack;
-      mbist <= test_mbist;
     end
   end
 
@@ -67,7 +64,7 @@ module swp_link_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mbist_seen <= 1'b0;
-    end else if (mbist) begin
+    end else if (mbist_mode) begin
       mbist_seen <= 1'b1;
     end
   end
@@ -77,7 +74,7 @@ module swp_link_ctrl (
     if (!rst_n) begin
       link_open <= 1'b0;
     end else begin
-      link_open <= !pcs_link_retrain && link_up && !init_busy && !mbist && !mbist_seen;
+      link_open <= !pcs_link_retrain && link_up && !init_busy && !mbist_mode && !mbist_seen;
     end
   end
 

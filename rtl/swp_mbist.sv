@@ -3,16 +3,17 @@
 // The engine runs March C- on all eleven macros at once over a broadcast bus.
 // It sweeps word addresses 0 to 2047 upwards and 2047 to 0 downwards, one read
 // or write a cycle, and each collar acts only on the addresses of its own macro.
-// A run starts when the TAP's start level is high while test_mbist is high, and
-// done stays high with the fail flags frozen until the start level falls. The TAP
-// reads the engine's state as a Johnson count that changes one bit at a time.
+// A run starts when the TAP's start level is high while the synchronized
+// test_mbist is high, and done stays high with the fail flags frozen until the
+// start level falls. The TAP reads the engine's state as a Johnson count that
+// changes one bit at a time.
 
 module swp_mbist
   import swp_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_mbist,
+  input  logic                       mbist_mode,
 
   // TAP side
   input  logic                       mbist_start,
@@ -41,7 +42,6 @@ module swp_mbist
   localparam logic [2:0] READ_ZERO = 3'd5;
 
   logic                       start;
-  logic                       mbist;
   logic                       running;
   logic                       draining;
   logic [2:0]                 element;
@@ -68,14 +68,6 @@ module swp_mbist
     .q     (start)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mbist <= 1'b0;
-    end else begin
-      mbist <= test_mbist;
-    end
-  end
-
   // element decode
   assign two_ops = element != WRITE_ZERO && element != READ_ZERO;
   assign downward = element == DOWN_READ_ZERO || element == DOWN_READ_ONE;
@@ -86,7 +78,7 @@ module swp_mbist
 
   // sequencer
   always_ff @(posedge clk) begin
-    if (!rst_n || !mbist || !start) begin
+    if (!rst_n || !mbist_mode || !start) begin
       running <= 1'b0;
       draining <= 1'b0;
       mbist_busy <= 1'b0;

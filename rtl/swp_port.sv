@@ -116,6 +116,16 @@ module swp_port
     .rst_n_out (test_rst_n)
   );
 
+  // test_mbist is asynchronous to clk, so one synchronizer serves every user
+  logic mbist_mode;
+
+  swp_sync u_mbist_sync (
+    .clk   (clk),
+    .rst_n (fabric_rst_n),
+    .d     (test_mbist),
+    .q     (mbist_mode)
+  );
+
   // link and crossbar initialization
   logic link_open;
   logic init_busy;
@@ -123,7 +133,7 @@ module swp_port
   swp_link_ctrl u_link_ctrl (
     .clk              (clk),
     .rst_n            (fabric_rst_n),
-    .test_mbist       (test_mbist),
+    .mbist_mode       (mbist_mode),
     .pcs_link_up      (pcs_link_up),
     .pcs_link_retrain (pcs_link_retrain),
     .xbar_init_req    (xbar_init_req),
@@ -179,7 +189,7 @@ module swp_port
     .clk                 (clk),
     .rst_n               (fabric_rst_n),
     .scan_en             (scan_en),
-    .test_mbist          (test_mbist),
+    .mbist_mode          (mbist_mode),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr[16:0]),
     .ahb_htrans          (ahb_htrans),
@@ -257,7 +267,7 @@ module swp_port
   swp_mbist u_mbist (
     .clk          (clk),
     .rst_n        (fabric_rst_n),
-    .test_mbist   (test_mbist),
+    .mbist_mode   (mbist_mode),
     .mbist_start  (mbist_start),
     .mbist_status (mbist_status),
     .mbist_fail   (mbist_fail),

@@ -134,6 +134,12 @@ from = ["test_trst_n"]
 to = ["u_test_reset_sync.stage", "u_test_reset_sync.synced"]
 reason = "the TAP reset is an outside pin, released through a two-stage reset synchronizer on test_tck"
 
+# memory BIST mode pin, asynchronous to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mbist"]
+reason = "test_mbist may change while the tile runs, so it passes one two-stage synchronizer on clk (u_mbist_sync) whose output alone feeds the link control, the AHB window decode and the BIST engine; the flow constraints bound the pin to the first stage to one fabric period"
+
 # memory BIST handshake between the TAP (test_tck) and the engine (clk)
 [[crossing]]
 scheme = "synchroniser"

@@ -874,6 +874,7 @@
     require("mbist_table_error");
     require("mbist_closed_after");
     require("mbist_traffic_after");
+    require("mbist_mode_latency");
     cycle_limit = 90000;
     test_mbist = 1;
     apply_reset();
@@ -971,6 +972,54 @@
     wait_quiet(3000, "drain");
     check(rx_delivered >= 40 && tx_sent >= 40, "mbist_traffic_after",
           $sformatf("%0d receive and %0d transmit packets after BIST and reset", rx_delivered, tx_sent));
+
+    // test_mbist changes in cycle c and acts from edge c+2: the tile closes there, so
+    // FCTBS is zero from edge c+3, and a table read seen at edge c+2 gets ERROR while
+    // one seen at edge c+1 is served. A fall acts two edges late as well.
+    begin
+      logic [31:0] value;
+      bit error;
+      bit [3:0] fctbs_live;
+      check(pcs_fc_tx_fctbs != '0, "mbist_mode_latency", "FCTBS is zero before test_mbist rises");
+      @(negedge clk);
+      test_mbist = 1;
+      fork
+        for (int edge_index = 0; edge_index < 4; edge_index++) begin
+          @(negedge clk);
+          fctbs_live[edge_index] = pcs_fc_tx_fctbs != '0;
+        end
+        begin
+          @(posedge clk);
+          ahb_single(0, REG_TABLE + 32'h10, 3'd2, '0, value, error);
+        end
+      join
+      check(!error, "mbist_mode_latency", "table read seen one edge after test_mbist rose got ERROR");
+      check(fctbs_live == 4'b0111, "mbist_mode_latency", $sformatf("FCTBS nonzero after edges c+3 to c: %b, expected 0111",
+            fctbs_live));
+
+      test_mbist = 0;
+      wait_cycles(8);
+      @(negedge clk);
+      test_mbist = 1;
+      repeat (2) @(posedge clk);
+      ahb_single(0, REG_TABLE + 32'h10, 3'd2, '0, value, error);
+      check(error, "mbist_mode_latency", "table read seen two edges after test_mbist rose was served");
+
+      wait_cycles(8);
+      @(negedge clk);
+      test_mbist = 0;
+      @(posedge clk);
+      ahb_single(0, REG_TABLE + 32'h10, 3'd2, '0, value, error);
+      check(error, "mbist_mode_latency", "table read seen one edge after test_mbist fell was served");
+
+      test_mbist = 1;
+      wait_cycles(8);
+      @(negedge clk);
+      test_mbist = 0;
+      repeat (2) @(posedge clk);
+      ahb_single(0, REG_TABLE + 32'h10, 3'd2, '0, value, error);
+      check(!error, "mbist_mode_latency", "table read seen two edges after test_mbist fell got ERROR");
+    end
   endtask
 
   // ---------------------------------------------------------------

@@ -66,7 +66,7 @@ module swp_ahb_regs_tb;
   logic [31:0] map_rdata = '0;
 
   swp_ahb_regs dut (
-    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mbist (test_mbist),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .mbist_mode (test_mbist),
     .ahb_hsel (hsel), .ahb_haddr (haddr), .ahb_htrans (htrans), .ahb_hwrite (hwrite), .ahb_hsize (hsize),
     .ahb_hwdata (hwdata), .ahb_hready (hreadyout), .ahb_hreadyout (hreadyout), .ahb_hresp (hresp), .ahb_hrdata (hrdata),
     .cfg_default_port (cfg_default_port), .cfg_region_first (cfg_region_first), .cfg_region_last (cfg_region_last),

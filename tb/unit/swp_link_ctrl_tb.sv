@@ -18,7 +18,7 @@ module swp_link_ctrl_tb;
   always #0.5555 clk = ~clk;
 
   swp_link_ctrl dut (
-    .clk (clk), .rst_n (rst_n), .test_mbist (test_mbist),
+    .clk (clk), .rst_n (rst_n), .mbist_mode (test_mbist),
     .pcs_link_up (pcs_link_up), .pcs_link_retrain (pcs_link_retrain),
     .xbar_init_req (xbar_init_req), .xbar_init_ack (xbar_init_ack),
     .link_open (link_open), .init_busy (init_busy)

@@ -70,7 +70,7 @@ module swp_mbist_tb;
   );
 
   swp_mbist u_mbist (
-    .clk (clk), .rst_n (rst_n), .test_mbist (test_mbist),
+    .clk (clk), .rst_n (rst_n), .mbist_mode (test_mbist),
     .mbist_start (mbist_start), .mbist_status (mbist_status), .mbist_fail (mbist_fail),
     .bist_active (bist_active), .bist_write (bist_write), .bist_read (bist_read), .bist_data (bist_data),
     .bist_clear (bist_clear), .bist_addr (bist_addr), .bist_fail (bist_fail)
