@@ -3,20 +3,21 @@
 // The engine runs March C- on all eleven macros at once over a broadcast bus.
 // It sweeps word addresses 0 to 2047 upwards and 2047 to 0 downwards, one read
 // or write a cycle, and each collar acts only on the addresses of its own macro.
-// A run starts when the TAP's start level is high while test_mbist is high, and
-// done stays high with the fail flags frozen until the start level falls.
+// A run starts when the TAP's start level is high while the synchronized
+// test_mbist is high, and done stays high with the fail flags frozen until the
+// start level falls. The TAP reads the engine's state as a Johnson count that
+// changes one bit at a time.
 
 module swp_mbist
   import swp_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_mbist,
+  input  logic                       mbist_mode,
 
   // TAP side
   input  logic                       mbist_start,
-  output logic                       mbist_done,
-  output logic                       mbist_busy,
+  output logic [2:0]                 mbist_status,
   output logic [NUM_MACROS-1:0]      mbist_fail,
 
   // broadcast bus to the collars
@@ -41,7 +42,6 @@ module swp_mbist
   localparam logic [2:0] READ_ZERO = 3'd5;
 
   logic                       start;
-  logic                       mbist;
   logic                       running;
   logic                       draining;
   logic [2:0]                 element;
@@ -54,6 +54,11 @@ module swp_mbist
   logic                       op_write;
   logic                       read_one;
   logic                       op_data;
+  logic                       mbist_busy;
+  logic                       mbist_done;
+  logic                       status_idle;
+  logic                       status_busy;
+  logic                       status_done;
 
   // start level from the TCK domain
   swp_sync u_start_sync (
@@ -62,14 +67,6 @@ module swp_mbist
     .d     (mbist_start),
     .q     (start)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mbist <= 1'b0;
-    end else begin
-      mbist <= test_mbist;
-    end
-  end
 
   // element decode
   assign two_ops = element != WRITE_ZERO && element != READ_ZERO;
@@ -81,7 +78,7 @@ module swp_mbist
 
   // sequencer
   always_ff @(posedge clk) begin
-    if (!rst_n || !mbist || !start) begin
+    if (!rst_n || !mbist_mode || !start) begin
       running <= 1'b0;
       draining <= 1'b0;
       mbist_busy <= 1'b0;
@@ -117,9 +114,24 @@ module swp_mbist
     end
   end
 
-  // mbist_busy is its own register, equal to running || draining, because the
-  // test clock domain samples it through a synchronizer and a gate could glitch
-  // as running hands over to draining.
+  // Status for the TAP. The count runs 000 idle, 001 busy, 011 done, 111 idle,
+  // 110 busy, 100 done and back to 000, so a run steps it forward one bit at a
+  // time and a stop in mid-run steps it back by one. The TAP synchronizes each bit
+  // on its own, and a sample taken across a step is still the state before or
+  // after it. A reset moves to the nearer idle code, which is also one bit away.
+  assign status_idle = mbist_status[2] == mbist_status[1] && mbist_status[1] == mbist_status[0];
+  assign status_busy = mbist_status[2] == mbist_status[1] && mbist_status[1] != mbist_status[0];
+  assign status_done = mbist_status[2] != mbist_status[1] && mbist_status[1] == mbist_status[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_status <= {3{mbist_status[1]}};
+    end else if ((status_idle && mbist_busy) || (status_busy && mbist_done) || (status_done && !mbist_done)) begin
+      mbist_status <= {mbist_status[1:0], !mbist_status[2]};
+    end else if (status_busy && !mbist_busy) begin
+      mbist_status <= {!mbist_status[0], mbist_status[2:1]};
+    end
+  end
 
   // bus registers
   always_ff @(posedge clk) begin
@@ -140,11 +152,11 @@ module swp_mbist
     end
   end
 
-  // fail flags, frozen while done
+  // Fail flags, loaded as done rises. They are neither reset nor cleared, so they
+  // still hold while the TAP's copy of the status shows done after a stop or a
+  // reset, and the TAP masks them outside done.
   always_ff @(posedge clk) begin
-    if (!rst_n || (!mbist_busy && !mbist_done)) begin
-      mbist_fail <= '0;
-    end else if (draining && drain_count == 4'(DRAIN_CYCLES - 1)) begin
+    if (draining && drain_count == 4'(DRAIN_CYCLES - 1)) begin
       mbist_fail <= bist_fail;
     end
   end

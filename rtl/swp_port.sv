@@ -116,6 +116,16 @@ module swp_port
     .rst_n_out (test_rst_n)
   );
 
+  // test_mbist is asynchronous to clk, so one synchronizer serves every user
+  logic mbist_mode;
+
+  swp_sync u_mbist_sync (
+    .clk   (clk),
+    .rst_n (fabric_rst_n),
+    .d     (test_mbist),
+    .q     (mbist_mode)
+  );
+
   // link and crossbar initialization
   logic link_open;
   logic init_busy;
@@ -123,7 +133,7 @@ module swp_port
   swp_link_ctrl u_link_ctrl (
     .clk              (clk),
     .rst_n            (fabric_rst_n),
-    .test_mbist       (test_mbist),
+    .mbist_mode       (mbist_mode),
     .pcs_link_up      (pcs_link_up),
     .pcs_link_retrain (pcs_link_retrain),
     .xbar_init_req    (xbar_init_req),
@@ -179,7 +189,7 @@ module swp_port
     .clk                 (clk),
     .rst_n               (fabric_rst_n),
     .scan_en             (scan_en),
-    .test_mbist          (test_mbist),
+    .mbist_mode          (mbist_mode),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr[16:0]),
     .ahb_htrans          (ahb_htrans),
@@ -233,8 +243,7 @@ module swp_port
 
   // memory BIST through the TAP
   logic                       mbist_start;
-  logic                       mbist_done;
-  logic                       mbist_busy;
+  logic [2:0]                 mbist_status;
   logic [NUM_MACROS-1:0]      mbist_fail;
   logic                       bist_active;
   logic                       bist_write;
@@ -245,32 +254,30 @@ module swp_port
   logic [NUM_MACROS-1:0]      bist_fail;
 
   swp_tap u_tap (
-    .tck         (test_tck),
-    .rst_n       (test_rst_n),
-    .tms         (test_tms),
-    .tdi         (test_tdi),
-    .tdo         (test_tdo),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_busy  (mbist_busy),
-    .mbist_fail  (mbist_fail)
+    .tck          (test_tck),
+    .rst_n        (test_rst_n),
+    .tms          (test_tms),
+    .tdi          (test_tdi),
+    .tdo          (test_tdo),
+    .mbist_start  (mbist_start),
+    .mbist_status (mbist_status),
+    .mbist_fail   (mbist_fail)
   );
 
   swp_mbist u_mbist (
-    .clk         (clk),
-    .rst_n       (fabric_rst_n),
-    .test_mbist  (test_mbist),
-    .mbist_start (mbist_start),
-    .mbist_done  (mbist_done),
-    .mbist_busy  (mbist_busy),
-    .mbist_fail  (mbist_fail),
-    .bist_active (bist_active),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_data   (bist_data),
-    .bist_clear  (bist_clear),
-    .bist_addr   (bist_addr),
-    .bist_fail   (bist_fail)
+    .clk          (clk),
+    .rst_n        (fabric_rst_n),
+    .mbist_mode   (mbist_mode),
+    .mbist_start  (mbist_start),
+    .mbist_status (mbist_status),
+    .mbist_fail   (mbist_fail),
+    .bist_active  (bist_active),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_data    (bist_data),
+    .bist_clear   (bist_clear),
+    .bist_addr    (bist_addr),
+    .bist_fail    (bist_fail)
   );
 
   // receive side
