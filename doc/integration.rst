@@ -109,9 +109,13 @@ What software must do
 
 * Load the forwarding table and the map before traffic, and again after every
   memory BIST run, which must be followed by ``rst_n``.
-* Set the ranges for the VLs in use. At reset VL0 holds nearly the whole
-  buffer and the other data VLs have none. A VL that carries 66-block packets
-  needs at least 67 rows.
+* Set the ranges for the VLs in use after ``rst_n``, while the link is still
+  down for the retrain that follows it. Each change then applies on the empty
+  queue, and the partner's first credits are those of the new ranges. At reset
+  VL0 holds nearly the whole buffer and the other data VLs have none. A shrink
+  written while the link is up waits until the partner has spent its credit or
+  the link goes down. A VL that carries 66-block packets needs at least 67
+  rows.
 * Keep VL15's range at least one row longer than its largest packet. The reset
   range of eight rows admits 7 blocks.
 * Keep every map entry below ``NUM_VLS``.

@@ -282,7 +282,9 @@ For each data VL the tile keeps the receive ABR and advertises our FCCL.
   to ``pcs_fc_rx_fctbs``. VLs of NV and above are ignored.
 * FCCL = (ABR + L) modulo 4096, with ABR and L taken from the same cycle.
   ``pcs_fc_tx_fccl`` shows it two cycles later.
-* While a range change of the VL is pending, its FCCL holds.
+* While a range change of the VL is pending, its FCCL holds, except that an
+  edge at which ``pcs_link_up`` is seen 0 sets it to 0. The partner holds no
+  credit while the link is down.
 
 A partner that sends within our FCCL is never dropped for credit. The PCS
 must present each received flow-control packet in stream order, after the
@@ -408,7 +410,8 @@ is 0, ``pcs_link_up`` is 1, the handshake is complete, ``test_mbist`` is 0 and
   received when the tile closes is ended short.
 * Packets already stored are still requested, granted and sent.
 * The partner's FCCL, the transmit credits and our FCTBS are held at zero, and
-  the receive ABR is held at zero, so our FCCL equals the admit limit.
+  the receive ABR is held at zero, so our FCCL equals the admit limit (or
+  follows the rule for a pending range change under "Receive credits").
   Flow-control packets are ignored, and the partner's credits arrive with its
   first flow-control packet after the tile opens.
 
@@ -571,15 +574,20 @@ the edge that registers its header from ``pcs_rx_`` until its last block is
 stored, whether or not it is accepted. A header on the pins in the cycle in
 which these conditions are met, or later, is admitted against the new range,
 so a packet within FCCL is never dropped by a range change. The ring pointers
-restart at the new first row, and FCCL moves on from then. A shrink therefore waits
-until the partner has spent the credit it holds. A second write while a
-change is pending replaces the pending range, and a write of the range in
-force changes nothing. The queue's ``STATUS`` bit is high from the fourth cycle
-after the write's data phase until the change applies, and for at least one
-cycle. ``STATUS`` reads issued back to back behind the write take their values
-in the first, third and fifth cycles after its data phase, so the third read is
-the first that can see the bit. While ``rst_n`` is low the ranges in force
-follow the registers.
+restart at the new first row, and FCCL moves on from then. A shrink therefore
+waits until the partner has spent the credit it holds, or until the link goes
+down. With the link down the pending VL's FCCL is 0 (see "Receive credits")
+and the closed tile holds ABR at 0, so the change applies once the queue is
+empty. The first FCCL that the PCS can send after the link returns is then
+that of the new range, or 0 while the queue still holds blocks. A tile that is
+closed with the link up may already have advertised its FCCL, so closing alone
+does not end the wait. A second write while a change is pending replaces the
+pending range, and a write of the range in force changes nothing. The queue's
+``STATUS`` bit is high from the fourth cycle after the write's data phase
+until the change applies, and for at least one cycle. ``STATUS`` reads issued
+back to back behind the write take their values in the first, third and fifth
+cycles after its data phase, so the third read is the first that can see the
+bit. While ``rst_n`` is low the ranges in force follow the registers.
 
 The reset limit of VL15 is 7 blocks, which takes the largest management
 packet (a 256-byte MAD with a GRH is 6 blocks).
@@ -671,6 +679,7 @@ REGION write then ``STATUS`` reads                          as under "Region reg
 ``pcs_fc_rx`` FCCL in the cycle of a grant's deduction      both apply, the FCCL from three cycles after it is seen
 ``pcs_fc_rx`` FCTBS in the cycle of an accepted ``sop``     ABR becomes FCTBS plus the new packet's blocks
 region write while the VL has traffic                       pending until the queue is empty and the credit fits
+region write while ``pcs_link_up`` is 0                     applies once the queue is empty, FCCL 0 until then
 grants for several input VLs                                one per cycle, in any order, packets leave in grant order
 grants for several tags of one VL                           any order, packets leave in grant order, rows return in arrival order
 ``pcs_tx_pause`` in the cycle of a decision                 that grant stands and its packet leaves, later grants stop

@@ -287,6 +287,7 @@ module swp_port
     .pcs_fc_rx_vl       (pcs_fc_rx_vl),
     .pcs_fc_rx_fctbs    (pcs_fc_rx_fctbs),
     .pcs_fc_tx_fccl     (pcs_fc_tx_fccl),
+    .pcs_link_up        (pcs_link_up),
     .xbar_rxreq_valid   (xbar_rxreq_valid),
     .xbar_rxreq_vl      (xbar_rxreq_vl),
     .xbar_rxreq_tag     (xbar_rxreq_tag),

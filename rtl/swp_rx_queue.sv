@@ -33,6 +33,7 @@ module swp_rx_queue
   input  logic [VL_WIDTH-1:0]                 pcs_fc_rx_vl,
   input  logic [CREDIT_WIDTH-1:0]             pcs_fc_rx_fctbs,
   output logic [NUM_VLS*CREDIT_WIDTH-1:0]     pcs_fc_tx_fccl,
+  input  logic                                pcs_link_up,
 
   // accept of a packet in this cycle, aligned with the flow-control input
   input  logic                                accept_valid,
@@ -936,10 +937,15 @@ module swp_rx_queue
       else
         abr[v] <= base;
       abr_delayed[v] <= abr[v];
+      // A pending change holds FCCL, but the partner holds no credit while the link is down, so
+      // FCCL drops to zero then. The change can apply on an empty queue, and the PCS never sends
+      // the old range's FCCL once the link is back.
       if (!rst_n)
         fccl[v] <= '0;
       else if (!region_pending[v])
         fccl[v] <= abr_delayed[v] + CREDIT_WIDTH'(admit_limit[v*8 +: 8]);
+      else if (!pcs_link_up)
+        fccl[v] <= '0;
     end
   end
 

@@ -17,6 +17,7 @@ module swp_rx_side
   input  logic [VL_WIDTH-1:0]                 pcs_fc_rx_vl,
   input  logic [CREDIT_WIDTH-1:0]             pcs_fc_rx_fctbs,
   output logic [NUM_VLS*CREDIT_WIDTH-1:0]     pcs_fc_tx_fccl,
+  input  logic                                pcs_link_up,
 
   // crossbar receive side
   output logic                                xbar_rxreq_valid,
@@ -344,6 +345,7 @@ module swp_rx_side
     .pcs_fc_rx_vl     (pcs_fc_rx_vl),
     .pcs_fc_rx_fctbs  (pcs_fc_rx_fctbs),
     .pcs_fc_tx_fccl   (pcs_fc_tx_fccl),
+    .pcs_link_up      (pcs_link_up),
     .accept_valid     (accept_valid),
     .accept_queue     (accept_queue),
     .accept_len       (accept_len),

@@ -33,7 +33,7 @@ bench() {
 
 bench lookup swp_lookup_tb tb/unit/swp_lookup_tb.sv "+test=default"
 bench rx_side swp_rx_side_tb tb/unit/swp_rx_side_tb.sv "+test=alternating" "+test=line" "+test=drain" "+test=parking" "+test=blocked" \
-  "+test=errors" "+test=large" "+test=drops" "+test=link" "+test=regions" \
+  "+test=errors" "+test=large" "+test=drops" "+test=link" "+test=link_region" "+test=regions" \
   "+test=regions +verilator+seed+8" "+test=regions +verilator+seed+14" "+test=regions +verilator+seed+26" \
   "+test=regions +verilator+seed+37" \
   "+test=mix +verilator+seed+1" "+test=mix +verilator+seed+2" "+test=mix +verilator+seed+3" \

@@ -59,6 +59,7 @@ module swp_rx_side_tb;
   logic                         ev_default_port;
   logic                         ev_header_error;
   logic                         link_up = 1;
+  logic                         closed = 0;
   logic                         init_busy = 0;
   logic                         tbl_req = 0;
   logic                         tbl_write = 0;
@@ -79,7 +80,7 @@ module swp_rx_side_tb;
   swp_rx_side dut (
     .clk, .rst_n,
     .pcs_rx_valid, .pcs_rx_data, .pcs_rx_sop, .pcs_rx_eop, .pcs_rx_bytes, .pcs_rx_err,
-    .pcs_fc_rx_valid, .pcs_fc_rx_vl, .pcs_fc_rx_fctbs, .pcs_fc_tx_fccl,
+    .pcs_fc_rx_valid, .pcs_fc_rx_vl, .pcs_fc_rx_fctbs, .pcs_fc_tx_fccl, .pcs_link_up (link_up),
     .xbar_rxreq_valid, .xbar_rxreq_vl, .xbar_rxreq_tag, .xbar_rxreq_port, .xbar_rxreq_ovl, .xbar_rxreq_len,
     .xbar_rxgnt_valid, .xbar_rxgnt_vl, .xbar_rxgnt_tag,
     .xbar_rxd_valid, .xbar_rxd_data, .xbar_rxd_sop, .xbar_rxd_eop, .xbar_rxd_bytes, .xbar_rxd_bad,
@@ -90,7 +91,7 @@ module swp_rx_side_tb;
     .ev_length_error, .ev_credit_overrun, .ev_default_port, .ev_header_error,
     .tbl_req, .tbl_write, .tbl_addr, .tbl_wdata, .tbl_wstrb, .tbl_done, .tbl_rdata,
     .map_req, .map_write, .map_addr, .map_wdata, .map_wstrb, .map_done, .map_rdata,
-    .link_open (rst_n && link_up), .init_busy (init_busy),
+    .link_open (rst_n && link_up && !closed), .init_busy (init_busy),
     .test_mode (1'b0), .scan_en (1'b0),
     .bist_active (1'b0), .bist_write (1'b0), .bist_read (1'b0), .bist_data (1'b0), .bist_clear (1'b0),
     .bist_addr ('0), .bist_fail
@@ -887,6 +888,110 @@ module swp_rx_side_tb;
     wait_drained(5000);
   endtask
 
+  // VL0 range changes with the link down. The partner holds no credit then, so a shrink applies
+  // on an empty queue, and no FCCL beyond the range in force is shown once the link is up.
+  int  fccl_bound = -1;
+
+  always @(negedge clk)
+    if (rst_n && link_up && fccl_bound >= 0 && credit(0) > fccl_bound)
+      fail($sformatf("VL 0 advertises %0d blocks with the link up, at most %0d allowed", credit(0), fccl_bound));
+
+  task automatic link_down();
+    link_up = 0;
+    repeat (4) idle();
+    for (int v = 0; v < NUM_VLS; v++) begin
+      fctbs[v] = 0;
+      fctbs_sent[v] = 0;
+    end
+  endtask
+
+  task automatic wait_applied(int limit, string text);
+    int waited;
+    waited = 0;
+    while (region_pending[0] && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (region_pending[0])
+      fail($sformatf("VL 0 change %s still pending after %0d cycles", text, waited));
+    else
+      $display("VL 0 change %s applied after %0d cycles", text, waited);
+  endtask
+
+  task automatic run_link_region();
+    logic [CREDIT_WIDTH-1:0] frozen;
+
+    // a shrink written while the link is down applies at once on the empty queue
+    wait_drained(5000);
+    link_down();
+    region_last[0] = 8'd49;
+    repeat (2) @(negedge clk);
+    wait_applied(20, "written with the link down");
+    repeat (3) @(negedge clk);
+    if (int'(pcs_fc_tx_fccl[0 +: CREDIT_WIDTH]) != 49)
+      fail($sformatf("VL 0 FCCL %0d before the link returns, expected 49", pcs_fc_tx_fccl[0 +: CREDIT_WIDTH]));
+    fccl_bound = 49;
+    link_up = 1;
+    for (int n = 0; n < 20; n++)
+      send_packet(0, 6 + $urandom % 100, 0);
+    wait_drained(5000);
+
+    // A shrink written with the link up waits while the partner holds its credit, and while the
+    // tile is closed with the link up, since FCCL may have been sent then. The link drop ends it.
+    fccl_bound = -1;
+    region_last[0] = 8'd29;
+    repeat (2) @(negedge clk);
+    frozen = pcs_fc_tx_fccl[0 +: CREDIT_WIDTH];
+    for (int k = 0; k < 100; k++) begin
+      if (k == 50)
+        closed = 1;
+      if (!region_pending[0])
+        fail("VL 0 shrink applied while the partner held more credit");
+      if (pcs_fc_tx_fccl[0 +: CREDIT_WIDTH] != frozen)
+        fail("VL 0 FCCL moved while its change was pending with the link up");
+      @(negedge clk);
+    end
+    link_down();
+    wait_applied(20, "pending when the link went down");
+    fccl_bound = 29;
+    closed = 0;
+    link_up = 1;
+    for (int n = 0; n < 10; n++)
+      send_packet(0, 6 + $urandom % 60, 0);
+    wait_drained(5000);
+
+    // Stored packets keep a change pending past the link's return. FCCL then stays zero until
+    // the queue empties and the change applies.
+    fccl_bound = -1;
+    hold = 1;
+    for (int n = 0; n < 4; n++)
+      send_packet(0, 6 + $urandom % 20, 0);
+    repeat (20) idle();
+    link_down();
+    region_last[0] = 8'd19;
+    repeat (20) idle();
+    fccl_bound = 0;
+    link_up = 1;
+    repeat (20) idle();
+    if (!region_pending[0])
+      fail("VL 0 shrink applied while its queue held packets");
+    hold = 0;
+    wait_applied(200, "pending when the link returned");
+    fccl_bound = 19;
+    repeat (4) @(negedge clk);
+    if (credit(0) != 19)
+      fail($sformatf("VL 0 advertises %0d blocks after its change, expected 19", credit(0)));
+    for (int n = 0; n < 10; n++)
+      send_packet(0, 6 + $urandom % 40, 0);
+    wait_drained(5000);
+
+    // back to the bench's range, a growth that fits at once
+    fccl_bound = -1;
+    region_last[0] = 8'd99;
+    repeat (2) @(negedge clk);
+    wait_applied(20, "growing back");
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // run
 
@@ -967,6 +1072,9 @@ module swp_rx_side_tb;
 
     if (test == "link" || test == "all")
       run_link();
+
+    if (test == "link_region" || test == "all")
+      run_link_region();
 
     // range changes under traffic, after the rings have wrapped
     if (test == "regions" || test == "all") begin
