@@ -202,7 +202,8 @@ runs are named as in the specification's section on protocol models, with
        value.
      - medium
      - The read returns the written value, forwarded from the write's
-       capture register into the read register.
+       capture register into the read register in the word's own fields
+       only.
      - Bench ``ecc_ahb``. Unit ``ahb_regs``.
    * - R19
      - The order of a received flow-control packet against data packets was

@@ -479,8 +479,8 @@ in a zero-wait data phase, and added one to ``ahb_hwdata`` on its way into a
 second capture register for counter writes. At placement these paths missed by
 about 140 ps and 130 ps. Register reads therefore take one wait state. The
 address phase is decoded into registered select flags, the first data-phase
-cycle multiplexes the selected register, and any write being applied to the
-same word, into a read register, and ``ahb_hrdata`` leaves through one two-way
+cycle multiplexes the selected register, and the fields of any write being
+applied to the same word, into a read register, and ``ahb_hrdata`` leaves through one two-way
 multiplexer of that register and the table and map read register. ``ahb_hwdata``
 now only loads the capture register, and a full-word counter write adds its
 held event to the captured word in the next cycle.

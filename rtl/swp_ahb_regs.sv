@@ -5,10 +5,10 @@
 // word into a read register, and the second drives it out, so ahb_hrdata comes
 // from flip-flops. Register writes take no wait state, are captured at the end
 // of the data phase and land one cycle later, and a read capturing the same word
-// in that cycle takes the written bytes from the capture register. Table and map
-// accesses hold hreadyout low while the request runs on the tbl_ or map_
-// handshake, and an unmapped address, an unsupported size or a window access
-// during memory BIST gets the two-cycle ERROR response.
+// in that cycle takes the written bits of its fields from the capture register.
+// Table and map accesses hold hreadyout low while the request runs on the tbl_
+// or map_ handshake, and an unmapped address, an unsupported size or a window
+// access during memory BIST gets the two-cycle ERROR response.
 
 module swp_ahb_regs
   import swp_pkg::*;
@@ -193,6 +193,8 @@ module swp_ahb_regs
   logic [31:0] count_data;
   logic [31:0] errors_data;
   logic [31:0] read_data;
+  logic [31:0] misc_used;
+  logic [31:0] used_mask;
   logic [31:0] forward_mask;
   logic [31:0] read_value;
 
@@ -658,8 +660,26 @@ module swp_ahb_regs
                    | ({32{select_count}} & count_data)
                    | ({32{select_errors}} & errors_data);
 
-  // a read right after a write of the same word sees the written bytes
-  assign forward_mask = (apply && apply_word == word) ? apply_mask : '0;
+  // bits held by the word being read, a constant per word
+  always_comb begin
+    case (word[3:0])
+      DEFAULT_PORT_WORD: misc_used = 32'((64'd1 << PORT_WIDTH) - 1);
+      PACE_WORD:         misc_used = 32'h0000_01FF;
+      HP_LIMIT_WORD:     misc_used = 32'h0000_00FF;
+      ECC_DATA_WORD:     misc_used = 32'hFFFF_FFFF;
+      ECC_CHECK_WORD:    misc_used = 32'((64'd1 << TABLE_CHECK_BITS) - 1);
+      default:           misc_used = '0;
+    endcase
+  end
+
+  assign used_mask = ({32{select_misc}} & misc_used)
+                   | ({32{select_region}} & 32'((64'd1 << (2 * ROW_WIDTH)) - 1))
+                   | ({32{select_high || select_low}} & 32'h0000_FF0F)
+                   | {32{select_count || select_errors}};
+
+  // A read right after a write of the same word takes the written bytes, but only in the word's
+  // own fields, so that unused bits still read as zero.
+  assign forward_mask = (apply && apply_word == word) ? apply_mask & used_mask : '0;
 
   // read register, loaded in the wait state of a register read
   always_ff @(posedge clk) begin

@@ -222,9 +222,9 @@ module swp_ahb_regs_tb;
     end else if (item.check) begin
       if (((data ^ item.expected) & item.compare) != 0) fail($sformatf("read %h: %h expected %h", item.address, data, item.expected));
     end else if (!is_window(item.address)) begin
+      // unused bits read as zero, and the model keeps them zero
       logic [31:0] expected = (word[14:0] == 4) ? status_value() : model[word];
-      logic [31:0] mask = lanes & word_mask(item.address);
-      if (((data ^ expected) & mask) != 0) fail($sformatf("read %h: %h expected %h", item.address, data, expected));
+      if (((data ^ expected) & lanes) != 0) fail($sformatf("read %h: %h expected %h", item.address, data, expected));
     end
   endtask
 
@@ -786,6 +786,55 @@ module swp_ahb_regs_tb;
     read_all();
   endtask
 
+  // A write of ones with a read of the same word right behind it, so that the read's first
+  // data-phase cycle is the cycle in which the write lands. The read shows the word's fields only.
+  task automatic write_then_read(logic [16:0] address, logic [2:0] size, logic [31:0] data);
+    logic [14:0] word = address[16:2];
+    logic [31:0] mask = lane_mask(address[1:0], size) & word_mask(address);
+    logic [31:0] expected = (model[word] & ~mask) | (data & mask);
+    int          first = done_log.size();
+    push(address, 1, size, data);
+    push_read_check({address[16:2], 2'b00}, expected, 32'hFFFF_FFFF);
+    run_queue();
+    if (done_log[first + 1].address_cycle != done_log[first].address_cycle + 1)
+      fail($sformatf("read of %h not right behind the write", address));
+  endtask
+
+  task automatic test_forward_unused();
+    // DEFAULT_PORT: every byte lane, then a full word
+    for (int lane = 0; lane < 4; lane++)
+      write_then_read(17'h4 + 17'(lane), 0, 32'hFFFF_FFFF);
+    write_then_read(17'h4, 2, 32'h0000_0015);
+    write_then_read(17'h4, 2, 32'hFFFF_FFFF);
+
+    // PACE: ones to the upper half, then the lower half
+    write_then_read(17'hA, 1, 32'hFFFF_FFFF);
+    write_then_read(17'h8, 1, 32'hFFFF_FFFF);
+    write_then_read(17'h8, 2, 32'h0000_00DE);
+
+    // HP_LIMIT, the ECC flip masks, a range, and entries of both tables
+    write_then_read(17'hC, 2, 32'hFFFF_FFFF);
+    write_then_read(17'hE, 1, 32'hFFFF_FFFF);
+    write_then_read(17'h14, 2, 32'hFFFF_FFFF);
+    write_then_read(17'h18, 2, 32'hFFFF_FFFF);
+    write_then_read(17'h14, 2, 32'h0);
+    write_then_read(17'h18, 2, 32'h0);
+    write_then_read(17'h44, 2, 32'hFFFF_FFFF);
+    write_then_read(17'h7C, 1, 32'hFFFF_FFFF);
+    write_then_read(17'h7E, 1, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < 4; lane++) begin
+      write_then_read(17'h88 + 17'(lane), 0, 32'hFFFF_FFFF);
+      write_then_read(17'h104 + 17'(lane), 0, 32'hFFFF_FFFF);
+    end
+    write_then_read(17'hFC, 2, 32'hFFFF_FFFF);
+    write_then_read(17'h17C, 2, 32'hFFFF_FFFF);
+
+    // counters hold every bit
+    write_then_read(17'h20C, 2, 32'hFFFF_FFFF);
+    write_then_read(17'h304, 2, 32'hFFFF_FFFF);
+    check_outputs();
+  endtask
+
   // random mix of everything with idle cycles
   task automatic test_random();
     idle_percent = 30;
@@ -823,6 +872,7 @@ module swp_ahb_regs_tb;
     test_ecc_clear();
     test_status();
     test_pipeline();
+    test_forward_unused();
     test_random();
 
     // reset in mid-traffic, then a write in the first cycle after it
