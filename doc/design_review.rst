@@ -98,8 +98,10 @@ runs are named as in the specification's section on protocol models, with
        packet is within FCCL, so it is lost.
      - high
      - A range change waits until the outstanding credit fits, with FCCL held
-       and a status bit. R12 adds the empty-ring condition.
-     - ``swp_rx_buffer``. Bench ``rxstress``. Unit ``rx_side`` regions.
+       and a status bit. R12 adds the empty-ring condition. With the link down
+       the partner holds no credit, and a pending VL's FCCL is 0.
+     - ``swp_rx_buffer``, ``swp_rx_buffer_link``. Bench ``rxstress``. Unit
+       ``rx_side`` regions, link_region.
    * - R9
      - Input VL0 of a tile holds P1 then P2 for port A, mapped to output VL0
        and VL1. A has no VL0 credit and grants P2 first, but the source must

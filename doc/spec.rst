@@ -240,7 +240,10 @@ range overwrite another VL's unread block. The rule for the registers is in the
 interface specification. A VL in steady traffic may wait a long time for an
 empty moment, and a shrink also waits for the partner to spend credit that was
 already advertised, because credit cannot be withdrawn except by a link
-retrain.
+retrain. While the link is down the partner holds no credit, so the FCCL of a
+VL with a pending change drops to zero and the change applies as soon as the
+queue is empty. Ranges set during the retrain after ``rst_n`` therefore apply
+before the partner gets any credit.
 
 A block is arriving from the edge that registers its packet's header from the
 pins until it is written into a ring, whether or not the packet is accepted.
@@ -685,12 +688,14 @@ different VLs. The other has one output VL and two-block packets, which covers
 the two-source, two-output cycle and a reset in the middle of a packet. The
 buffer model has two VLs in four rows, a ring in each bank, two tags per VL and
 three grants in flight in any order, and the range of one VL can shrink and
-grow. The arbiter model has two VLs with two-entry queues, the registered
+grow. A second configuration of it, with two-block packets and two grants in
+flight, also lets the link drop and return between packets. The arbiter model has two VLs with two-entry queues, the registered
 credit pulse and pause, the late deduction and flow-control updates that can
 land in its cycle, with counters modulo 6.
 
-Each run passes on the design, between 200,000 and 2.3 million states and
-under a minute each. The models decided the following.
+Each run passes on the design, between 200,000 and 5.8 million states. The
+buffer model with link drops takes two to three minutes and every other run
+about a minute or less. The models decided the following.
 
 * FCTBS counts sent blocks, not granted ones. With FCTBS at grant the link
   model overruns the partner's two-block buffer in a few steps.

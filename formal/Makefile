@@ -8,7 +8,7 @@ TIME_LIMIT = 300
 BUILD ?= ../build/formal
 
 # runs that must find no error
-PASS = swp_link swp_xbar_vls swp_xbar_blocks swp_rx_buffer swp_rx_buffer_nofifo swp_arbiter
+PASS = swp_link swp_xbar_vls swp_xbar_blocks swp_rx_buffer swp_rx_buffer_nofifo swp_rx_buffer_link swp_arbiter
 
 # runs with a seeded fault, which must stop on the named error
 FAIL = swp_link_fault1 swp_link_fault2 \
@@ -25,6 +25,8 @@ swp_xbar_blocks.settings = MAX_LENGTH=2 NUM_OVLS=1
 swp_rx_buffer.source = swp_rx_buffer
 swp_rx_buffer_nofifo.source = swp_rx_buffer
 swp_rx_buffer_nofifo.settings = READ_FIFO=false
+swp_rx_buffer_link.source = swp_rx_buffer
+swp_rx_buffer_link.settings = LINK_DROPS=true MAX_LENGTH=2 GRANT_DEPTH=2
 swp_arbiter.source = swp_arbiter
 
 swp_link_fault1.source = swp_link

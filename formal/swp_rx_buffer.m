@@ -10,6 +10,9 @@ const
   -- 0 is the design, and 1 to 3 seeds a known fault so that the checks are seen to fail
   FAULT : 0;
 
+  -- the link may go down and come back between packets
+  LINK_DROPS : false;
+
   -- read registers and the two-block FIFO, and the grant-to-data delay that goes with them
   READ_FIFO : true;
   READ_QUEUE : READ_FIFO ? 3 : 2;
@@ -71,6 +74,7 @@ var
 
   region_pending : boolean;
   region_last : row_t;
+  link_up : boolean;
 
   incoming_valid : boolean;
   incoming_vl : vl_t;
@@ -192,7 +196,7 @@ begin
         endif;
       endfor;
       p.released := true;
-      if !(region_pending & v = 1) then
+      if link_up & !(region_pending & v = 1) then
         if MIN_CREDIT then
           credit[v] := min_free(v) - incoming_blocks(v);
         else
@@ -230,6 +234,7 @@ begin
   endfor;
   region_pending := false;
   undefine region_last;
+  link_up := true;
   incoming_valid := false;
   undefine incoming_vl;
   undefine incoming_slot;
@@ -239,8 +244,9 @@ begin
 end;
 
 -- One firing is one clock edge. The parameters are the inputs of that cycle, which are a new
--- packet from the PCS (when none is in progress), a grant from the crossbar, and a region
--- write that moves the last row of the VL 1 range between 3 and 2.
+-- packet from the PCS (when none is in progress), a grant from the crossbar, a region write
+-- that moves the last row of the VL 1 range between 3 and 2, and the link going down or
+-- coming back between packets.
 ruleset
   start_vl : vl_t;
   start_length : length_t;
@@ -248,10 +254,11 @@ ruleset
   grant_vl : vl_t;
   grant_slot : slot_t;
   grant_now : boolean;
-  region_write : boolean
+  region_write : boolean;
+  link_change : boolean
 do
   rule "clock"
-    (start_now -> !incoming_valid & credit[start_vl] >= start_length &
+    (start_now -> link_up & !link_change & !incoming_valid & credit[start_vl] >= start_length &
                   exists s : slot_t do !packet[start_vl][s].live endexists) &
     (!start_now -> start_vl = 0 & start_length = 1) &
     (grant_now -> grant_count < GRANT_DEPTH &
@@ -259,7 +266,8 @@ do
                   !packet[grant_vl][grant_slot].granted &
                   packet[grant_vl][grant_slot].written > 0) &
     (!grant_now -> grant_vl = 0 & grant_slot = 0) &
-    (region_write -> !region_pending)
+    (region_write -> !region_pending) &
+    (link_change -> LINK_DROPS & !incoming_valid)
   ==>
   var
     target : entry_t;
@@ -276,6 +284,21 @@ do
     new_slot : slot_t;
     new_last : row_t;
   begin
+
+    -- The partner holds no credit while the link is down. When it returns, the partner gets
+    -- the credit of the range in force, or none while a change of it is pending.
+    if link_change then
+      link_up := !link_up;
+      for v : vl_t do
+        if !link_up | (region_pending & v = 1) then
+          credit[v] := 0;
+        elsif MIN_CREDIT then
+          credit[v] := min_free(v);
+        else
+          credit[v] := capacity(v) - held(v);
+        endif;
+      endfor;
+    endif;
 
     -- output stage
     if grant_count > 0 then
@@ -485,7 +508,7 @@ do
         last_row[1] := new_last;
         ring[1][0].head := first_row[1];
         ring[1][1].head := first_row[1];
-        credit[1] := BLOCKS_PER_ROW * (new_last - first_row[1] + 1);
+        credit[1] := link_up ? BLOCKS_PER_ROW * (new_last - first_row[1] + 1) : 0;
         region_pending := false;
         undefine region_last;
       endif;
@@ -505,5 +528,5 @@ invariant "credit and arriving blocks fit the fuller ring"
 
 invariant "credit, stored and arriving blocks add up to the range"
   forall v : vl_t do
-    MIN_CREDIT | (region_pending & v = 1) | credit[v] + held(v) + incoming_blocks(v) = capacity(v)
+    MIN_CREDIT | (region_pending & v = 1) | !link_up | credit[v] + held(v) + incoming_blocks(v) = capacity(v)
   endforall;
