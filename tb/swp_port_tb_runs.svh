@@ -1717,7 +1717,9 @@
     require("tx_credit_no_overrun");
     require("rx_data");
     require("tx_data");
-    cycle_limit = 16000;
+    require("region_link_down_apply");
+    require("region_fccl_link_up");
+    cycle_limit = 20000;
     bring_up();
     reg_read(REG_STATUS, status);
     check(status[16] && !status[17], "link_status", $sformatf("STATUS %h with the link open", status));
@@ -1802,4 +1804,106 @@
       for (int v = 0; v < NUM_VLS; v++)
         check_idle_credit(v, "rx_idle_credit");
     end
+    run_shrink_link_down();
+    run_ranges_before_link();
+  endtask
+
+  // While pcs_link_up is low the partner holds no credit, so a pending range
+  // change applies as soon as its queue is empty.
+  task automatic wait_applied_link_down(input int q);
+    logic [NUM_QUEUES-1:0] pending;
+    int waited = 8;
+    wait_cycles(8);
+    read_pending(pending);
+    while (pending[q] && waited < 400) begin
+      wait_cycles(8);
+      waited += 8;
+      read_pending(pending);
+    end
+    check(!pending[q] && !pcs_link_up, "region_link_down_apply",
+          $sformatf("VL %0d change to %0d rows still pending %0d cycles after the link went down (pcs_link_up %0b)", q,
+          region_rows(q), waited, pcs_link_up));
+  endtask
+
+  // The link comes up, and every FCCL of VL q that the PCS can take from the
+  // link's rise until the partner has learned it gives the new range's credit.
+  task automatic open_link_new_range(input int q);
+    int waited = 0;
+    link_force_down = 0;
+    while (!(pcs_link_up && u_pcs.known_fccl_valid[q]) && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      if (pcs_link_up)
+        check(credit_advertised(q) == region_credit(q), "region_fccl_link_up",
+              $sformatf("VL %0d of %0d rows advertises %0d blocks (FCCL %0d) after the link came up, expected %0d", q,
+              region_rows(q), credit_advertised(q), pcs_fc_tx_fccl[CREDIT_WIDTH * q +: CREDIT_WIDTH], region_credit(q)));
+    end
+    check(u_pcs.known_fccl_valid[q] && u_pcs.credit_left(q) == region_credit(q), "region_fccl_link_up",
+          $sformatf("partner learned %0d blocks of VL %0d credit, expected %0d", u_pcs.credit_left(q), q,
+          region_credit(q)));
+    open_link();
+  endtask
+
+  // a VL0 shrink written while open with no VL0 traffic, then the link drops
+  task automatic run_shrink_link_down();
+    logic [NUM_QUEUES-1:0] pending;
+    write_region(0, region_first[0], region_first[0] + region_rows(0) / 2 - 1);
+    wait_cycles(60);
+    read_pending(pending);
+    check(pending[0], "region_link_down_apply",
+          $sformatf("VL0 shrink to %0d rows applied with the link up while the partner held %0d blocks of credit",
+          region_rows(0), u_pcs.credit_left(0)));
+    link_force_down = 1;
+    while (pcs_link_up)
+      @(posedge clk);
+    wait_applied_link_down(0);
+    open_link_new_range(0);
+    for (int i = 0; i < 40; i++)
+      void'(rx_packet(0, 1, 1));
+    background_traffic(100, 0);
+    wait_quiet(3000, "drain");
+    wait_regions_applied(400, "region_apply");
+    wait_cycles(100);
+    for (int v = 0; v < NUM_VLS; v++)
+      check_idle_credit(v, "rx_idle_credit");
+  endtask
+
+  // Ranges written after rst_n while pcs_link_up is still low: the VL0 shrink
+  // applies before the link comes up, and the other VLs take the freed rows.
+  task automatic run_ranges_before_link();
+    int span = (BUFFER_ROWS - VL15_RESET_ROWS - 100) / (NUM_VLS - 1);
+    logic [NUM_QUEUES-1:0] pending;
+    int waited = 0;
+    link_force_down = 1;
+    while (pcs_link_up)
+      @(posedge clk);
+    apply_reset();
+    reset_shadows();
+    reset_arbitration_model();
+    clear_counter_model();
+    write_region(0, 0, 99);
+    wait_applied_link_down(0);
+    for (int v = 1; v < NUM_VLS; v++)
+      write_region(v, 100 + span * (v - 1), (v == NUM_VLS - 1) ? BUFFER_ROWS - VL15_RESET_ROWS - 1 : 99 + span * v);
+    read_pending(pending);
+    while (pending[NUM_VLS-1:1] != '0 && waited < 200) begin
+      wait_cycles(8);
+      waited += 8;
+      read_pending(pending);
+    end
+    check(pending[NUM_VLS-1:1] == '0, "region_apply", $sformatf("empty VLs still pending (%b) after %0d cycles", pending,
+          waited));
+    open_link_new_range(0);
+
+    // traffic on the other VLs only, then on VL0 as well
+    for (int i = 0; i < 150; i++)
+      void'(rx_packet(1 + int'($urandom_range(NUM_VLS - 2)), 1, 4));
+    wait_quiet(3000, "drain");
+    for (int i = 0; i < 160; i++)
+      void'(rx_packet(0, 1, 1));
+    wait_quiet(3000, "drain");
+    wait_regions_applied(400, "region_apply");
+    wait_cycles(100);
+    for (int v = 0; v < NUM_VLS; v++)
+      check_idle_credit(v, "rx_idle_credit");
   endtask
