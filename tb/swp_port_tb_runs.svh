@@ -358,6 +358,7 @@
     require("reg_read_write");
     require("ahb_error_response");
     require("ahb_read_after_write");
+    require("ahb_unused_after_write");
     require("ahb_wait_states");
     require("table_sizes");
     require("ecc_single_corrected");
@@ -460,6 +461,63 @@
     check(results[8] == 32'h0506_0708, "ahb_read_after_write", $sformatf("table read behind write returned %h", results[8]));
     reg_write(REG_MAP + 32'd40, {map_shadow[5][7], map_shadow[5][6], map_shadow[5][5], map_shadow[5][4],
                                  map_shadow[5][3], map_shadow[5][2], map_shadow[5][1], map_shadow[5][0]});
+
+    // a read right behind a write of ones, whole words and single lanes, shows no unused bit
+    begin
+      logic [31:0] region_vl15 = {16'd0, 8'(region_last[VL15_INDEX]), 8'(region_first[VL15_INDEX])};
+      int read_index[$];
+      logic [31:0] expected[$];
+      list.delete();
+      list.push_back('{1, REG_DEFAULT_PORT, 3'd0, 32'h0000_00FF, 2'b10, 3'd0});
+      list.push_back('{0, REG_DEFAULT_PORT, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_003F);
+      list.push_back('{1, REG_PACE, 3'd2, 32'hFFFF_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_PACE, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_01FF);
+      list.push_back('{1, REG_PACE, 3'd2, 32'h0000_0123, 2'b10, 3'd0});
+      list.push_back('{1, REG_PACE + 32'd2, 3'd1, 32'h0000_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_PACE, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_0123);
+      list.push_back('{1, REG_HP_LIMIT, 3'd2, 32'hFFFF_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_HP_LIMIT, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_00FF);
+      list.push_back('{1, REG_HP_LIMIT + 32'd1, 3'd0, 32'h0000_00FF, 2'b10, 3'd0});
+      list.push_back('{0, REG_HP_LIMIT, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_00FF);
+      list.push_back('{1, REG_ECC_FLIP_CHECK, 3'd2, 32'hFFFF_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_ECC_FLIP_CHECK, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_007F);
+      list.push_back('{1, REG_ECC_FLIP_CHECK, 3'd2, 32'h0, 2'b10, 3'd0});
+      list.push_back('{1, REG_REGION_VL15, 3'd2, {16'hFFFF, region_vl15[15:0]}, 2'b10, 3'd0});
+      list.push_back('{0, REG_REGION_VL15, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(region_vl15);
+      list.push_back('{1, REG_REGION_VL15 + 32'd2, 3'd1, 32'h0000_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_REGION_VL15, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(region_vl15);
+      list.push_back('{1, REG_ARB_HIGH + 32'd28, 3'd2, 32'hFFFF_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_ARB_HIGH + 32'd28, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_FF0F);
+      list.push_back('{1, REG_ARB_HIGH + 32'd28, 3'd2, 32'h0, 2'b10, 3'd0});
+      list.push_back('{1, REG_ARB_LOW + 32'd4, 3'd1, 32'h0000_FFFF, 2'b10, 3'd0});
+      list.push_back('{0, REG_ARB_LOW + 32'd4, 3'd2, 32'h0, 2'b10, 3'd0});
+      expected.push_back(32'h0000_FF0F);
+      list.push_back('{1, REG_ARB_LOW + 32'd4, 3'd2, {16'd0, 8'd4, 4'd0, 4'(1 % NUM_VLS)}, 2'b10, 3'd0});
+      foreach (list[i])
+        if (!list[i].write)
+          read_index.push_back(i);
+      ahb_transfers(list, results, errors);
+      foreach (errors[i])
+        check(!errors[i], "ahb_okay", $sformatf("pipelined transfer %0d answered ERROR", i));
+      foreach (read_index[k])
+        check(results[read_index[k]] == expected[k], "ahb_unused_after_write",
+              $sformatf("read of %h right behind a write returned %h, expected %h", list[read_index[k]].address,
+              results[read_index[k]], expected[k]));
+      expect_read(REG_DEFAULT_PORT, 32'h0000_003F, "reg_read_write");
+      expect_read(REG_PACE, 32'h0000_0123, "reg_read_write");
+      reg_write(REG_DEFAULT_PORT, 32'(default_port));
+      reg_write(REG_PACE, 32'd256);
+      reg_write(REG_HP_LIMIT, 32'd255);
+    end
     list.delete();
     list.push_back('{1, REG_ARB_LOW + 32'd0, 3'd2, 32'h0000_0203, 2'b10, 3'd3});
     list.push_back('{1, REG_ARB_LOW + 32'd4, 3'd2, 32'h0000_0302, 2'b11, 3'd3});
