@@ -594,25 +594,30 @@ VL15       248 to 255      7 blocks
 
 A write that changes a range makes the change pending. It applies in the first
 cycle in which the queue holds no stored or arriving block and (FCCL - ABR)
-modulo 4096 is at most the new row count less one. A packet is arriving from
-the edge that registers its header from ``pcs_rx_`` until its last block is
-stored, whether or not it is accepted. A header on the pins in the cycle in
-which these conditions are met, or later, is admitted against the new range,
-so a packet within FCCL is never dropped by a range change. The ring pointers
-restart at the new first row, and FCCL moves on from then. A shrink therefore
-waits until the partner has spent the credit it holds, or until the link goes
-down. With the link down the pending VL's FCCL is 0 (see "Receive credits")
-and the closed tile holds ABR at 0, so the change applies once the queue is
-empty. The first FCCL that the PCS can send after the link returns is then
-that of the new range, or 0 while the queue still holds blocks. A tile that is
-closed with the link up may already have advertised its FCCL, so closing alone
-does not end the wait. A second write while a change is pending replaces the
-pending range, and a write of the range in force changes nothing. The queue's
-``STATUS`` bit is high from the fourth cycle after the write's data phase
-until the change applies, and for at least one cycle. ``STATUS`` reads issued
-back to back behind the write take their values in the first, third and fifth
-cycles after its data phase, so the third read is the first that can see the
-bit. While ``rst_n`` is low the ranges in force follow the registers.
+modulo 4096 is at most the new range's admit limit when empty (its row count
+less one, or 0 for an empty range). For VL15, which has no FCCL, only the
+first condition applies. A packet is arriving from the edge that registers its
+header from ``pcs_rx_`` until its last block is stored, whether or not it is
+accepted. A header on the pins in the cycle in which these conditions are met,
+or later, is admitted against the new range, so a packet within FCCL is never
+dropped by a range change. The ring pointers restart at the new first row, and
+FCCL moves on from then.
+
+A shrink therefore waits until the partner has spent the credit it holds, or
+until the link goes down. With the link down the pending VL's FCCL is 0 (see
+"Receive credits") and the closed tile holds ABR at 0, so the change applies
+once the queue is empty. The first FCCL that the PCS can send after the link
+returns is then that of the new range, or 0 while the queue still holds
+blocks. A tile that is closed with the link up may already have advertised its
+FCCL, so closing alone does not end the wait.
+
+A second write while a change is pending replaces the pending range, and a
+write of the range in force cancels a pending change. The queue's ``STATUS``
+bit is high from the fourth cycle after the write's data phase until the
+change applies, and for at least one cycle. ``STATUS`` reads issued back to
+back behind the write take their values in the first, third and fifth cycles
+after its data phase, so the third read is the first that can see the bit.
+While ``rst_n`` is low the ranges in force follow the registers.
 
 The reset limit of VL15 is 7 blocks, which takes the largest management
 packet (a 256-byte MAD with a GRH is 6 blocks).
