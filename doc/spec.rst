@@ -655,8 +655,8 @@ and above all its read selection. ``NUM_VLS`` does not touch it.
 
 The sign-off's size check counts the logic cells of the synthesized netlist,
 buffers and ties aside, against 1.5 times the limit of 96,000 cells, so at most
-144,000. The netlist of the committed synthesis has 142,661 such cells and
-35,086 flip-flops, so the check passes with about 1% to spare.
+144,000. The synthesized netlist of the current RTL has 143,417 such cells and
+35,604 flip-flops (run s1), so the check passes with under 0.5% to spare.
 
 Placed instance counts will be entered here from the first placement run at
 ``NUM_VLS`` = 4.
