@@ -4,3 +4,6 @@
 # tree in flow/post_cts.tcl.
 source $::env(SWP_FLOW_SCRIPTS)/clock_pins.tcl
 swp::detach_macro_clock_pins
+
+# sinks listed for the check after the tree (swp::reconnect_orphan_clock_sinks)
+swp::record_clock_sinks

@@ -1,6 +1,7 @@
 # swp_port after the clock tree: macro clock pins, port budgets and timing repair
 
 source $::env(SWP_FLOW_SCRIPTS)/clock_pins.tcl
+swp::reconnect_orphan_clock_sinks
 swp::attach_macro_clock_pins
 
 # Registers more than 70 um from their clock driver get a buffer half way to them. On

@@ -308,3 +308,73 @@ proc swp::rehang_macro_clock_pins {} {
   puts "swp: [dict size $groups] macro clock buffers added, $removed buffers left without loads removed, $already macro pins already on their own buffer"
   return [dict size $groups]
 }
+
+# The tree builder of this OpenROAD can leave a sink of the root net unconnected: on run
+# s1 the clock gate u_rx_side.u_queue.g_packet[37].u_gate.u_cell lost its CLK pin, which
+# stopped the next step with STA-2204. The sinks of each root are listed before the
+# tree, and a sink found unconnected after it joins the leaf net of the nearest sink of
+# the same master kind (clock gate or register) that hangs on the same root's tree.
+proc swp::record_clock_sinks {} {
+  variable clock_sinks
+  set clock_sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || !([$master isSequential] || [string match ICG* [$master getName]])} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend clock_sinks [list [$inst getName] [[$iterm getNet] getName]]
+  }
+  puts "swp: [llength $clock_sinks] clock sinks recorded before the tree"
+}
+
+proc swp::reconnect_orphan_clock_sinks {} {
+  variable clock_sinks
+  set block [ord::get_db_block]
+  set orphans {}
+  set kinds [dict create]
+  foreach entry $clock_sinks {
+    lassign $entry name root
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {[$iterm getNet] eq "NULL"} {
+      lappend orphans [list $inst $iterm $root $gate]
+    } else {
+      dict lappend kinds [list $root $gate] $iterm
+    }
+  }
+  if {[llength $orphans] > 16} {
+    error "swp: [llength $orphans] clock sinks left unconnected by the tree"
+  }
+  foreach orphan $orphans {
+    lassign $orphan inst iterm root gate
+    lassign [[$inst getBBox] xMin] x
+    set y [[$inst getBBox] yMin]
+    set best ""
+    set best_distance 1e30
+    foreach other [dict get $kinds [list $root $gate]] {
+      set box [[$other getInst] getBBox]
+      set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "swp: no connected sink of $root near [$inst getName]"
+    }
+    set net [$best getNet]
+    $iterm connect $net
+    puts [format "swp: %s/CLK was left unconnected by the tree, joined to %s of %s, %.1f um away" \
+      [$inst getName] [$net getName] [[$best getInst] getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "swp: [llength $orphans] clock sinks reconnected after the tree"
+}
