@@ -1794,7 +1794,8 @@
     require("tx_data");
     require("tx_high_entry");
     require("tx_high_rewrite");
-    cycle_limit = 36000;
+    require("tx_entry_weights");
+    cycle_limit = 56000;
     bring_up();
 
     // pause toggling with mixed packets
@@ -1878,6 +1879,7 @@
     reg_write(REG_HP_LIMIT, 32'd255);
     run_high_entries();
     run_high_rewrite();
+    run_entry_weights();
 
     // VL15 goes ahead of a backlogged data VL
     tx_packets_on(2, 1, 1, 200);
@@ -1904,6 +1906,76 @@
       reg_write(REG_ARB_HIGH + 32'(4 * i), 32'd0);
     end
     wait_quiet(1000, "drain");
+  endtask
+
+  // Each table alone, its entries alternating between VL0 and VL1, both with one-block
+  // packets waiting. A run of grants of one VL is then one entry's stay, which lasts
+  // exactly the entry's weight. Pass p gives entry e bits (e + p) % 4 and (e + p) % 4 + 4,
+  // so every weight bit of every entry is set in one pass and clear in three.
+  task automatic run_entry_weights();
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      logic [31:0] base = (table_index == 0) ? REG_ARB_HIGH : REG_ARB_LOW;
+      logic [31:0] other = (table_index == 0) ? REG_ARB_LOW : REG_ARB_HIGH;
+
+      // One packet on the last entry alone leaves the table there with no weight left,
+      // so the first pass starts at entry 0. Each pass ends there again.
+      for (int i = 0; i < ARB_ENTRIES; i++) begin
+        reg_write(other + 32'(4 * i), 32'd0);
+        reg_write(base + 32'(4 * i), (i == ARB_ENTRIES - 1) ? {16'd0, 8'd1, 4'd0, 4'd1} : 32'd0);
+      end
+      tx_packets_on(1, 1, 1, 1);
+      wait_quiet(1000, "drain");
+
+      for (int pass = 0; pass < 4; pass++)
+        entry_weight_pass(base, table_index == 0 ? "high" : "low", pass);
+    end
+
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
+      reg_write(REG_ARB_HIGH + 32'(4 * i), 32'd0);
+      reg_write(REG_ARB_LOW + 32'(4 * i), {16'd0, 8'd4, 4'd0, 4'(i % NUM_VLS)});
+    end
+    reset_arbitration_model();
+  endtask
+
+  task automatic entry_weight_pass(input logic [31:0] base, input string table_name, input int pass);
+    int weight[ARB_ENTRIES];
+    int packets[2];
+    int run_vl[$];
+    int run_length[$];
+    packets[0] = 0;
+    packets[1] = 0;
+    for (int i = 0; i < ARB_ENTRIES; i++) begin
+      int low_bit = (i + pass) % 4;
+      weight[i] = (1 << low_bit) | (1 << (low_bit + 4));
+      reg_write(base + 32'(4 * i), {16'd0, 8'(weight[i]), 4'd0, 4'(i % 2)});
+      packets[i % 2] += weight[i];
+    end
+
+    // both queues fill behind pause, so that both VLs are eligible from the first grant
+    pause_force = 1;
+    tx_packets_on(0, 1, 1, packets[0]);
+    tx_packets_on(1, 1, 1, packets[1]);
+    wait_cycles(40);
+    grant_vl_trace.delete();
+    watch_grants = 1;
+    pause_force = 0;
+    wait_quiet(6000, "drain");
+    watch_grants = 0;
+
+    foreach (grant_vl_trace[i]) begin
+      if (run_vl.size() > 0 && run_vl[$] == grant_vl_trace[i]) begin
+        run_length[$]++;
+      end else begin
+        run_vl.push_back(grant_vl_trace[i]);
+        run_length.push_back(1);
+      end
+    end
+    check(run_vl.size() == ARB_ENTRIES, "tx_entry_weights",
+          $sformatf("%s table pass %0d: %0d runs of grants for %0d entries", table_name, pass, run_vl.size(), ARB_ENTRIES));
+    for (int i = 0; i < ARB_ENTRIES && i < run_vl.size(); i++)
+      check(run_vl[i] == i % 2 && run_length[i] == weight[i], "tx_entry_weights",
+            $sformatf("%s table pass %0d entry %0d (VL %0d weight %0d): run %0d is %0d grants of VL %0d", table_name,
+            pass, i, i % 2, weight[i], i, run_length[i], run_vl[i]));
   endtask
 
   // The high table's only entry names VL0 with weight 1, so with VL0 backlogged the
