@@ -44,9 +44,22 @@ After the mends (commit 176b6e9 with the merged tests), the eleven runs of
                  stuck at 0, in the logic of u_tx_side.u_vl_arbiter.winner_weight
 
 Figures: 460.85 Gb/s each way, 1.0 decisions and 1.0 arbiter grants per cycle,
-request latency 6 cycles, as before. Survivor 26 is new: the bench does not check the
-exact weight of every table entry, and a step that does is being added. The other
-two survivors are the known ones of ``tb/README.rst``.
+request latency 6 cycles, as before. Survivor 26 was new: the bench did not check the
+exact weight of every table entry. The txstress run now has a step that programs
+each table alone with entries alternating between two VLs, in four passes in which
+every weight bit of every entry is 1 once (weights 17 to 136), and checks each stay's
+length on ``xbar_txgnt_`` (``tx_entry_weights``, 264 evaluations; txstress 40,297
+cycles and 4.4 s under Verilator). On a copy of the arbiter with bit 0 of entry 15's
+read weight held at 0 it fails (``high table pass 1 entry 15 (VL 1 weight 17): run 15
+is 16 grants of VL 1``). ``make bench`` again (commit eb471c3)::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed, 734 s
+           note: survivor 92 (control) ... u_ahb_regs.select_errors
+           note: survivor 100 (control) ... u_tx_side.u_tx_egress.u_vcrc.valid_q
+
+so only the two known survivors of ``tb/README.rst`` are left.
 
 Synthesis of the mended RTL (run s1): 156,156 cells, 143,417 logic cells against the
 size check's 144,000 (142,661 before), 35,604 registers (35,086 before, of which
