@@ -73,5 +73,22 @@ Global route
 No overflow, 28.55% of the capacity used, 1,806,593 um of wire (run p2: none,
 28.21%, 1.775 m). The congestion map (``runs/swp_port_congestion.png``) is this run's.
 
+Netlist checks on the tree
+--------------------------
+
+``signoff run signoff/swp_port.toml -j 3 -D variant=s1 -D final=4_cts --only
+gatesim,rtl`` (the tree's database standing in for the final one, beside the router)::
+
+   PASS  rtl          7 of 7 items passed, 999 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 24 of 109225 compare points rest on 20000 random cycles
+                 (u_rx_side.u_vcrc.out_crc[11], u_rx_side.u_vcrc.out_crc[12], ... and 21 more)
+   PASS  gatesim      22 of 22 items passed, 1172 s
+
+So the eleven bench runs, the new checks of run 044 among them, pass on the
+synthesized netlist of the mended RTL and on the tree's netlist (scan stitched,
+clock tree and repairs in), and the tree's netlist matches the RTL in outputs,
+registers and macro inputs. The 24 points left to random cycles are VCRC result bits.
+
 Not done: the setup paths after the tree were not traced, and global-route timing was
 not read; detailed routing started from this database at once (run 046).
