@@ -399,8 +399,10 @@ flip-flops. Scan flip-flops add 0.073 um2 each to its 34,061 flip-flops, about
 figure moves with the RTL until it is fixed at RTL freeze. The plan's outline
 of 530 um by 106 um assumed 11,000 um2 of cells.
 
-The placed outline and utilization at ``NUM_VLS`` = 4 will be entered here
-from the first placement run.
+The outline is fixed at a core of 636.55 um by 126.90 um (5.016:1) inside a die
+of 640.61 um by 131.32 um, 0.0841 mm2. On the current RTL the cells and taps take
+24,570 um2 at the floorplan, 53.0% of the core with the macros, and 53% after
+placement and its repair (run s1).
 
 Orientation and zones
 ---------------------
@@ -658,8 +660,8 @@ buffers and ties aside, against 1.5 times the limit of 96,000 cells, so at most
 144,000. The synthesized netlist of the current RTL has 143,417 such cells and
 35,604 flip-flops (run s1), so the check passes with under 0.5% to spare.
 
-Placed instance counts will be entered here from the first placement run at
-``NUM_VLS`` = 4.
+After placement the tile has 154,781 standard cells besides taps and macros,
+and after the clock tree and its repairs 168,971 (run s1).
 
 
 Protocol models
