@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: eco-repair eco-route clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: eco-repair eco-route report-routed clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -42,6 +42,11 @@ place: $(VIEWS)
 report-place:
 	$(ORFS) SWP_DB=$(RESULTS)/3_place.odb SWP_SDC=$(RESULTS)/3_place.sdc \
 		RUN_LOG_NAME_STEM=3_report_paths run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_paths.tcl
+
+# routed timing at both corners on the flow's own extraction (6_final.spef), a report
+report-routed:
+	$(ORFS) SWP_DB=$(RESULTS)/6_final.odb SWP_SDC=$(RESULTS)/6_final.sdc SWP_SPEF=$(RESULTS)/6_final.spef \
+		RUN_LOG_NAME_STEM=6_report_paths run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_paths.tcl
 
 # picture of the placed design for the run records
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef

@@ -1,9 +1,15 @@
-# Placed timing summary of swp_port: WNS, TNS, hold and the worst setup paths with their logic depth
-# Runs on SWP_DB and SWP_SDC with the flow's environment (make report-place).
+# Timing summary of swp_port: WNS, TNS, hold and the worst setup and hold paths with their logic depth
+# Runs on SWP_DB and SWP_SDC with the flow's environment (make report-place, make report-routed).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(SWP_DB)] [file tail $::env(SWP_SDC)]
-estimate_parasitics -placement
+
+# a routed database reads the flow's extraction, one file for both corners
+if {[env_var_exists_and_non_empty SWP_SPEF]} {
+  read_spef $::env(SWP_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set path_count [expr {[info exists ::env(SWP_PATHS)] ? $::env(SWP_PATHS) : 30}]
 
@@ -36,6 +42,12 @@ proc logic_levels {path_end} {
 
 puts [format "%-9s %-6s %-70s %s" slack levels startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+  puts [format "%-9.1f %-6d %-70s %s" [get_property $path_end slack] [logic_levels $path_end] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+puts [format "%-9s %-6s %-70s %s" "hold" levels startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
   puts [format "%-9.1f %-6d %-70s %s" [get_property $path_end slack] [logic_levels $path_end] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }

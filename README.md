@@ -239,7 +239,7 @@ installed `signoff` command, which is the project's sign-off: only its
 | `.ci/run` (`make ci`) | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the rail feed check with its bad input, and the SLVT, outline and utilization check |
 | `make bench` | the top-level bench under `signoff` |
 | `make synth floorplan place` | the flow through detailed placement, in `build/flow` |
-| `make report-place` | placed timing and the worst paths |
+| `make report-place`, `make report-routed` | placed timing on estimated wires, and routed timing on the flow's extraction of `6_final`, with the worst setup and hold paths; reports, judging nothing |
 | `make cts global-route final` | clock tree, global routing, and the final report with GDS, each from the stage before it |
 | `make route-steps` | detailed routing from the global route: the router's first pass and its repair steps in one session, within `SWP_REPAIR_HOURS`, writing the checkpoint `5_2_route_repair.odb`, then filler cells (`flow/route_repair.tcl`) |
 | `make route-repair` | the repair steps on a routed database (`SWP_REPAIR_FROM`, the first pass's by default, or the checkpoint), then filler cells |
