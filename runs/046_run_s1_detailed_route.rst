@@ -1,0 +1,56 @@
+Run s1: detailed routing, final database and first judgement
+============================================================
+
+Run s1's global route (run 045) was routed in one session with the committed flow
+(commit b9babba)::
+
+   make route-steps FLOW_VARIANT=s1 NUM_CORES=11 SWP_REPAIR_HOURS=2.4
+
+The router's own lines::
+
+   swp route steps: 0 pins without an access point
+   swp route steps: 168565 nets without wires
+   swp route steps: step {7 0 3 8 0 8 0.95 1 1} left 54753 violations in 4390 s
+   swp route steps: budget reached after 4458 s with 54753 violations
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 240610 filler instances.
+
+The first pass took 73 min (run p2 58 min, 57,582 violations), so the budget, which
+starts a step only if the last one's time still fits, stopped the session before the
+first repair step (4,458 s elapsed, 4,390 s for the step, 900 s kept, 8,640 s
+allowed). Every net is routed (``5_2_route.odb`` is written only then), antenna is
+clean, and filler cells are placed. Memory reached about 46 GB with 5 GB of swap. The
+router's report lists 36,740 of the violations (it keeps at most 10,000 a type):
+Lef58EolKeepOut 10,000 and Recheck 10,000 (capped), metal spacing 6,682, shorts 5,362,
+end-of-line spacing 2,631, cut spacing 1,779; by layer M2 19,422, M3 8,179, M4
+4,461, M5 1,804; by x, the bins at 120 to 200 um and 480 to 600 um hold the most,
+as in runs j and p2. The routed picture (``runs/swp_port_routed.png``) shows the
+densest wiring at x 130 to 160 um, above the receive ingress and the lookup.
+
+``make final FLOW_VARIANT=s1 NUM_CORES=10`` wrote ``6_final.odb``, the SPEF, the
+hand-off netlist and the GDS (10 min).
+
+Routed timing, own report
+-------------------------
+
+``make report-routed FLOW_VARIANT=s1`` (the flow's extraction, both corners; a report
+that judges nothing)::
+
+   Design area 44993 um^2 56% utilization.
+   cells 168971, SLVT 8154 (4.8%)
+   worst slack max -170.2   tns max -10257.3   worst slack min -65.2   tns min -7887.7
+   -170.2  23  u_rx_side.u_ingress.crc_bytes[4]                u_rx_side.u_ingress.parse_field[5]
+   -122.4  15  u_tx_side.u_tx_egress.u_vcrc.slice_sum_q[37]    u_tx_side.u_tx_egress.u_vcrc.out_crc[12]
+    -95.4  13  u_rx_side.u_queue.grant_queue_select[2]         u_rx_side.u_buffer.tag_address[6]
+    -79.4  13  u_ahb_regs.word[0]                              u_ahb_regs.read_value[8]
+   hold:
+    -65.2   0  u_rx_side.u_queue.g_slot[55].value[18]          u_rx_side.u_queue.g_slot[59].value[18]/SI
+    -60.4   1  pcs_rx_bytes[4]                                 u_rx_side.u_ingress.crc_bytes[4]/D
+    -53.3   2  u_rx_side.u_buffer.pin_wdata[144]               u_rx_side.u_buffer.g_bank[0].g_slice[2].u_sram.u_macro/wd_in[16]
+
+After the tree the same estimate read -26.3 ps and -18.0 ps (run 045). The setup
+loss is led by the ingress header parse behind the registered ``bytes`` (``crc_bytes``,
+23 levels, eight of the ten worst endpoints) and the transmit VCRC's last stage; the
+hold misses by scan hops into the receive queue's slots 29 and 59, as in run j, and by
+the ingress input register of ``pcs_rx_bytes``. These paths lie in the router's dense bins, where a first pass with
+54,753 violations leaves detours; they were not traced further in this session.
