@@ -54,3 +54,40 @@ loss is led by the ingress header parse behind the registered ``bytes`` (``crc_b
 hold misses by scan hops into the receive queue's slots 29 and 59, as in run j, and by
 the ingress input register of ``pcs_rx_bytes``. These paths lie in the router's dense bins, where a first pass with
 54,753 violations leaves detours; they were not traced further in this session.
+
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/swp_port.toml -j 8 -D variant=s1 --only
+design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals``
+(commit b9babba; ``drc`` and ``lvs`` left out for time, the bench checks run by
+``make bench``)::
+
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 141 s
+   PASS  grid         7 of 7 items passed, 733 s
+   PASS  rtl          7 of 7 items passed, 802 s
+   PASS  crossings    10 of 10 items passed, 1321 s
+   PASS  power        4 of 4 items passed, 1448 s
+   PASS  macros       15 of 15 items passed, 1605 s
+   PASS  parasitics   3 of 3 items passed, 1700 s
+   OPEN  electrical   10 of 19 items passed, 1700 s
+           fail slew/func/SS: 593 pins over; worst _235661_/B 0.5954 ns (at most 0.32)
+   OPEN  slack        52 of 63 items passed, 1710 s
+           fail setup/func/SS: -0.1702 ns, u_rx_side.u_ingress.crc_bytes[4] to
+                u_rx_side.u_ingress.parse_field[5]; 201 of 70874 endpoints miss, by 5.531 ns in all
+           fail hold/func/FF: -0.063448 ns, u_rx_side.u_queue.g_slot[55].value[18] to
+                u_rx_side.u_queue.g_slot[59].value[18]/SI; 428 of 70872 endpoints miss
+           fail hold/shift/FF: -0.063448 ns, the same; 518 of 73243 endpoints miss
+   PASS  corners      14 of 14 items passed, 1710 s
+   PASS  ir           2 of 2 items passed, 1769 s      (VDD 1.65%, 10.4 mV; VSS 1.69%, 10.6 mV)
+
+``crossings`` passes with the new ``test_mbist`` synchronizer and the BIST state
+count, and ``rtl`` passes on the routed netlist (24 of 109,225 points on random
+cycles, all VCRC result bits). The setup and hold items stand under their pending
+rows, now with run s1's figures. Own checks on the same database: ``make
+check-targets FLOW_VARIANT=s1`` passes (SLVT 4.8%, 8,154 of 168,977 cells;
+outline 5.016:1; 53.0% at the floorplan).
