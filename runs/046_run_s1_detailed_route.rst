@@ -85,6 +85,12 @@ design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,a
    PASS  corners      14 of 14 items passed, 1710 s
    PASS  ir           2 of 2 items passed, 1769 s      (VDD 1.65%, 10.4 mV; VSS 1.69%, 10.6 mV)
 
+The worst setup path (SS, ``timing/func/SS/setup.rpt``) launches at 0.681 ns of clock
+latency at ``crc_bytes[4]`` and captures at 0.543 ns at ``parse_field[5]``, so 138 ps
+of the 170 ps come from the two registers' clock arrivals; the data path is 23 cells,
+1.12 ns, with one 19.5 fF net at 0.165 ns of slew. Bringing these registers onto the
+same leaf arrival, or useful skew at the capture side, is the first thing to try.
+
 ``crossings`` passes with the new ``test_mbist`` synchronizer and the BIST state
 count, and ``rtl`` passes on the routed netlist (24 of 109,225 points on random
 cycles, all VCRC result bits). The setup and hold items stand under their pending
