@@ -97,3 +97,25 @@ cycles, all VCRC result bits). The setup and hold items stand under their pendin
 rows, now with run s1's figures. Own checks on the same database: ``make
 check-targets FLOW_VARIANT=s1`` passes (SLVT 4.8%, 8,154 of 168,977 cells;
 outline 5.016:1; 53.0% at the floorplan).
+
+Own checks and ECO repairs on the same database
+-----------------------------------------------
+
+``make scan-shift FLOW_VARIANT=s1``::
+
+   scan shift: 17 chains, 35578 flops, 71156 flop checks, 39937 scan_out checks, 0 errors
+   SCAN PASS
+
+``make fourstate-netlist FLOW_VARIANT=s1``::
+
+   four-state: 16 control outputs checked on 310 clk cycles, 0 unknown samples
+   FOURSTATE PASS
+
+``make eco-repair FLOW_VARIANT=s1 NUM_CORES=4`` (the ECO stage's repairs on its own
+extraction of ``6_final.odb``, into variant s1_eco, 13 min; its route session was not
+run): 40 buffers on 56 slew nets; setup repair from -170.2 to -97.5 ps with 237 cells
+resized, stopping with RSZ-0062 at ``u_rx_side.u_ingress.parse_field[10]`` (9
+endpoints left); hold repair from -65.2 ps to -7.5 ps, stopping with RSZ-0064 at
+``u_tx_side.u_tx_egress.in_bytes_q[3]``; 2,676 nets to route. So sizing alone does not
+close the ingress header parse, whose 138 ps of clock skew the repair does not touch.
+

@@ -71,8 +71,8 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 | static IR drop, sign-off | 2.4% at the workload's power | run s1: VDD 1.65% (10.4 mV), VSS 1.69% (10.6 mV), `ir` passes; run j: 1.64% and 1.51%; each macro at its Liberty power plus the stated figure; estimates | run 046 (s1); run 037 (j) |
 | static IR drop, own check | 3% at 1.25 times the workload | run j: VDD 1.38% (8.66 mV; 1.10% at 1.0 x), VSS 1.09% (6.86 mV); estimates | `make ir-check FLOW_VARIANT=j_resume2` with run 037's activity (commit 997dcdb) |
 | gate-level bench, BIST through the TAP on all eleven macros | passes on the synthesised and final netlists | run j's netlists, RTL before the mends: all eleven runs pass on both (22 of 22); run s1 (current RTL): all eleven runs pass on the synthesised and the tree netlists (22 of 22) | run 037; run 046 |
-| scan shift through every chain | every flop shifts | run j: 17 chains, 34,873 flops, 0 errors | `make scan-shift FLOW_VARIANT=j_resume2` (commit 997dcdb) |
-| four-state reset | no control output unknown after reset | run j: 16 outputs over 310 cycles, 0 unknown samples | `make fourstate-netlist FLOW_VARIANT=j_resume2` |
+| scan shift through every chain | every flop shifts | run s1: 17 chains, 35,578 flops, 71,156 flop checks and 39,937 scan-out checks, 0 errors | `make scan-shift FLOW_VARIANT=s1` (run 046) |
+| four-state reset | no control output unknown after reset | run s1: 16 outputs over 310 cycles, 0 unknown samples | `make fourstate-netlist FLOW_VARIANT=s1` (run 046) |
 | SLVT share | at most 28% of cells | run s1: 4.8% (8,154 of 168,977) | `make check-targets FLOW_VARIANT=s1` (run 046) |
 | outline | about 5:1 at 52% utilization | core 636.55 x 126.90 um (5.016:1), die 640.61 x 131.32 um (0.0841 mm2); 53.0% at the floorplan, 55.7% routed without fillers | `make check-targets FLOW_VARIANT=s1` (run 046) |
 | throughput and latency goals | 460 Gb/s each way, a decision and a grant a cycle, at most 8 cycles to request | 460.85 Gb/s each way; one forwarding decision and one arbiter grant a cycle; 6 cycles from header to crossbar request (at most 8) | `make bench` on commit eb471c3 (run 044); `goals` 5 of 5 in run 037 |
@@ -115,8 +115,9 @@ Closed:
   share, outline and utilization (`make check-targets`, on run s1), static IR
   at 1.25 times the workload (`make ir-check`, on run j), scan shift through
   all 17 chains and the four-state reset (`make scan-shift`, `make
-  fourstate-netlist`, on run j; @@SCANS1@@), and the rail feeds on the
-  floorplan (`make check-rails`, in CI).
+  fourstate-netlist`, on run s1: 35,578 flops, 0 errors; 16 outputs, 0
+  unknown samples), and the rail feeds on the floorplan (`make check-rails`,
+  in CI).
 - The pin-contact check (`make pin-contacts`, and inside every resumed route).
 - `levels` and `faults` have nothing to judge (one level; no project fault
   listed).
