@@ -56,7 +56,7 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 |---|---|---|---|
 | fabric clock, setup, routed | 900 MHz at SS, no violation | run s1, own report on the routed database: sign-off on run s1 after the router's first pass: -170.2 ps in `func` and `mbist`, 201 endpoints, TNS -5.53 ns, worst `u_rx_side.u_ingress.crc_bytes[4]` to `parse_field[5]` (23 levels); sign-off on run j: -87.1 ps in `func` and `mbist`, 230 endpoints, TNS -7.10 ns, worst `ahb_haddr[13]` to `u_ahb_regs.select_high` through a 144 ps hold buffer | run 046 (s1); run 037 (j) |
 | hold, routed | no violation at FF and SS | run s1, own report: sign-off on run s1: FF -63.4 ps (428 endpoints in `func` and `mbist`, 518 in `shift`), TT -62.9 ps, SS -60.2 ps, the worst a scan hop into the receive queue's slot 59; sign-off on run j: FF -75.9 ps (102 endpoints in `func` and `mbist`, 150 in `shift`), SS -46.4 ps, TT -61.3 ps, the worst in the receive queue's packet slots 59 and 76 | run 046 (s1); run 037 (j) |
-| ECO repairs on the routed database, before the ECO's routing | no violation | run j only: stage's own extraction, setup -69.9 to +0.1 ps by sizing (93 cells); hold -72.8 to -29.4 ps (`u_ahb_regs.select_table`); 38 slew buffers; route session not run | run 038 (j_resume2_eco, commit c0dc754) |
+| ECO repairs on the routed database, before the ECO's routing | no violation | run s1, stage's own extraction: setup -170.2 to -97.5 ps (237 cells resized, RSZ-0062 at `u_rx_side.u_ingress.parse_field[10]`), hold -65.2 to -7.5 ps, 40 slew buffers; run j: setup to +0.1 ps, hold to -29.4 ps; route sessions not run | run 046 (s1_eco); run 038 (j_resume2_eco, commit c0dc754) |
 | data slew, routed | Liberty's 0.32 ns | run s1: 593 pins over at SS (worst 0.595 ns), 430 at TT, 468 at FF; run j: 608 at SS (worst 0.913 ns) | run 046 (s1); run 037 (j) |
 | LVS, routed | clean | not run on run s1 (5,362 shorts among the router's violations); run j: 1,048 shorts traced in the GDS | run 037 |
 | DRC, routed | no class of error beyond a stock block's | not run on run s1; run j: 14 judged rules broken in 182 of 910 windows, 307 markers (M4.S.2 71, V4.S.1-2-3 64, M4.AUX.3 40, M4.S.1 38); none on M9 | run 037 |
@@ -153,9 +153,11 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   (run 037).
 - Clocks: @@CLOCKS@@
 - The ECO stage (`flow/eco.tcl`; `make eco`, `make eco-repair`, `make
-  eco-route`) ran at commit c0dc754 on run j's routed database (run 038); run
-  s1 has not used it, and its route session has not run. It stays in the tree
-  for the last repairs on a routed database and is not part of CI.
+  eco-route`), first run at commit c0dc754 on run j (run 038), repaired run
+  s1's final database on its own extraction to -97.5 ps setup and -7.5 ps
+  hold before routing (run 046); sizing does not close the ingress header
+  parse, which has 138 ps of clock skew against it. Its route session has not
+  run on either. It is not part of CI.
 - Metal fill: none is inserted; the platform has no fill configuration.
 - IR accounting, stated here because it differs: the sign-off counts each
   macro at its Liberty power plus the stated figure, while the requirements
