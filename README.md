@@ -83,7 +83,13 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 
 ## What is closed and what is open
 
-As of the commit that carries this text. @@CISTATEMENT@@ The figures of runs
+As of the commit that carries this text. The whole of `.ci/run` passed on a
+clean clone of commit b9babba (the seven mends with their tests, the entry
+weight step, the tree step's clock-sink repair and `make report-routed`), with
+an empty HOME and 4 threads, in 47 minutes beside other runs; it passed on
+commit 1d27d2a too (53 minutes). The later commits change only `runs/`,
+`README.md` and `signoff/pending`, whose rows `signoff run --only design`
+reads without error. The figures of runs
 033 to 046 come from the commits that their records and the table name.
 
 Closed:
