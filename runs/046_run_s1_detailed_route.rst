@@ -119,3 +119,13 @@ endpoints left); hold repair from -65.2 ps to -7.5 ps, stopping with RSZ-0064 at
 ``u_tx_side.u_tx_egress.in_bytes_q[3]``; 2,676 nets to route. So sizing alone does not
 close the ingress header parse, whose 138 ps of clock skew the repair does not touch.
 
+LVS alone, ``signoff run signoff/swp_port.toml -j 4 -D variant=s1 --only lvs`` (270 s)::
+
+   OPEN  lvs          6 of 7 items passed, 270 s
+           fail shorts: 2377 shorts: VDD to VSS to _000021_ to _000349_, pcs_rx_data[176] to
+                pcs_rx_data[252], net275 to pcs_rx_data[105], ... and 2372 more
+
+so the first pass's shorts (5,362 in the router's count) reach the GDS as 2,377 traced
+shorts, one of them joining VDD and VSS; run j's repaired route had 1,048 (run 037).
+DRC was not run.
+

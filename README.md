@@ -32,11 +32,11 @@ synthesis, placement, the clock tree and global routing with no overflow
 (run 045), and detailed routing (run 046). The router's first pass left
 54,753 violations with every net routed and antenna clean, and the session's
 time budget ended before the first repair step. The final database, GDS and
-hand-off netlist are written. The sign-off without `drc` and `lvs` has run on
-it (run 046): the logic, crossing, grid, power and IR checks pass, and setup
-(-170.2 ps at SS), hold (-63.4 ps at FF) and data slew fail, each under its
-row in `signoff/pending`. LVS and DRC were last judged on run j, a layout of
-the RTL before the mends (run 037).
+hand-off netlist are written. The sign-off without `drc` has run on it
+(run 046): the logic, crossing, grid, power and IR checks pass, and setup
+(-170.2 ps at SS), hold (-63.4 ps at FF), data slew and LVS (2,377 shorts)
+fail, each under its row in `signoff/pending`. DRC was last judged on run j,
+a layout of the RTL before the mends (run 037).
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 | hold, routed | no violation at FF and SS | run s1, own report: sign-off on run s1: FF -63.4 ps (428 endpoints in `func` and `mbist`, 518 in `shift`), TT -62.9 ps, SS -60.2 ps, the worst a scan hop into the receive queue's slot 59; sign-off on run j: FF -75.9 ps (102 endpoints in `func` and `mbist`, 150 in `shift`), SS -46.4 ps, TT -61.3 ps, the worst in the receive queue's packet slots 59 and 76 | run 046 (s1); run 037 (j) |
 | ECO repairs on the routed database, before the ECO's routing | no violation | run s1, stage's own extraction: setup -170.2 to -97.5 ps (237 cells resized, RSZ-0062 at `u_rx_side.u_ingress.parse_field[10]`), hold -65.2 to -7.5 ps, 40 slew buffers; run j: setup to +0.1 ps, hold to -29.4 ps; route sessions not run | run 046 (s1_eco); run 038 (j_resume2_eco, commit c0dc754) |
 | data slew, routed | Liberty's 0.32 ns | run s1: 593 pins over at SS (worst 0.595 ns), 430 at TT, 468 at FF; run j: 608 at SS (worst 0.913 ns) | run 046 (s1); run 037 (j) |
-| LVS, routed | clean | not run on run s1 (5,362 shorts among the router's violations); run j: 1,048 shorts traced in the GDS | run 037 |
+| LVS, routed | clean | run s1 after the first pass: 2,377 shorts traced in the GDS, VDD to VSS among them; run j after a repair step: 1,048 | run 046 (s1); run 037 (j) |
 | DRC, routed | no class of error beyond a stock block's | not run on run s1; run j: 14 judged rules broken in 182 of 910 windows, 307 markers (M4.S.2 71, V4.S.1-2-3 64, M4.AUX.3 40, M4.S.1 38); none on M9 | run 037 |
 | detailed routing | routed with no violation | run s1: the router's first pass, 54,753 violations (5,362 shorts), every net routed, antenna clean; no repair step yet; run j: sign-off's `routing` 5,986 rule violations, 0 of 167,208 nets open (run 037), the router's 7,752 after a resume and one repair step (run 033) | run 046 (s1); runs 033 and 037 (j) |
 | placement | within about 5% of the period before the route | run s1: -23.3 ps after the placement repair (-212.5 ps before), 52 endpoints, HPWL 1,001,597 um; run p2 (RTL before the mends): +5.2 ps | run 045 (s1); run 041 (p2) |
@@ -131,16 +131,17 @@ Closed:
 Open, each with its row in `signoff/pending` unless said otherwise:
 
 - The full sign-off on the mended RTL. Run s1's final database, after the
-  router's first pass, has had the sign-off without `drc`, `lvs` and the bench
-  checks (run 046); `drc` and `lvs` (most of a full run's four hours) have not
-  run on it, so the LVS and DRC rows of `signoff/pending` still carry run j's
-  figures (run 037), while the routing, setup, hold and data slew rows carry
-  run s1's.
+  router's first pass, has had the sign-off without `drc` and the bench
+  checks (run 046); `drc` (most of a full run's four hours) has not run on
+  it, so the DRC row of `signoff/pending` still carries run j's figures
+  (run 037), while the routing, LVS, setup, hold and data slew rows carry run
+  s1's.
 - Routing, LVS and DRC: run s1 has 54,753 router violations after the first
   pass (run 046) and no repair step yet; the next steps resume from its
   checkpoint (`make route-repair FLOW_VARIANT=s1
-  SWP_REPAIR_FROM=5_2_route_repair.odb`). Run j's route, the last judged by
-  LVS and DRC, traced 1,048 shorts and broke 14 deck rules (run 037). A first
+  SWP_REPAIR_FROM=5_2_route_repair.odb`). LVS traces 2,377 shorts in its GDS,
+  VDD to VSS among them (run 046). Run j's route, the last judged by DRC,
+  broke 14 deck rules with 1,048 shorts (run 037). A first
   pass takes 73 minutes and a repair step 1.5 hours, at up to 47 GB, so one
   runs alone on the machine.
 - Setup and hold after routing: the sign-off on run s1 after the router's
