@@ -50,7 +50,7 @@ commit a15b8db). "Run 046" is the sign-off on run s1's final database after the
 router's first pass, `signoff run signoff/swp_port.toml -j 8 -D variant=s1
 --only design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals`
 from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
-`make bench` runs.
+`make bench` runs, and `--only lvs` after it.
 
 | target | limit | measured | run |
 |---|---|---|---|
