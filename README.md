@@ -33,7 +33,9 @@ synthesis, placement, the clock tree and global routing with no overflow
 54,753 violations with every net routed and antenna clean, and the session's
 time budget ended before the first repair step. The final database, GDS and
 hand-off netlist are written. The sign-off without `drc` has run on it
-(run 046): the logic, crossing, grid, power and IR checks pass, and setup
+(run 046; `clocks`, `sdc`, `constrained`, `exceptions`, `routing` and `goals`
+had not ended when the session stopped the run): the logic, crossing, grid,
+power and IR checks pass, and setup
 (-170.2 ps at SS), hold (-63.4 ps at FF), data slew and LVS (2,377 shorts)
 fail, each under its row in `signoff/pending`. DRC was last judged on run j,
 a layout of the RTL before the mends (run 037).
@@ -158,7 +160,13 @@ Open, each with its row in `signoff/pending` unless said otherwise:
 - Data slew: run s1 has 593 pins over 0.32 ns at SS, 430 at TT and 468 at
   FF, the worst at 0.595 ns, not traced (run 046); run j had 608 at SS
   (run 037).
-- Clocks: @@CLOCKS@@
+- Clocks: on run j, clock-pin slew 85.6 ps at TT on 31 pins, and port skew
+  54.8 ps against 55.55 ps (run 037). Run s1's tree reads no clock pin over 60
+  ps and the latest port register 34.3 ps over the mean at TT on estimated
+  wires (run 045). On run s1's routed database the sign-off's `clocks`,
+  `sdc`, `constrained`, `exceptions`, `routing` and `goals` checks had not
+  ended when the session stopped the run (run 046), so the clock-slew row
+  still carries run j's figures.
 - The ECO stage (`flow/eco.tcl`; `make eco`, `make eco-repair`, `make
   eco-route`), first run at commit c0dc754 on run j (run 038), repaired run
   s1's final database on its own extraction to -97.5 ps setup and -7.5 ps
