@@ -129,3 +129,9 @@ so the first pass's shorts (5,362 in the router's count) reach the GDS as 2,377 
 shorts, one of them joining VDD and VSS; run j's repaired route had 1,048 (run 037).
 DRC was not run.
 
+Data slew at SS (``timing/func/SS/max_slew.rpt``, 594 pins): 200 on the receive queue's
+packet array (``g_packet[*]``), 75 on its slots (``g_slot[*]``, clock-gate SE pins
+among them), 32 on the transmit egress data register, 229 on unnamed gates; the worst
+net, at 0.595 ns, feeds the AND gate ``_235661_`` and three placement buffers
+(``place24782`` to ``place24784``) from one driver. Not traced further.
+
