@@ -91,6 +91,21 @@ of the 170 ps come from the two registers' clock arrivals; the data path is 23 c
 1.12 ns, with one 19.5 fF net at 0.165 ns of slew. Bringing these registers onto the
 same leaf arrival, or useful skew at the capture side, is the first thing to try.
 
+The single-threaded timing audits (one per mode, 37 to 38 minutes each, mbist after
+func and shift) ended after 6,200 s::
+
+   PASS  exceptions   3 of 3 items passed, 6204 s
+   PASS  constrained  26 of 26 items passed, 6206 s
+   OPEN  clocks       21 of 24 items passed, 6206 s
+           fail slew/func/TT: 105.04 ps (at most 60), u_rx_side.u_queue.g_slot[23].value[4]/CLK;
+                10 of 34416 pins over (the same in shift and mbist)
+   PASS  sdc          30 of 30 items passed, 6208 s
+
+so the port-skew items pass and only clock-pin slew fails, on 10 pins (the tree read
+no pin over 60 ps on estimated wires, run 045). ``constrained`` passes with
+``test_mbist`` bounded in ``func``. The ``routing`` check's tiles and ``goals`` came
+after the audits; the routing check had worked through its strips at tile sizes 17, 13 and 21 (4,006 markers in the first strip alone) when the run was stopped at 08:25 to end the session, so neither reported and the routing row carries the router's own count.
+
 ``crossings`` passes with the new ``test_mbist`` synchronizer and the BIST state
 count, and ``rtl`` passes on the routed netlist (24 of 109,225 points on random
 cycles, all VCRC result bits). The setup and hold items stand under their pending

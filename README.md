@@ -33,11 +33,10 @@ synthesis, placement, the clock tree and global routing with no overflow
 54,753 violations with every net routed and antenna clean, and the session's
 time budget ended before the first repair step. The final database, GDS and
 hand-off netlist are written. The sign-off without `drc` has run on it
-(run 046; `clocks`, `sdc`, `constrained`, `exceptions`, `routing` and `goals`
-had not ended when the session stopped the run): the logic, crossing, grid,
-power and IR checks pass, and setup
-(-170.2 ps at SS), hold (-63.4 ps at FF), data slew and LVS (2,377 shorts)
-fail, each under its row in `signoff/pending`. DRC was last judged on run j,
+(run 046; `routing` and `goals` had not ended when the session stopped the run): the logic, crossing, grid, power, IR, `sdc`,
+`constrained` and `exceptions` checks pass, and setup (-170.2 ps at SS), hold
+(-63.4 ps at FF), clock-pin slew (10 pins, 105 ps at TT), data slew and LVS
+(2,377 shorts) fail, each under its row in `signoff/pending`. DRC was last judged on run j,
 a layout of the RTL before the mends (run 037).
 
 ## Targets and results
@@ -68,7 +67,7 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 | setup and hold after the clock tree, estimated wires | no violation at SS and FF | run s1: setup -26.3 ps, TNS -0.28 ns, hold -18.0 ps (`u_ahb_regs.select_low`, RSZ-0064); run p2: -16.7 ps, -0.21 ns, -9.1 ps | run 045 (s1); run 042 (p2) |
 | clock-pin slew after the clock tree, estimated | 60 ps at TT | run s1: 0 of 36,334 pins over, worst 44.4 ps (`make clock-tt`); run p2: 0 of 35,815, worst 45.7 ps | run 045 (s1); run 042 (p2) |
 | port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run s1: latest 34.3 ps over the mean at TT (530.3 against 496.1 ps, `u_tx_side.u_vl_arbiter.queue_count[1][1]`); run p2: 49.1 ps | run 045 (s1); run 042 (p2) |
-| clock and constraint checks, routed | `clocks`, `sdc`, `constrained`, `exceptions` pass | run j: `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks`: port skew 54.8 ps against 55.55 ps passes, clock-pin slew 85.6 ps against 60 ps at TT fails (31 pins); the constraints have changed since (`test_mbist` bounded in `func`) | run 037 |
+| clock and constraint checks, routed | `clocks`, `sdc`, `constrained`, `exceptions` pass | run s1: `sdc` 30 of 30, `constrained` 26 of 26 (`test_mbist` bounded in `func`) and `exceptions` 3 of 3 pass; `clocks` 21 of 24: port skew passes, clock-pin slew fails (10 pins over 60 ps at TT, worst 105.04 ps); run j: 31 pins, 85.6 ps | run 046 (s1); run 037 (j) |
 | `rtl`: netlist against the RTL | outputs, registers and macro inputs equal | run p2's synthesised, placed and routed netlists pass (RTL before the mends; runs 040, 041, 043); run s1 (current RTL): the synthesised, tree and routed netlists pass (24 of 109,225 points on random cycles, all VCRC result bits) | runs 040 to 043; run 046 (s1) |
 | static IR drop, sign-off | 2.4% at the workload's power | run s1: VDD 1.65% (10.4 mV), VSS 1.69% (10.6 mV), `ir` passes; run j: 1.64% and 1.51%; each macro at its Liberty power plus the stated figure; estimates | run 046 (s1); run 037 (j) |
 | static IR drop, own check | 3% at 1.25 times the workload | run j: VDD 1.38% (8.66 mV; 1.10% at 1.0 x), VSS 1.09% (6.86 mV); estimates | `make ir-check FLOW_VARIANT=j_resume2` with run 037's activity (commit 997dcdb) |
@@ -117,7 +116,8 @@ Closed:
 - On run s1 (current RTL), the sign-off's `size`, `structure`, `design`,
   `placement`, `equiv`, `grid`, `rtl`, `crossings` (the `test_mbist`
   synchronizer and the BIST state count among them), `power`, `macros`,
-  `parasitics`, `corners` and `ir` pass (run 046), and `gatesim` passes on
+  `parasitics`, `corners`, `ir`, `sdc`, `constrained` and `exceptions` pass
+  (run 046), and `gatesim` passes on
   its synthesised and tree netlists (run 045).
 - Own checks, each seen to fail on a bad input in `tests/cases/`: SLVT
   share, outline and utilization (`make check-targets`, on run s1), static IR
@@ -136,8 +136,8 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   router's first pass, has had the sign-off without `drc` and the bench
   checks (run 046); `drc` (most of a full run's four hours) has not run on
   it, so the DRC row of `signoff/pending` still carries run j's figures
-  (run 037), while the routing, LVS, setup, hold and data slew rows carry run
-  s1's.
+  (run 037), while the routing, LVS, setup, hold, clock-slew and data slew
+  rows carry run s1's.
 - Routing, LVS and DRC: run s1 has 54,753 router violations after the first
   pass (run 046) and no repair step yet; the next steps resume from its
   checkpoint (`make route-repair FLOW_VARIANT=s1
@@ -160,13 +160,11 @@ Open, each with its row in `signoff/pending` unless said otherwise:
 - Data slew: run s1 has 593 pins over 0.32 ns at SS, 430 at TT and 468 at
   FF, the worst at 0.595 ns, not traced (run 046); run j had 608 at SS
   (run 037).
-- Clocks: on run j, clock-pin slew 85.6 ps at TT on 31 pins, and port skew
-  54.8 ps against 55.55 ps (run 037). Run s1's tree reads no clock pin over 60
-  ps and the latest port register 34.3 ps over the mean at TT on estimated
-  wires (run 045). On run s1's routed database the sign-off's `clocks`,
-  `sdc`, `constrained`, `exceptions`, `routing` and `goals` checks had not
-  ended when the session stopped the run (run 046), so the clock-slew row
-  still carries run j's figures.
+- Clock-pin slew: run s1 has 10 clock pins over 60 ps at TT after routing,
+  the worst 105.04 ps at `u_rx_side.u_queue.g_slot[23].value[4]` (run 046),
+  not traced; its tree read none over 60 ps on estimated wires (run 045). The
+  port-skew items of `clocks` pass. Run j had 31 pins over, the worst 85.6 ps
+  (run 037).
 - The ECO stage (`flow/eco.tcl`; `make eco`, `make eco-repair`, `make
   eco-route`), first run at commit c0dc754 on run j (run 038), repaired run
   s1's final database on its own extraction to -97.5 ps setup and -7.5 ps
