@@ -125,6 +125,14 @@ swp::center_clock_leaf_drivers 20
 # the restitch lengthened)
 repair_design -verbose
 
+# Capture registers of the worst setup paths, with time to give downstream and hold room,
+# get their clock later by a buffer (flow/scripts/useful_skew.tcl). The new nets are timed
+# without wires here, as the other new nets of the repair are.
+source $::env(SWP_FLOW_SCRIPTS)/useful_skew.tcl
+set ::swp::skew_spef_loaded 1
+swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.035 0.1 0.03 0.02 3
+swp_timing "after useful skew"
+
 # setup on the worst endpoints, then hold at the written margin
 # Setup is repaired by sizing alone. A database read from disk has no global routes in memory,
 # so rebuffering cannot follow them (RSZ-0074). Pin swaps are left out because each trial
