@@ -12,11 +12,11 @@ IEEE 1149.1 TAP.
 
 ![routed tile](runs/swp_port_routed.png)
 
-The picture is the GDS of run s1 (`make routed-image FLOW_VARIANT=s1`, run
-046), the committed flow on the current RTL after the router's first pass,
-with no repair step and 54,753 router violations left. The placement picture
+The picture is the GDS of run s2 (`make routed-image FLOW_VARIANT=s2`, run
+047): run s1's global route of the current RTL, routed by the committed
+router steps to no router violation. The placement picture
 (`runs/swp_port_place.png`) and the global-route congestion map
-(`runs/swp_port_congestion.png`) are run s1's too (run 045).
+(`runs/swp_port_congestion.png`) are run s1's (run 045), which run s2 shares.
 
 The tile is not signed off. The RTL changed with seven mends (commits
 00f7de3 to 1025b27, merged by 176b6e9, run 044): the VCRC is InfiniBand's,
@@ -29,15 +29,16 @@ bench that fails before it and passes after it.
 
 The mended RTL has been taken through the committed flow as run s1:
 synthesis, placement, the clock tree and global routing with no overflow
-(run 045), and detailed routing (run 046). The router's first pass left
-54,753 violations with every net routed and antenna clean, and the session's
-time budget ended before the first repair step. The final database, GDS and
-hand-off netlist are written. The sign-off without `drc` has run on it
-(run 046; `routing` and `goals` had not ended when the session stopped the run): the logic, crossing, grid, power, IR, `sdc`,
-`constrained` and `exceptions` checks pass, and setup (-170.2 ps at SS), hold
-(-63.4 ps at FF), clock-pin slew (10 pins, 105 ps at TT), data slew and LVS
-(2,377 shorts) fail, each under its row in `signoff/pending`. DRC was last judged on run j,
-a layout of the RTL before the mends (run 037).
+(run 045), and the router's first pass (run 046), on which the logic,
+crossing, grid, power, IR, `sdc`, `constrained` and `exceptions` checks of
+the sign-off pass. Run s2 routes run s1's global route again in one session
+with the repair steps: 0 router violations after six steps (3 h 44 min,
+run 047), and the sign-off's `routing` and `lvs` pass on it (no short, no
+open). Setup (-170.8 ps at SS), hold (-59.3 ps at FF) and data slew (562
+pins at SS) still fail on run s2, each under its row in `signoff/pending`;
+the ECO stage's repairs with the new useful skew reach -51.6 ps and -7.6 ps
+on their own extraction but are not yet routed. `drc` has not run on run s2;
+it was last judged on run j, a layout of the RTL before the mends (run 037).
 
 ## Targets and results
 
@@ -47,7 +48,10 @@ the macros' typical-only timing views and stated macro powers are estimates.
 variant=j_resume2 --record` from commit 997dcdb, on run j's resumed route
 (run 033, variant j_resume2: the RTL of fbc4028, before the mends, and the
 flow of commit 77ba5fc up to the router's first pass, then the repair of
-commit a15b8db). "Run 046" is the sign-off on run s1's final database after the
+commit a15b8db). "Run 047" is `signoff run signoff/swp_port.toml -D
+variant=s2` with `--only lvs,routing,antenna` and `--only
+slack,clocks,electrical`, from commit 568a94a, on run s2's final database.
+"Run 046" is the sign-off on run s1's final database after the
 router's first pass, `signoff run signoff/swp_port.toml -j 8 -D variant=s1
 --only design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals`
 from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
@@ -55,13 +59,13 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 
 | target | limit | measured | run |
 |---|---|---|---|
-| fabric clock, setup, routed | 900 MHz at SS, no violation | run s1, own report on the routed database: sign-off on run s1 after the router's first pass: -170.2 ps in `func` and `mbist`, 201 endpoints, TNS -5.53 ns, worst `u_rx_side.u_ingress.crc_bytes[4]` to `parse_field[5]` (23 levels); sign-off on run j: -87.1 ps in `func` and `mbist`, 230 endpoints, TNS -7.10 ns, worst `ahb_haddr[13]` to `u_ahb_regs.select_high` through a 144 ps hold buffer | run 046 (s1); run 037 (j) |
-| hold, routed | no violation at FF and SS | run s1, own report: sign-off on run s1: FF -63.4 ps (428 endpoints in `func` and `mbist`, 518 in `shift`), TT -62.9 ps, SS -60.2 ps, the worst a scan hop into the receive queue's slot 59; sign-off on run j: FF -75.9 ps (102 endpoints in `func` and `mbist`, 150 in `shift`), SS -46.4 ps, TT -61.3 ps, the worst in the receive queue's packet slots 59 and 76 | run 046 (s1); run 037 (j) |
-| ECO repairs on the routed database, before the ECO's routing | no violation | run s1, stage's own extraction: setup -170.2 to -97.5 ps (237 cells resized, RSZ-0062 at `u_rx_side.u_ingress.parse_field[10]`), hold -65.2 to -7.5 ps, 40 slew buffers; run j: setup to +0.1 ps, hold to -29.4 ps; route sessions not run | run 046 (s1_eco); run 038 (j_resume2_eco, commit c0dc754) |
-| data slew, routed | Liberty's 0.32 ns | run s1: 593 pins over at SS (worst 0.595 ns), 430 at TT, 468 at FF; run j: 608 at SS (worst 0.913 ns) | run 046 (s1); run 037 (j) |
-| LVS, routed | clean | run s1 after the first pass: 2,377 shorts traced in the GDS, VDD to VSS among them; run j after a repair step: 1,048 | run 046 (s1); run 037 (j) |
-| DRC, routed | no class of error beyond a stock block's | not run on run s1; run j: 14 judged rules broken in 182 of 910 windows, 307 markers (M4.S.2 71, V4.S.1-2-3 64, M4.AUX.3 40, M4.S.1 38); none on M9 | run 037 |
-| detailed routing | routed with no violation | run s1: the router's first pass, 54,753 violations (5,362 shorts), every net routed, antenna clean; no repair step yet; run j: sign-off's `routing` 5,986 rule violations, 0 of 167,208 nets open (run 037), the router's 7,752 after a resume and one repair step (run 033) | run 046 (s1); runs 033 and 037 (j) |
+| fabric clock, setup, routed | 900 MHz at SS, no violation | sign-off on run s2 (routed with no router violation): -170.8 ps in `func` and `mbist`, 194 endpoints, TNS -5.39 ns, worst `u_rx_side.u_ingress.crc_bytes[4]` to `parse_field[5]` (23 levels), a port register clocked near the mean arrival into core registers clocked earlier (parse_field[10] 80 ps earlier on the tree, estimated); run s1 after the first pass: -170.2 ps; sign-off on run j: -87.1 ps | run 047 (s2); run 046 (s1); run 037 (j) |
+| hold, routed | no violation at FF and SS | sign-off on run s2: FF -59.3 ps (445 endpoints in `func` and `mbist`, 523 in `shift`), TT -58.4 ps, SS -55.2 ps, the worst a scan hop into the receive queue's slot 59; run s1 after the first pass: FF -63.4 ps; run j: FF -75.9 ps | run 047 (s2); run 046 (s1); run 037 (j) |
+| ECO repairs on the routed database, before the ECO's routing | no violation | run s2, stage's own extraction: useful skew at 62 capture registers (setup -170.8 to -116.1 ps, TNS -8.36 to -3.09 ns), then sizing to -51.6 ps (4 endpoints, RSZ-0062 at `u_rx_side.u_ingress.parse_field[10]`), hold -61.4 to -7.6 ps, 39 slew buffers; run s1 without useful skew: -97.5 ps; route session not run | run 047 (s2_eco, commit 568a94a); run 046 (s1_eco) |
+| data slew, routed | Liberty's 0.32 ns | run s2: 562 pins over at SS (worst 0.588 ns), 398 at TT, 432 at FF; run s1 after the first pass: 593 at SS; run j: 608 at SS (worst 0.913 ns) | run 047 (s2); run 046 (s1); run 037 (j) |
+| LVS, routed | clean | run s2: `lvs` passes, no short and no open (metal and vias traced to the cells' pins; the kit has no LVS deck; macros as their LEF pins); run s1 after the first pass: 2,377 shorts | run 047 (s2); run 046 (s1) |
+| DRC, routed | no class of error beyond a stock block's | not run on runs s1 and s2; run j: 14 judged rules broken in 182 of 910 windows, 307 markers (M4.S.2 71, V4.S.1-2-3 64, M4.AUX.3 40, M4.S.1 38); none on M9 | run 037 |
+| detailed routing | routed with no violation | run s2: the router's first pass left 54,753 violations, six repair steps 8,336, 374, 6, 3, 7 and 0, every net routed, antenna clean; sign-off's `routing` passes (the technology LEF's rules, no open, no short) | run 047 (s2) |
 | placement | within about 5% of the period before the route | run s1: -23.3 ps after the placement repair (-212.5 ps before), 52 endpoints, HPWL 1,001,597 um; run p2 (RTL before the mends): +5.2 ps | run 045 (s1); run 041 (p2) |
 | global routing | no overflow | run s1: none, 28.55%, 1.807 m; run p2: none, 28.21%, 1.775 m | run 045 (s1); run 042 (p2) |
 | setup and hold after the clock tree, estimated wires | no violation at SS and FF | run s1: setup -26.3 ps, TNS -0.28 ns, hold -18.0 ps (`u_ahb_regs.select_low`, RSZ-0064); run p2: -16.7 ps, -0.21 ns, -9.1 ps | run 045 (s1); run 042 (p2) |
@@ -88,10 +92,12 @@ As of the commit that carries this text. The whole of `.ci/run` passed on a
 clean clone of commit b9babba (the seven mends with their tests, the entry
 weight step, the tree step's clock-sink repair and `make report-routed`), with
 an empty HOME and 4 threads, in 47 minutes beside other runs; it passed on
-commit 1d27d2a too (53 minutes). The later commits change only `runs/`,
-`README.md` and `signoff/pending`, whose rows `signoff run --only design`
-reads without error. The figures of runs
-033 to 046 come from the commits that their records and the table name.
+commit 1d27d2a too (53 minutes). The later commits change `runs/`,
+`README.md`, `signoff/pending` (whose rows `signoff run --only design` reads
+without error) and, in commit 568a94a, the tree step's and the ECO stage's
+hooks (`flow/post_cts.tcl`, `flow/eco.tcl`, `flow/scripts/useful_skew.tcl`),
+which CI does not run. The figures of runs 033 to 047 come from the commits
+that their records and the table name.
 
 Closed:
 
@@ -105,7 +111,8 @@ Closed:
   and mutants pass and run in CI.
 - The committed flow on the current RTL through synthesis, placement, the
   clock tree and global routing with no overflow (run s1, run 045), and its
-  detailed routing (run 046).
+  detailed routing to no router violation (run s2, run 047), on which the
+  sign-off's `routing` and `lvs` pass.
 - The full pass on run j, the RTL before the mends (runs 029 to 033 and 037):
   scan flops swapped before the floorplan and stitched by location, then again
   within clock leaves after the tree (16 `clk` chains and one `tck` chain; no
@@ -132,45 +139,52 @@ Closed:
 
 Open, each with its row in `signoff/pending` unless said otherwise:
 
-- The full sign-off on the mended RTL. Run s1's final database, after the
-  router's first pass, has had the sign-off without `drc` and the bench
-  checks (run 046); `drc` (most of a full run's four hours) has not run on
-  it, so the DRC row of `signoff/pending` still carries run j's figures
-  (run 037), while the routing, LVS, setup, hold, clock-slew and data slew
-  rows carry run s1's.
-- Routing, LVS and DRC: run s1 has 54,753 router violations after the first
-  pass (run 046) and no repair step yet; the next steps resume from its
-  checkpoint (`make route-repair FLOW_VARIANT=s1
-  SWP_REPAIR_FROM=5_2_route_repair.odb`). LVS traces 2,377 shorts in its GDS,
-  VDD to VSS among them (run 046). Run j's route, the last judged by DRC,
-  broke 14 deck rules with 1,048 shorts (run 037). A first
-  pass takes 73 minutes and a repair step 1.5 hours, at up to 47 GB, so one
-  runs alone on the machine.
-- Setup and hold after routing: the sign-off on run s1 after the router's
-  first pass reads -170.2 ps setup at SS and -63.4 ps hold at FF (run 046).
-  Setup is led by the ingress header parse behind the registered `bytes` (23
-  levels) and the transmit VCRC's last stage, in the router's densest bins;
-  hold by scan hops between the receive queue's slots and the ingress input
-  register of `pcs_rx_bytes`. No repair step, ECO or repair on extracted
-  wires has run on it. On run j the sign-off read -87.1 ps at SS and -75.9 ps
-  at FF (run 037). The AHB decode registers (`u_ahb_regs.select_*`) end the
+- The full sign-off on the mended RTL. Run s2's final database (no router
+  violation) has had `routing`, `lvs`, `antenna`, `slack`, `electrical` and
+  `clocks` (run 047); the other checks ran on run s1's first pass, which has
+  the same cells and placement (run 046). `drc` (most of a full run's four
+  hours) has run on neither, so the DRC row of `signoff/pending` still
+  carries run j's figures (run 037).
+- DRC: run j's route, the last judged by DRC, broke 14 deck rules with 1,048
+  shorts (run 037). The router reads the same technology LEF rules as the
+  sign-off's `routing`, which passes on run s2, but the deck's rules are its
+  own. Routing from the global route takes about 3 h 45 min at 11 threads
+  and up to 48 GB, so it runs alone on the machine.
+- Setup and hold after routing: the sign-off on run s2 reads -170.8 ps setup
+  at SS and -59.3 ps hold at FF (run 047), as on run s1's first pass, so the
+  first pass's detours did not cause them. Setup is led by the ingress header
+  parse: `crc_bytes`, the input register of `pcs_rx_bytes`, is clocked near
+  the mean register arrival that the port budgets refer to, and the
+  `parse_field` registers it feeds 80 ps earlier on the tree (estimated) and
+  138 ps earlier after routing (run 046), while every path from
+  `parse_field` has over 700 ps to spare. The useful skew of commit 568a94a
+  (a clock buffer before such capture registers, in the tree step and the
+  ECO stage) with the ECO's sizing takes run s2 to -51.6 ps setup and
+  -7.6 ps hold on the stage's own extraction, with 2,577 nets to route
+  (variant s2_eco); its route session (`make eco-route FLOW_VARIANT=s2`) has
+  not run. Hold is led by scan hops between the receive queue's slots and
+  the ingress input register of `pcs_rx_bytes`. On run j the sign-off read
+  -87.1 ps at SS and -75.9 ps at FF (run 037). The AHB decode registers (`u_ahb_regs.select_*`) end the
   tree's hold repair with RSZ-0064 on every run since run j: their address
   inputs also feed later-clocked registers, so the hold delay that those need
   on a shared input costs the earlier ones setup.
-- Data slew: run s1 has 593 pins over 0.32 ns at SS, 430 at TT and 468 at
-  FF, the worst at 0.595 ns, not traced (run 046); run j had 608 at SS
-  (run 037).
+- Data slew: run s2 has 562 pins over 0.32 ns at SS, 398 at TT and 432 at
+  FF, the worst at 0.588 ns (run 047; run s1's first pass 593 at SS), not
+  traced; the ECO stage's `repair_design` buffers 56 nets, not yet routed;
+  run j had 608 at SS (run 037).
 - Clock-pin slew: run s1 has 10 clock pins over 60 ps at TT after routing,
   the worst 105.04 ps at `u_rx_side.u_queue.g_slot[23].value[4]` (run 046),
   not traced; its tree read none over 60 ps on estimated wires (run 045). The
   port-skew items of `clocks` pass. Run j had 31 pins over, the worst 85.6 ps
   (run 037).
 - The ECO stage (`flow/eco.tcl`; `make eco`, `make eco-repair`, `make
-  eco-route`), first run at commit c0dc754 on run j (run 038), repaired run
-  s1's final database on its own extraction to -97.5 ps setup and -7.5 ps
-  hold before routing (run 046); sizing does not close the ingress header
-  parse, which has 138 ps of clock skew against it. Its route session has not
-  run on either. It is not part of CI.
+  eco-route`), first run at commit c0dc754 on run j (run 038): on run s2's
+  final database, with the useful skew of commit 568a94a, its repairs reach
+  -51.6 ps setup (4 endpoints) and -7.6 ps hold on its own extraction (run
+  047), against -97.5 ps by sizing alone on run s1 (run 046). Its route
+  session has not run on any of them. It is not part of CI. The tree step
+  runs the same useful skew from commit 568a94a on; run s1's tree, which
+  run s2 shares, was built before it.
 - Metal fill: none is inserted; the platform has no fill configuration.
 - IR accounting, stated here because it differs: the sign-off counts each
   macro at its Liberty power plus the stated figure, while the requirements
