@@ -66,8 +66,13 @@ pins. ``drc`` has not run on run s2.
 Setup, hold and data slew read as on run s1's first pass (-170.2 ps, -63.4 ps, 593 pins),
 so the repair steps' rerouting did not move them: the misses come from the clock
 arrivals and the placement, not from the first pass's detours. The ``clocks`` item
-waits on the three single-threaded timing audits; the outcome is in the README's
-table when it ended in the session, otherwise the clock-slew row keeps run s1's figure.
+waited on the single-threaded timing audits: those of ``func`` and ``shift`` ended
+after about 39 minutes, and the ``mbist`` audit that follows them was stopped 17
+minutes in to end the session, so ``clocks`` did not report on run s2 and the
+clock-slew row keeps run s1's figure.
+
+CI: ``.ci/run`` passed on a clean clone of commit 2e6a351 (empty HOME, 4 threads,
+48 min, beside the audits).
 
 ``make report-routed FLOW_VARIANT=s2`` (the flow's extraction, both corners)::
 

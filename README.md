@@ -89,7 +89,9 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 ## What is closed and what is open
 
 As of the commit that carries this text. The whole of `.ci/run` passed on a
-clean clone of commit b9babba (the seven mends with their tests, the entry
+clean clone of commit 2e6a351 (run 047's figures, the useful skew hooks),
+with an empty HOME and 4 threads, in 48 minutes beside the sign-off's timing
+audits; before that on a clean clone of commit b9babba (the seven mends with their tests, the entry
 weight step, the tree step's clock-sink repair and `make report-routed`), with
 an empty HOME and 4 threads, in 47 minutes beside other runs; it passed on
 commit 1d27d2a too (53 minutes). The later commits change `runs/`,
@@ -140,8 +142,10 @@ Closed:
 Open, each with its row in `signoff/pending` unless said otherwise:
 
 - The full sign-off on the mended RTL. Run s2's final database (no router
-  violation) has had `routing`, `lvs`, `antenna`, `slack`, `electrical` and
-  `clocks` (run 047); the other checks ran on run s1's first pass, which has
+  violation) has had `routing`, `lvs`, `antenna`, `slack` and `electrical`
+  (run 047); its `clocks` item waited on the `mbist` timing audit, which
+  was stopped at 15:56 to end the session, so the clock-slew row keeps run
+  s1's figure; the other checks ran on run s1's first pass, which has
   the same cells and placement (run 046). `drc` (most of a full run's four
   hours) has run on neither, so the DRC row of `signoff/pending` still
   carries run j's figures (run 037).
@@ -262,7 +266,7 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make route` | the stock route stage: global routing and the router's first pass only |
 | `make pin-contacts`, `make pin-contacts-case` | wire contacts on pins away from their access points, on a routed database (`PIN_DB`, the router's checkpoint by default), which stop a resumed router with DRT-1231; and an access point moved, which must fail |
 | `make clock-tt` | a report, judging nothing: clock-pin slew and the port registers' clock spread at TT on a tree (`CLOCK_DB`, the tree's database by default), with estimated wires |
-| `make eco` | the ECO stage on the routed database, into a variant of its own: macro clock buffers and centred leaf buffers on an older tree, port buffers, slew, setup and hold repair on extracted wires; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
+| `make eco` | the ECO stage on the routed database, into a variant of its own: macro clock buffers and centred leaf buffers on an older tree, port buffers, slew repair, useful skew at capture registers (`flow/scripts/useful_skew.tcl`), setup and hold repair on extracted wires; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
 | `make eco-repair`, `make eco-route` | the same stage in two sessions: the repairs up to `6_eco_placed.odb`, which can run beside other work, then the router from it on its own, with the final report and GDS |
 | `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
 | `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
