@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: eco-repair eco-route report-routed clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: eco-repair eco-route report-routed clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -103,11 +103,18 @@ final: $(VIEWS)
 # ECO on the routed database, into a variant of its own, then the final report and GDS
 ECO_VARIANT  = $(FLOW_VARIANT)_eco
 ECO_RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(ECO_VARIANT)
+# SWP_ECO_FUNCTIONAL names functional ECOs (flow/scripts/eco_NAME.tcl) for RTL changed after the
+# layout's synthesis. The RTL is then synthesized anew into variant $(ECO_VARIANT)_synth, and
+# sign-off compares the layout with that netlist.
+ECO_SYNTH    = $(if $(SWP_ECO_FUNCTIONAL),$(BUILD)/flow/results/asap7/swp_port/$(ECO_VARIANT)_synth,$(RESULTS))
+ECO_RESYNTH  = $(if $(SWP_ECO_FUNCTIONAL),$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT)_synth synth)
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	$(ECO_RESYNTH)
+	cp $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
 	$(if $(SWP_ECO_SPEF_DIR),,$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_extract \
 		SWP_ECO_STEP=extract run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl)
 	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco \
@@ -125,7 +132,9 @@ eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	$(ECO_RESYNTH)
+	cp $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
 	$(if $(SWP_ECO_SPEF_DIR),,$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_extract \
 		SWP_ECO_STEP=extract run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl)
 	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_repair SWP_ECO_STEP=repair \
@@ -252,7 +261,11 @@ targets-cases:
 ci-targets: place
 	tests/targets/run.sh check $(RESULTS)/3_place.odb
 
-ci: bench early check-floorplan ci-rails ci-targets
+ci: bench fourstate early check-floorplan ci-rails ci-targets
+
+# four-state reset test on the RTL, with MBIST_STAT read through the TAP
+fourstate:
+	tests/fourstate/run.sh --out $(BUILD)/fourstate/elaborated elaborated
 
 # Synthesis of a copy of the RTL with NUM_VLS set to VLS, for sizing the tile.
 VLS ?= 8

@@ -784,6 +784,16 @@ done, without going back, and a stop moves it straight to idle. The fail flags
 keep their values after a stop or an ``rst_n`` until the next run ends, so a
 capture that still shows done after a stop shows that run's fail bits.
 
+``rst_n`` puts the engine in idle whatever its state was, so after the resets
+MBIST_STAT reads 0 in all 13 bits, from power-up on. The engine's state is
+counted in a code that a run or a stop changes one bit at a time; the step of
+a reset can change two or three bits at once. A capture taken while ``rst_n``
+is low, or in the three ``test_tck`` edges after the engine's reset edge, can
+therefore show idle, busy or done, and its fail bits are those of the last run
+that ended (unknown in a four-state simulation if no run has ended since
+power-up). From the fourth ``test_tck`` edge after that ``clk`` edge on, every
+capture shows idle until a run starts.
+
 ``test_mbist`` is asynchronous to ``clk``. It passes one two-stage
 synchronizer on ``clk``, and the tile's open state, the AHB window decode and
 the BIST engine all act on its output, so they change on the same edge. When

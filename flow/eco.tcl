@@ -105,6 +105,15 @@ set places_before [swp_inst_places]
 
 global_route -start_incremental
 
+# RTL changes made after this layout's synthesis, as functional ECOs
+# (SWP_ECO_FUNCTIONAL lists them by name, flow/scripts/eco_NAME.tcl)
+if {[env_var_exists_and_non_empty SWP_ECO_FUNCTIONAL]} {
+  foreach change $::env(SWP_ECO_FUNCTIONAL) {
+    source $::env(SWP_FLOW_SCRIPTS)/eco_$change.tcl
+    swp::eco_$change
+  }
+}
+
 source $::env(SWP_FLOW_SCRIPTS)/port_buffers.tcl
 swp::buffer_bare_ports $::env(SWP_PORT_BUFFER) eco_port
 
@@ -128,9 +137,14 @@ repair_design -verbose
 # Capture registers of the worst setup paths, with time to give downstream and hold room,
 # get their clock later by a buffer (flow/scripts/useful_skew.tcl). The new nets are timed
 # without wires here, as the other new nets of the repair are.
+# One BUFx4 on a leaf measured 23 to 25 ps at SS and 15 to 16 ps at FF on run s2's ECO, so a
+# register may take a buffer with 16 ps of hold room less the margin. The margin is -20 ps,
+# so that the hold repair below pads the short paths that this leaves behind where their
+# setup allows; on run s2 the short path crc_data to parse_field had 46 ps of hold at FF and
+# stopped the skew of the worst setup path at two buffers.
 source $::env(SWP_FLOW_SCRIPTS)/useful_skew.tcl
 set ::swp::skew_spef_loaded 1
-swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.035 0.1 0.03 0.02 3
+swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.024 0.1 0.016 -0.02 5
 swp_timing "after useful skew"
 
 # setup on the worst endpoints, then hold at the written margin

@@ -118,14 +118,17 @@ module swp_mbist
   // 110 busy, 100 done and back to 000, so a run steps it forward one bit at a
   // time and a stop in mid-run steps it back by one. The TAP synchronizes each bit
   // on its own, and a sample taken across a step is still the state before or
-  // after it. A reset moves to the nearer idle code, which is also one bit away.
+  // after it. A reset loads 000, a value that does not depend on the count, so the
+  // count is known after reset from any start. From 111, 110 or 100 that step
+  // changes more than one bit, so TAP captures taken while rst_n is low or in the
+  // two test_tck edges after the step may show idle, busy or done.
   assign status_idle = mbist_status[2] == mbist_status[1] && mbist_status[1] == mbist_status[0];
   assign status_busy = mbist_status[2] == mbist_status[1] && mbist_status[1] != mbist_status[0];
   assign status_done = mbist_status[2] != mbist_status[1] && mbist_status[1] == mbist_status[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mbist_status <= {3{mbist_status[1]}};
+      mbist_status <= '0;
     end else if ((status_idle && mbist_busy) || (status_busy && mbist_done) || (status_done && !mbist_done)) begin
       mbist_status <= {mbist_status[1:0], !mbist_status[2]};
     end else if (status_busy && !mbist_busy) begin

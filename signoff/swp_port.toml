@@ -149,7 +149,7 @@ reason = "single-bit start level that changes at most once per test, through a t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.mbist_status"]
-reason = "the engine's state as a three-bit Johnson count (idle, busy, done) that changes one bit per step, each bit through its own two-stage synchronizer on test_tck; the steps of a run are a start, a run and a TAP update apart, so bits that resolve in different cycles still give the state before or after a step"
+reason = "the engine's state as a three-bit Johnson count (idle, busy, done) that changes one bit per step, each bit through its own two-stage synchronizer on test_tck; the steps of a run are a start, a run and a TAP update apart, so bits that resolve in different cycles still give the state before or after a step; a reset loads idle (000) from any state, a step of up to three bits, and the interface specification lets captures in the three test_tck edges after it show any state"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,6 +38,7 @@ done
 macros="tb/macros/fakeram_256x128.sv tb/macros/fakeram7_2048x39.sv tb/macros/fakeregfile_64x64.sv"
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
+plusargs=
 case $mode in
   rtl)
     design="$sources tb/cells/ICGx1_ASAP7_75t_R.sv $macros"
@@ -72,6 +73,7 @@ case $mode in
         ;;
     esac
     sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' "$netlist" > "$out/netlist_sim.v"
+    plusargs=+skip_mbist_done
     design="rtl/swp_pkg.sv $out/netlist_sim.v $models/asap7sc7p5t_AO_RVT_TT_201020.v \
       $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v $models/asap7sc7p5t_OA_RVT_TT_201020.v \
       $models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $macros"
@@ -86,7 +88,7 @@ iverilog -g2012 -o "$out/fourstate.vvp" -s swp_port_fourstate_tb $design \
   tests/fourstate/swp_port_fourstate_tb.sv > "$out/compile.log" 2>&1 \
   || { grep -v "ifnone" "$out/compile.log" | head -n 30; echo "FOURSTATE FAIL (Icarus could not compile, see $out/compile.log)"; exit 1; }
 
-timeout 1200 vvp -n "$out/fourstate.vvp" > "$out/fourstate.log" 2>&1 || true
+timeout 1200 vvp -n "$out/fourstate.vvp" $plusargs > "$out/fourstate.log" 2>&1 || true
 grep "^FOURSTATE FAIL " "$out/fourstate.log" || true
 grep "^four-state:" "$out/fourstate.log" || true
 result=$(grep "^FOURSTATE \(PASS\|FAIL\)$" "$out/fourstate.log" | tail -n 1)

@@ -1,9 +1,4 @@
-// Four-state reset check of swp_port: no control output is unknown after reset
-//
-// Every input is X until both resets are asserted with the clocks running. From
-// then on the handshake and mode inputs are idle and known, while data, address
-// and qualified fields stay X. Control outputs are checked on every falling
-// edge of clk in the last reset cycles and for 300 cycles after release.
+// Four-state reset check of swp_port
 
 `timescale 1ns / 1ps
 
@@ -16,6 +11,17 @@ module swp_port_fourstate_tb;
   localparam real RESET_START = 50.0;
   localparam real RESET_END = 150.0;
   localparam int  CHECK_CYCLES = 300;
+
+  // A run takes about 20,500 clk cycles (23 us) from the start level's rise, so we
+  // read done after 24 us.
+  localparam real RUN_TIME = 24000.0;
+
+  localparam int STATUS_BITS = NUM_MACROS + 2;
+  localparam logic [3:0] MBIST_CTRL_CODE = 4'b1000;
+  localparam logic [3:0] MBIST_STAT_CODE = 4'b1001;
+  localparam logic [STATUS_BITS-1:0] STATUS_IDLE = '0;
+  localparam logic [STATUS_BITS-1:0] STATUS_BUSY = STATUS_BITS'(2'b10);
+  localparam logic [STATUS_BITS-1:0] STATUS_DONE = STATUS_BITS'(2'b01);
 
   logic clk = 1'b0;
   logic test_tck = 1'b0;
@@ -173,6 +179,109 @@ module swp_port_fourstate_tb;
     test_trst_n = 1'b1;
   end
 
+  // TAP access from Run-Test/Idle back to Run-Test/Idle. TMS and TDI change on the
+  // falling edge of test_tck and TDO is taken on the rising edge, so a shift edge
+  // samples the bit that the previous falling edge put out.
+  task automatic tap_clock(input logic tms, input logic tdi, output logic tdo);
+    @(negedge test_tck);
+    test_tms = tms;
+    test_tdi = tdi;
+    @(posedge test_tck);
+    tdo = test_tdo;
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic unused;
+
+    // to Shift-IR
+    tap_clock(1'b1, 1'bx, unused);
+    tap_clock(1'b1, 1'bx, unused);
+    tap_clock(1'b0, 1'bx, unused);
+    tap_clock(1'b0, 1'bx, unused);
+
+    // code, LSB first
+    for (int index = 0; index < 4; index++) begin
+      tap_clock(index == 3, code[index], unused);
+    end
+
+    // Update-IR, Run-Test/Idle
+    tap_clock(1'b1, 1'bx, unused);
+    tap_clock(1'b0, 1'bx, unused);
+  endtask
+
+  task automatic tap_data(input logic [STATUS_BITS-1:0] value, input int length,
+                          output logic [STATUS_BITS-1:0] captured);
+    logic unused;
+    logic tdo;
+    captured = 'x;
+
+    // to Shift-DR
+    tap_clock(1'b1, 1'bx, unused);
+    tap_clock(1'b0, 1'bx, unused);
+    tap_clock(1'b0, 1'bx, unused);
+
+    // shift, LSB first
+    for (int index = 0; index < length; index++) begin
+      tap_clock(index == length - 1, value[index], tdo);
+      captured[index] = tdo;
+    end
+
+    // Update-DR, Run-Test/Idle
+    tap_clock(1'b1, 1'bx, unused);
+    tap_clock(1'b0, 1'bx, unused);
+  endtask
+
+  int status_failures = 0;
+
+  task automatic read_status(input string state, input logic [STATUS_BITS-1:0] expected);
+    logic [STATUS_BITS-1:0] captured;
+    tap_data('x, STATUS_BITS, captured);
+    $display("four-state: MBIST_STAT %s read %b", state, captured);
+    if (captured !== expected) begin
+      status_failures++;
+      $display("FOURSTATE FAIL MBIST_STAT %s read %b at %0t ps, expected %b", state, captured, $time, expected);
+    end
+  endtask
+
+  // MBIST_STAT after the resets, in a run and at its end
+  logic tap_finished = 1'b0;
+
+  initial begin
+    logic unused;
+    logic [STATUS_BITS-1:0] captured;
+    realtime start_time;
+
+    // Test-Logic-Reset, then Run-Test/Idle
+    #(RESET_END);
+    repeat (6) begin
+      tap_clock(1'b1, 1'bx, unused);
+    end
+    tap_clock(1'b0, 1'bx, unused);
+
+    // idle after the resets
+    tap_instruction(MBIST_STAT_CODE);
+    read_status("idle", STATUS_IDLE);
+
+    // start a run
+    test_mbist = 1'b1;
+    tap_instruction(MBIST_CTRL_CODE);
+    tap_data(STATUS_BITS'(1), 1, captured);
+    start_time = $realtime;
+
+    // busy in the run
+    tap_instruction(MBIST_STAT_CODE);
+    read_status("busy", STATUS_BUSY);
+
+    // the netlist mode stops here to keep its run short
+    if (!$test$plusargs("skip_mbist_done")) begin
+      #(start_time + RUN_TIME - $realtime);
+      read_status("done", STATUS_DONE);
+    end
+
+    tap_finished = 1'b1;
+  end
+
+  // control outputs until the last TAP access ends
   int checks = 0;
   int failures = 0;
   logic [CONTROLS-1:0] reported = '0;
@@ -180,7 +289,7 @@ module swp_port_fourstate_tb;
   initial begin
     #(RESET_END - 10.0);
     @(negedge clk);
-    repeat (CHECK_CYCLES + 10) begin
+    while (checks < CHECK_CYCLES + 10 || !tap_finished) begin
       logic [CONTROLS-1:0] unknown;
       unknown = unknown_controls();
       checks++;
@@ -198,7 +307,7 @@ module swp_port_fourstate_tb;
 
     $display("four-state: %0d control outputs checked on %0d clk cycles, %0d unknown samples", CONTROLS, checks,
              failures);
-    if (failures == 0) begin
+    if (failures == 0 && status_failures == 0) begin
       $display("FOURSTATE PASS");
     end else begin
       $display("FOURSTATE FAIL");
