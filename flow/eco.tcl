@@ -138,13 +138,11 @@ repair_design -verbose
 # get their clock later by a buffer (flow/scripts/useful_skew.tcl). The new nets are timed
 # without wires here, as the other new nets of the repair are.
 # One BUFx4 on a leaf measured 23 to 25 ps at SS and 15 to 16 ps at FF on run s2's ECO, so a
-# register may take a buffer with 16 ps of hold room less the margin. The margin is -20 ps,
-# so that the hold repair below pads the short paths that this leaves behind where their
-# setup allows; on run s2 the short path crc_data to parse_field had 46 ps of hold at FF and
-# stopped the skew of the worst setup path at two buffers.
+# register takes a buffer while its hold room at D stays above -10 ps after it; the hold
+# repair below pads what is left, at its 10 ps margin.
 source $::env(SWP_FLOW_SCRIPTS)/useful_skew.tcl
 set ::swp::skew_spef_loaded 1
-swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.024 0.1 0.016 -0.02 5
+swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.024 0.1 0.016 -0.01 5
 swp_timing "after useful skew"
 
 # setup on the worst endpoints, then hold at the written margin

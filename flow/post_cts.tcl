@@ -52,11 +52,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Capture registers of the worst setup paths, with time to give downstream and hold room,
-# get their clock later by a buffer (flow/scripts/useful_skew.tcl). On run s1's tree
-# (estimated, SS) this took parse_field[10] from -26.0 to +0.1 ps and TNS from -282.5 to
-# -203.2 ps, with 10 buffers, without moving the worst hold (-18.0 ps).
+# get their clock later by a buffer (flow/scripts/useful_skew.tcl), with the buffer's delays
+# as measured in the ECO stage (flow/eco.tcl). On run s1's tree (estimated, SS) the first
+# version, which read the margins in ps and so held only to positive slack, took
+# parse_field[10] from -26.0 to +0.1 ps and TNS from -282.5 to -203.2 ps with 10 buffers.
 source $::env(SWP_FLOW_SCRIPTS)/useful_skew.tcl
-swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.035 0.1 0.03 0.02 3
+swp::delay_capture_clocks BUFx4_ASAP7_75t_L 300 0.024 0.1 0.016 -0.01 5
 
 # setup first on the worst endpoints, then hold at the fast corner with the written margin
 repair_timing_helper -setup -skip_last_gasp -repair_tns $::env(SWP_CTS_TNS_PERCENT)

@@ -14,19 +14,25 @@ namespace eval swp {
   proc useful_skew_slack_from {pin} {
     set paths [find_timing_paths -path_delay max -from $pin -group_path_count 1]
     if {[llength $paths] == 0} { return 1e3 }
-    return [get_property [lindex $paths 0] slack]
+    return [slack_ns [lindex $paths 0]]
   }
 
-  # the worst hold slack (ns) of the paths that end at the data pins of inst
+  # Slack comes in the library's time unit (ps for this kit), the arguments below in ns.
+  proc slack_ns {path_end} {
+    return [expr {[sta::time_ui_sta [get_property $path_end slack]] * 1e9}]
+  }
+
+  # the worst hold slack (ns) of the paths that end at the functional data pin of inst
+  # Scan hops into SI are left out: the hold repair pads them, and a hop's setup is a wire.
   proc useful_skew_hold_into {inst} {
     set pins {}
     foreach pin [get_pins -of_objects $inst] {
-      if {[get_property $pin lib_pin_name] in {D SI}} { lappend pins $pin }
+      if {[get_property $pin lib_pin_name] eq "D"} { lappend pins $pin }
     }
     if {[llength $pins] == 0} { return 1e3 }
     set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
     if {[llength $paths] == 0} { return 1e3 }
-    return [get_property [lindex $paths 0] slack]
+    return [slack_ns [lindex $paths 0]]
   }
 
   # buffer_cell: the clock buffer put in front of the chosen clock pins
@@ -76,7 +82,11 @@ namespace eval swp {
         if {[dict get $port_regs $inst_name]} { continue }
         set out_slack [useful_skew_slack_from $clk_pin]
         set hold_slack [useful_skew_hold_into $inst]
-        if {$out_slack - $delay < $out_margin || $hold_slack - $hold_cost < $hold_margin} { continue }
+        if {$out_slack - $delay < $out_margin || $hold_slack - $hold_cost < $hold_margin} {
+          puts [format "swp useful skew: round %d, %s kept (setup from it %.1f ps, hold into it %.1f ps)" \
+            $round $inst_name [expr {$out_slack * 1e3}] [expr {$hold_slack * 1e3}]]
+          continue
+        }
         set net [get_nets -of_objects $clk_pin]
         dict lappend groups [get_full_name $net] $clk_pin
       }
