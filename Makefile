@@ -140,10 +140,11 @@ eco-repair:
 	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_repair SWP_ECO_STEP=repair \
 		$(if $(SWP_ECO_SPEF_DIR),SWP_ECO_SPEF_DIR=$(abspath $(SWP_ECO_SPEF_DIR))) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
 
+# SWP_ECO_ROUTE_FROM=NAME.odb (in the ECO variant's results) resumes from an earlier route session
 eco-route:
 	test -f $(ECO_RESULTS)/6_eco_placed.odb
-	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_route SWP_ECO_STEP=route \
-		run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_eco_route$(if $(SWP_ECO_ROUTE_FROM),_resume) \
+		SWP_ECO_STEP=route run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
 	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 signoff: signoff/swp_port.sources.toml

@@ -14,8 +14,14 @@ if {[lsearch -exact {all extract repair route} $eco_step] < 0} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# SWP_ECO_ROUTE_FROM resumes the route session from an earlier one's database (a copy of its
+# 6_1_fill.odb), whose fillers come out before the router.
+set route_from [expr {[env_var_exists_and_non_empty SWP_ECO_ROUTE_FROM] ? $::env(SWP_ECO_ROUTE_FROM) : "6_eco_placed.odb"}]
 if {$eco_step eq "route"} {
-  load_design 6_eco_placed.odb 6_eco_start.sdc
+  load_design $route_from 6_eco_start.sdc
+  if {$route_from ne "6_eco_placed.odb"} {
+    remove_fillers
+  }
 } else {
   load_design 6_eco_start.odb 6_eco_start.sdc
 }
