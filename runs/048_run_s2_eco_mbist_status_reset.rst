@@ -145,6 +145,8 @@ On the final database, ``--only slack,electrical -j 8`` (1,510 s)::
                 (TT 72, FF 60)
 
 ``--only lvs -j 2``: 146 shorts, from the router's violations (the other six items pass).
+``--only routing -j 4`` (2,099 s): 4 of 25 items pass; the others are the technology LEF's
+short, spacing and cut rules at the router's violations (wire length 1.4534 m).
 
 =======================================  ====================  ========================
 Sign-off figure                          run s2 (run 047)      run s2_eco (this run)
@@ -156,6 +158,7 @@ data slew over 0.32 ns, SS               562 pins              120 pins
 capacitance                              none over             4 pins over
 router violations                        0                     405
 lvs                                      passes                146 shorts
+routing (sign-off)                       passes                4 of 25 items pass
 =======================================  ====================  ========================
 
 What this run shows: the status-count mend is in the layout and matches the RTL, BIST

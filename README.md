@@ -74,7 +74,7 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 | ECO repairs on the routed database, before the ECO's routing | no violation | run s2_eco, stage's own extraction: status-count reset as three AND gates, then useful skew at 56 capture registers in five rounds (setup -170.8 to -82.0 ps), sizing to +0.045 ps with no setup endpoint left, hold -61.4 to -15.0 ps (RSZ-0064 at `u_ahb_regs.select_table`), 2,487 nets to route; run 047's ECO (skew margins read in ps): -51.6 ps | run 048 (s2_eco, commits 4c97a39 and 7548695); run 047 |
 | ECO route sessions | no router violation | run s2_eco: two sessions (2 h and 1.4 h budgets at 11 threads) left 594 and then 405 violations (184 shorts); setup -164.7 ps, hold -12.1 ps on the stage's extraction, the worst through `wire37283`, a long-wire buffer that the ECO's hold repair had made `HB1xp67` (728 ps slew) | run 048 (s2_eco) |
 | data slew and capacitance, routed | Liberty's 0.32 ns and pin limits | run s2_eco: 120 pins over at SS (worst 0.776 ns behind `wire37283`), 72 at TT, 60 at FF; 4 pins over their capacitance limit (`wire37283/Y` 30.3 fF, at most 23.04); run s2: 562 slew pins at SS, no capacitance over; run j: 608 at SS | run 048 (s2_eco); run 047 (s2); run 037 (j) |
-| LVS, routed | clean | run s2_eco: 146 shorts from its 405 router violations; run s2: `lvs` passes, no short and no open (metal and vias traced to the cells' pins; the kit has no LVS deck; macros as their LEF pins) | run 048 (s2_eco); run 047 (s2) |
+| LVS, routed | clean | run s2_eco: 146 shorts from its 405 router violations, and sign-off's `routing` passes 4 of 25 items; run s2: `lvs` passes, no short and no open (metal and vias traced to the cells' pins; the kit has no LVS deck; macros as their LEF pins) | run 048 (s2_eco); run 047 (s2) |
 | DRC, routed | no class of error beyond a stock block's | not run on runs s1 and s2; run j: 14 judged rules broken in 182 of 910 windows, 307 markers (M4.S.2 71, V4.S.1-2-3 64, M4.AUX.3 40, M4.S.1 38); none on M9 | run 037 |
 | detailed routing | routed with no violation | run s2: the router's first pass left 54,753 violations, six repair steps 8,336, 374, 6, 3, 7 and 0, every net routed, antenna clean; sign-off's `routing` passes (the technology LEF's rules, no open, no short); run s2_eco (ECO): 405 left after two sessions | run 047 (s2); run 048 (s2_eco) |
 | placement | within about 5% of the period before the route | run s1: -23.3 ps after the placement repair (-212.5 ps before), 52 endpoints, HPWL 1,001,597 um; run p2 (RTL before the mends): +5.2 ps | run 045 (s1); run 041 (p2) |
