@@ -109,7 +109,7 @@ clones of commits 2e6a351 (48 minutes), b9babba (47 minutes) and 1d27d2a
 `eco-route` target of the `Makefile`, `runs/`, `README.md` and
 `signoff/pending`, which CI does not run apart from reading the `Makefile`;
 on a clean clone of commit 89f3f1c `make -n ci` and `make fourstate` were
-run and passed; the commit after it changes only `README.md`, `runs/` and
+run and passed; the commits after it change only `README.md`, `runs/` and
 `signoff/pending`. The figures of runs 033 to 048 come from the commits that their records
 and the table name.
 
