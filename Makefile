@@ -102,6 +102,8 @@ final: $(VIEWS)
 
 # ECO on the routed database, into a variant of its own, then the final report and GDS
 ECO_VARIANT  = $(FLOW_VARIANT)_eco
+# the start SDC: the flow's 6_final.sdc, or 6_1_fill.sdc where an ECO variant's final report wrote none
+START_SDC    = $(firstword $(wildcard $(RESULTS)/6_final.sdc) $(RESULTS)/6_1_fill.sdc)
 ECO_RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(ECO_VARIANT)
 # SWP_ECO_FUNCTIONAL names functional ECOs (flow/scripts/eco_NAME.tcl) for RTL changed after the
 # layout's synthesis. The RTL is then synthesized anew into variant $(ECO_VARIANT)_synth, and
@@ -111,7 +113,7 @@ ECO_RESYNTH  = $(if $(SWP_ECO_FUNCTIONAL),$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(START_SDC) $(ECO_RESULTS)/6_eco_start.sdc
 	$(ECO_RESYNTH)
 	cp $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
 	cp $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
@@ -133,7 +135,7 @@ signoff/swp_port.sources.toml: $(RESULTS)/bumps.csv flow/scripts/power_sources.p
 eco-repair:
 	mkdir -p $(ECO_RESULTS)
 	cmp -s $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb || cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(START_SDC) $(ECO_RESULTS)/6_eco_start.sdc
 	$(ECO_RESYNTH)
 	cp $(ECO_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/
 	cp $(RESULTS)/bumps.csv $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/

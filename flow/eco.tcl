@@ -84,6 +84,19 @@ if {[env_var_exists_and_non_empty SWP_ECO_SPEF_DIR]} {
 }
 swp_timing before
 
+# SWP_ECO_SDC=1 reads the project's constraints again on these parasitics, so that the port
+# budgets count from the mean register arrival of this tree as sign-off computes it at
+# each corner. The start SDC holds the reference register that the tree step chose on
+# estimated wires: on run s2_eco_vt it was start_fifo[6][15], where sign-off's SS timing
+# took g_packet[267].value[34], and the flow read 0.0 ps of setup where sign-off read -8.4.
+if {[env_var_exists_and_non_empty SWP_ECO_SDC]} {
+  set ::clock_tree_built 1
+  source $::env(SWP_FLOW_SDC)
+  source [file join $::env(SWP_CONSTRAINTS) swp_port_derates.sdc]
+  set_propagated_clock [all_clocks]
+  swp_timing "with the constraints read again"
+}
+
 # Each net's pins and their cells' places and orientations, so that the nets that the repair touches
 # can be found and rerouted.
 proc swp_net_shapes {} {
@@ -114,6 +127,29 @@ remove_fillers
 set nets_before [swp_net_shapes]
 set places_before [swp_inst_places]
 
+# SWP_ECO_CLOCK_SLEW_PS: clock nets with a clock pin over this slew (the worst of the loaded
+# corners) lose their wires and are routed again, with clock layers as the flow sets them at
+# the floorplan (MIN_CLK_ROUTING_LAYER up). On run s2_eco_vt, sign-off's clock-pin slew of
+# 103 ps at TT was on the leaf net clknet_2_0__leaf_u_rx_side.u_queue.g_slot[23].gated_clk:
+# a BUFx12 at 39 ps drove 8 sinks within 27 x 21 um over 142 um of wire (a 25 um M3 run
+# 20 um below the sinks), 4.3 kohm in all, and the far sinks read 109 ps at SS.
+set clock_reroute {}
+if {[env_var_exists_and_non_empty SWP_ECO_CLOCK_SLEW_PS]} {
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set clock_slews [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(SWP_ECO_CLOCK_SLEW_PS)} {
+      dict lappend clock_slews [get_full_name [get_nets -of_objects $pin]] [format %.1f $slew]
+    }
+  }
+  dict for {name slews} $clock_slews {
+    puts "swp eco: clock net $name rerouted, [llength $slews] pins over $::env(SWP_ECO_CLOCK_SLEW_PS) ps, worst [lindex [lsort -real $slews] end] ps"
+    lappend clock_reroute [sta::sta_to_db_net [get_nets $name]]
+  }
+}
+
 global_route -start_incremental
 
 # RTL changes made after this layout's synthesis, as functional ECOs
@@ -143,7 +179,13 @@ swp::center_clock_leaf_drivers 20
 
 # slew, capacitance and fanout, on the extracted parasitics (the scan-enable branches that
 # the restitch lengthened)
-repair_design -verbose
+# SWP_ECO_SLEW_MARGIN (percent) leaves room for the wires of the nets that the ECO creates,
+# which are timed without wires until the final extraction.
+if {[env_var_exists_and_non_empty SWP_ECO_SLEW_MARGIN]} {
+  repair_design -verbose -slew_margin $::env(SWP_ECO_SLEW_MARGIN)
+} else {
+  repair_design -verbose
+}
 
 # Capture registers of the worst setup paths, with time to give downstream and hold room,
 # get their clock later by a buffer (flow/scripts/useful_skew.tcl). The new nets are timed
@@ -194,6 +236,15 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 swp_timing "after hold repair"
 
+# SWP_ECO_HOLD_PAD=1: a delay cell in front of each data pin that the repair left under the
+# hold margin, where setup allows (flow/scripts/hold_pad.tcl)
+if {[env_var_exists_and_non_empty SWP_ECO_HOLD_PAD]} {
+  source $::env(SWP_FLOW_SCRIPTS)/hold_pad.tcl
+  swp::pad_hold_endpoints {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} \
+    [expr {$::env(HOLD_SLACK_MARGIN) * 1e-3}] 0.010 200
+  swp_timing "after the delay cells"
+}
+
 # Only new, resized and moved cells move in legalization; the rest stay where they were routed.
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -234,6 +285,13 @@ foreach net [$block getNets] {
   }
 }
 puts "swp eco: $rerouted nets changed"
+foreach net $clock_reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "swp eco: [llength $clock_reroute] clock nets to route again, $rerouted nets in all"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

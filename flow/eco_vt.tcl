@@ -8,7 +8,29 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_vt_start.odb 6_vt_start.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_vt_start.spef
+# SWP_VT_SPEF_DIR: sign-off's parasitics of the start database, one file for each corner
+# (SS.spef for slow, FF.spef for fast), in place of the flow's own extraction
+if {[env_var_exists_and_non_empty SWP_VT_SPEF_DIR]} {
+  set corner_files {slow SS fast FF typ TT}
+  foreach corner $::env(CORNERS) {
+    set spef $::env(SWP_VT_SPEF_DIR)/[dict get $corner_files $corner].spef
+    if {![file exists $spef]} {
+      error "swp eco vt: no parasitics for corner $corner in $::env(SWP_VT_SPEF_DIR)"
+    }
+    puts "swp eco vt: corner $corner parasitics from $spef"
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $::env(RESULTS_DIR)/6_vt_start.spef
+}
+# SWP_VT_SDC=1 reads the project's constraints again, so that the port budgets count from the
+# mean register arrival of this tree at these parasitics, as in sign-off (see flow/eco.tcl)
+if {[env_var_exists_and_non_empty SWP_VT_SDC]} {
+  set ::clock_tree_built 1
+  source $::env(SWP_FLOW_SDC)
+  source [file join $::env(SWP_CONSTRAINTS) swp_port_derates.sdc]
+  set_propagated_clock [all_clocks]
+}
 
 proc swp_vt_timing {label} {
   puts "swp eco vt $label:"
@@ -26,8 +48,11 @@ swp_vt_timing before
 # kept, so that the hold swaps do not reopen what the setup swaps closed.
 set setup_guard [expr {[env_var_exists_and_non_empty SWP_VT_HOLD_GUARD] ? $::env(SWP_VT_HOLD_GUARD) : 0.010}]
 set hold_guard [expr {[env_var_exists_and_non_empty SWP_VT_SETUP_GUARD] ? $::env(SWP_VT_SETUP_GUARD) : 0.020}]
+# SWP_VT_SETUP_TARGET (ps): the setup slack that the swaps aim at, above 0 to leave room for
+# the difference between this session's timing and sign-off's
+set setup_target [expr {[env_var_exists_and_non_empty SWP_VT_SETUP_TARGET] ? $::env(SWP_VT_SETUP_TARGET) : 0}]
 for {set round 1} {$round <= 6} {incr round} {
-  if {[swp::vt_round max 500 $setup_guard] == 0} {
+  if {[swp::vt_round max 500 $setup_guard $setup_target] == 0} {
     break
   }
 }
@@ -37,7 +62,7 @@ swp_vt_timing "after setup swaps"
 # found (the guard reads setup only at the swapped cells' own pins).
 set hold_rounds [expr {[env_var_exists_and_non_empty SWP_VT_HOLD_ROUNDS] ? $::env(SWP_VT_HOLD_ROUNDS) : 0}]
 for {set round 1} {$round <= $hold_rounds} {incr round} {
-  if {[swp::vt_round min 500 $hold_guard] == 0} {
+  if {[swp::vt_round min 500 $hold_guard 0] == 0} {
     break
   }
 }

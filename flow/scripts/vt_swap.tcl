@@ -76,11 +76,12 @@ namespace eval swp {
   # one flavour (faster for max, slower for min) where the other check's slack at the cell stays
   # above guard (ns); a swap that takes the other check at the cell below guard is undone.
   # Returns the number of swaps kept.
-  proc vt_round {kind count guard} {
+  # target: the slack (in the library's unit, ps) below which a path counts as missing
+  proc vt_round {kind count guard {target 0}} {
     set step [expr {$kind eq "max" ? 1 : -1}]
     set other [expr {$kind eq "max" ? "min" : "max"}]
     set paths [find_timing_paths -path_delay $kind -group_path_count $count -endpoint_path_count 1 \
-                 -slack_max 0 -sort_by_slack]
+                 -slack_max $target -sort_by_slack]
     # The paths' cells are gathered before any swap, since a swap updates the timing and the
     # path objects found before it are no longer valid.
     set candidates {}
