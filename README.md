@@ -41,7 +41,18 @@ RTL's synthesis), `rtl`, `gatesim` and the other checks listed below, and
 misses on setup by 8.4 ps at SS (3 endpoints, the `xbar_rxgnt_tag` input
 ports), on hold by 13.5 ps (a scan hop; 1 to 7 endpoints by mode and
 corner) and on data slew (98 pins over 0.32 ns at SS), so the tile is not
-signed off; see run 049 and `signoff/pending`.
+signed off; see run 049 and `signoff/pending`. Sign-off's `routing`, `sdc`,
+`constrained` and `exceptions` pass on s2_eco_vt as well, and `clocks` fails
+only on clock-pin slew (run 050).
+
+Run 050 took s2_eco_vt through the ECO stage again (variant s2_eco_vt_eco,
+commit 3f81b4d), on sign-off's own parasitics and with the constraints read
+again, so that the port budgets count from the register at the mean clock
+arrival as sign-off's do: before its route setup read +2.0 ps and hold
++10.0 ps, with 56 new cells and 227 nets to route. Its route stopped at 130
+router violations in each of two sessions whose time budget admitted only
+the two steps that visit every tile; a third session was started, and
+s2_eco_vt_eco has no sign-off.
 
 ## Targets and results
 
@@ -75,17 +86,18 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 | fabric clock, setup, routed | 900 MHz at SS, no violation | sign-off on run s2_eco_vt: -8.4 ps in `func` and `mbist`, 3 endpoints (`xbar_rxgnt_tag[1]` and `[0]` into `u_rx_side.u_queue.grant_tag_select`), TNS -16.4 ps; s2_eco before the swaps: -58.9 ps, 32 endpoints, TNS -0.74 ns; run s2: -170.8 ps, 194 endpoints, TNS -5.39 ns | run 049 (s2_eco_vt, s2_eco); run 047 (s2) |
 | hold, routed | no violation at FF and SS | sign-off on run s2_eco_vt: SS -13.5 ps (1 endpoint), FF -12.4 ps (5 in `func` and `mbist`, 7 in `shift`), TT -10.6 ps (2), worst the scan hop `u_tx_side.u_tx_egress.in_data_q[47]` to `u_rx_side.u_queue.g_packet[440].value[26]`/SI; run s2: FF -59.3 ps (445 endpoints) | run 049 (s2_eco_vt); run 047 (s2) |
 | ECO repairs on the routed database, before the ECO's routing | no violation | run s2_eco, stage's own extraction: status-count reset as three AND gates, slew repair (41 buffers, no delay cell), useful skew (setup -170.8 to -82.0 ps), sizing to -13.5 ps (`u_rx_side.u_ingress.parse_field[10]`, RSZ-0062), hold -61.4 to -7.6 ps (RSZ-0064 at `u_tx_side.u_tx_egress.in_bytes_q[3]`), 1,055 hold cells, 2,494 nets to route | run 049 (s2_eco, commit 771556a) |
-| ECO route | no router violation | run s2_eco: one session at 11 threads, 2 h, peak 42.5 GB: 8,362 violations after the pass over every tile, then 541, 17 and 0 | run 049 (s2_eco) |
+| ECO repairs on sign-off's parasitics, before the route | no violation | run s2_eco_vt_eco: constraints read again (setup 0.0 to -6.8 ps), 6 clock nets to route again, 24 slew buffers, 32 resized, 30 hold buffers and 2 delay cells at the pins the repair left: setup +2.0 ps, hold +10.0 ps, 227 nets to route | run 050 (commit 3f81b4d) |
+| ECO route | no router violation | run s2_eco_vt_eco: two sessions (10 and 12 threads, 2.5 and 2.0 h budgets) each stopped after their two whole-design steps at 130 violations; run s2_eco: one session at 11 threads, 2 h, peak 42.5 GB: 8,362 violations after the pass over every tile, then 541, 17 and 0 | run 050 (s2_eco_vt_eco); run 049 (s2_eco) |
 | data slew and capacitance, routed | Liberty's 0.32 ns and pin limits | run s2_eco_vt: 98 pins over 0.32 ns at SS (worst `_165955_/B1` 0.470 ns), 67 at TT, 64 at FF; no pin over its capacitance limit; run s2: 562 slew pins at SS | run 049 (s2_eco_vt); run 047 (s2) |
 | LVS, routed | clean | run s2_eco_vt and run s2_eco: `lvs` passes, no short and no open (metal and vias traced to the cells' pins; the kit has no LVS deck; macros as their LEF pins); run s2 likewise | run 049; run 047 (s2) |
 | DRC, routed | no class of error beyond a stock block's | run s2_eco_vt and run s2_eco: `drc` passes on 182 of the 910 windows (the deck's sample), 181,052 markers in 15 rules that stock blocks break too, not judged; run j: 14 judged rules broken (run 037) | run 049; run 037 (j) |
-| detailed routing | routed with no violation | run s2_eco (the ECO, 2,819 nets without wires): 0 router violations after four steps; run s2: the router's first pass left 54,753 violations, six repair steps to 0; sign-off's `routing` passes on run s2 | run 049 (s2_eco); run 047 (s2) |
+| detailed routing | routed with no violation | run s2_eco (the ECO, 2,819 nets without wires): 0 router violations after four steps; run s2: the router's first pass left 54,753 violations, six repair steps to 0; sign-off's `routing` passes on run s2_eco_vt (its own check of the LEF rules, 6 of 7 items, the seventh the pending row now removed) and on run s2 | run 049 (s2_eco); run 050 (s2_eco_vt `routing`); run 047 (s2) |
 | placement | within about 5% of the period before the route | run s1: -23.3 ps after the placement repair (-212.5 ps before), 52 endpoints, HPWL 1,001,597 um; run p2 (RTL before the mends): +5.2 ps | run 045 (s1); run 041 (p2) |
 | global routing | no overflow | run s1: none, 28.55%, 1.807 m; run p2: none, 28.21%, 1.775 m | run 045 (s1); run 042 (p2) |
 | setup and hold after the clock tree, estimated wires | no violation at SS and FF | run s1: setup -26.3 ps, TNS -0.28 ns, hold -18.0 ps (`u_ahb_regs.select_low`, RSZ-0064); run p2: -16.7 ps, -0.21 ns, -9.1 ps | run 045 (s1); run 042 (p2) |
 | clock-pin slew after the clock tree, estimated | 60 ps at TT | run s1: 0 of 36,334 pins over, worst 44.4 ps (`make clock-tt`); run p2: 0 of 35,815, worst 45.7 ps | run 045 (s1); run 042 (p2) |
 | port skew after the clock tree, estimated | port registers within 55.55 ps of their mean clock | run s1: latest 34.3 ps over the mean at TT (530.3 against 496.1 ps, `u_tx_side.u_vl_arbiter.queue_count[1][1]`); run p2: 49.1 ps | run 045 (s1); run 042 (p2) |
-| clock and constraint checks, routed | `clocks`, `sdc`, `constrained`, `exceptions` pass | run s2_eco: `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` 21 of 24: port skew passes, clock-pin slew fails (10 pins over 60 ps at TT, worst 103.34 ps); on s2_eco_vt these were stopped unfinished; run s1: the same, 105.04 ps | run 049 (s2_eco); run 046 (s1) |
+| clock and constraint checks, routed | `clocks`, `sdc`, `constrained`, `exceptions` pass | runs s2_eco_vt and s2_eco: `sdc` 30 of 30, `constrained` 26 of 26 and `exceptions` 3 of 3 pass; `clocks` 21 of 24: port skew passes, clock-pin slew fails (10 pins over 60 ps at TT, worst 103.34 ps, the leaf net of `g_slot[23]` with a 25 um M3 detour below its sinks); run s1: the same, 105.04 ps | run 050 (s2_eco_vt); run 049 (s2_eco); run 046 (s1) |
 | `rtl`: netlist against the RTL | outputs, registers and macro inputs equal | run s2_eco_vt: `rtl` passes (24 of 109,225 points on random cycles) and `equiv` against the mended RTL's synthesis passes (6 of 6); run s1: the synthesised, tree and routed netlists pass | run 049 (s2_eco_vt); run 046 (s1) |
 | static IR drop, sign-off | 2.4% at the workload's power | runs s2_eco and s2_eco_vt: `ir` passes (2 of 2; run 049); run s1: VDD 1.65% (10.4 mV), VSS 1.69% (10.6 mV), `ir` passes; run j: 1.64% and 1.51%; each macro at its Liberty power plus the stated figure; estimates | run 049 (s2_eco); run 046 (s1); run 037 (j) |
 | static IR drop, own check | 3% at 1.25 times the workload | run j: VDD 1.38% (8.66 mV; 1.10% at 1.0 x), VSS 1.09% (6.86 mV); estimates | `make ir-check FLOW_VARIANT=j_resume2` with run 037's activity (commit 997dcdb) |
@@ -111,8 +123,11 @@ VT ECO (`flow/eco_vt.tcl`, `flow/scripts/vt_swap.tcl`) and the `eco-repair`
 and `eco-vt` targets of the `Makefile`, and change `runs/`, `README.md` and
 `signoff/pending`, which CI does not run apart from reading the `Makefile`.
 On a clean clone of commit 462b3f5, `make -n ci` and `make fourstate` were
-run with an empty HOME and passed; the commits after it change only
-`README.md`, `runs/` and `signoff/pending`. The figures of runs 033 to 049 come from the commits that their
+run with an empty HOME and passed. Commit 3f81b4d changes the ECO stages
+and the `eco`, `eco-repair` and `eco-route` targets; on a clean clone of it
+`make -n ci` passed with an empty HOME; `.ci/run` itself was not run on it,
+and the commits after it change only `README.md`, `runs/` and
+`signoff/pending`. The figures of runs 033 to 050 come from the commits that their
 records and the table name.
 
 Closed:
@@ -137,9 +152,9 @@ Closed:
   `placement`, `mutants`, `ir`, and `drc` and `lvs` apart from their
   pending rows, which nothing failed under and which are removed. On
   s2_eco, `sdc` (30 of 30), `constrained` (26 of 26) and `exceptions` (3 of
-  3) pass as well; on s2_eco_vt those, `clocks`, `goals` and `routing` were
-  stopped unfinished to end the session (the timing audits ran about 90
-  minutes a mode).
+  3) pass as well, and on s2_eco_vt `routing`, `sdc`, `constrained` and
+  `exceptions` pass (run 050; `goals` needs the bench's figures and was not
+  in that run).
 - The full pass on run j, the RTL before the mends (runs 029 to 033 and 037):
   scan flops swapped before the floorplan and stitched by location, then again
   within clock leaves after the tree (16 `clk` chains and one `tck` chain; no
@@ -173,32 +188,40 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   `xbar_rxgnt_vl[3]` and the AHB address decode behind `ahb_haddr[7]`; the
   ECO stage's sizing, with the flow's dont-use list, left
   `u_rx_side.u_ingress.parse_field[10]` 13.5 ps short before its route. The
-  ECO stage's repairs time the nets that they create without wires until
-  the route; only the VT swaps (`make eco-vt`) work on the routed and
-  extracted database.
+  input-port misses come from the port budget's reference register: the
+  flow's SDC keeps the one that the tree step chose on estimated wires,
+  while sign-off takes the register at the mean arrival on its own timing
+  (run 050). Run 050's ECO (s2_eco_vt_eco), which reads the constraints
+  again on sign-off's parasitics, read +2.0 ps before its route; that route
+  is not finished. The ECO stage's repairs time the nets that they create
+  without wires until the route; only the VT swaps (`make eco-vt`) work on
+  the routed and extracted database.
 - Hold: -13.5 ps at SS, -12.4 ps at FF and -10.6 ps at TT on run s2_eco_vt,
   1 to 7 endpoints by mode and corner, the worst a scan hop with no cell
   between the registers (`in_data_q[47]` to `g_packet[440].value[26]`/SI),
-  whose capture register is clocked 41 ps later through its clock gate. Its
-  mend needs a delay cell and another ECO route. The VT ECO's hold rounds
+  whose capture register is clocked 41 ps later through its clock gate.
+  Run 050's ECO put an HB2xp67 on it in its hold repair and read +10.0 ps
+  at FF over the design before its route, which is not finished. The VT ECO's hold rounds
   (one flavour slower on hold paths) are off by default: on s2_eco they took
   setup to -1478 ps for a cause not found (run 049).
 - Data slew: 98 pins over 0.32 ns at SS on run s2_eco_vt (67 at TT, 64 at
-  FF), the worst 0.470 ns at `_165955_/B1`, not traced; the ECO stage's
-  `repair_design` mended the 56 slew misses that it read on its own
-  extraction before the route; run s2 had 562 at SS (run 047).
-- Routing (sign-off's own check of the technology LEF's rules): not
-  finished on s2_eco or s2_eco_vt (run 049). On s2_eco its first two tiles
-  and their splits reported 444 markers that the ECO's router did not
-  report, most on M2 at y 97.96 and 54.99 um and on M4 at y 59.86 um over
-  much of the width; whether they are the layout's was not settled. Run s2
-  passes it (run 047).
-- Clock-pin slew: run s1 has 10 clock pins over 60 ps at TT after routing,
-  the worst 105.04 ps at `u_rx_side.u_queue.g_slot[23].value[4]` (run 046),
-  not traced; its tree read none over 60 ps on estimated wires (run 045). The
-  port-skew items of `clocks` pass. Run j had 31 pins over, the worst 85.6 ps
-  (run 037).
-  Run s2_eco reads the same: 103.34 ps, 10 pins (run 049).
+  FF), the worst 0.470 ns at `_165955_/B1`, behind a BUFx2 that drives
+  39.8 fF; the ECO stage of run 049 had read its own extraction, which
+  shows fewer misses than sign-off's. Run 050's ECO, on sign-off's
+  parasitics, buffered 46 nets at a 10% margin; not routed clean; run s2
+  had 562 at SS (run 047).
+- Clock-pin slew: runs s2_eco_vt and s2_eco have 10 clock pins over 60 ps
+  at TT, the worst 103.34 ps at `u_rx_side.u_queue.g_slot[23].value[4]`
+  (runs 050, 049), as run s1 after routing (105.04 ps, run 046); its tree read
+  none over 60 ps on estimated wires (run 045). The worst leaf net runs
+  142 um with a 25 um M3 detour 20 um below its sinks. Run 050's ECO
+  rerouted the six clock nets over 60 ps and the router took the same path
+  again, so the detour comes from the global route through the packet
+  array; splitting the net's sinks between two drivers is untried. The
+  port-skew items of `clocks` pass.
+- Routing of the ECO variant s2_eco_vt_eco: two ECO route sessions stopped
+  at 130 router violations (run 050); the stage's time budget must admit
+  more than the two steps that visit every tile.
 - The ECO stage (`flow/eco.tcl`; `make eco`, `make eco-repair`, `make
   eco-route`, with `SWP_ECO_ROUTE_FROM` to resume a route session) and the
   VT ECO (`flow/eco_vt.tcl`, `make eco-vt`) are not part of CI. The tree
@@ -290,8 +313,8 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make pin-contacts`, `make pin-contacts-case` | wire contacts on pins away from their access points, on a routed database (`PIN_DB`, the router's checkpoint by default), which stop a resumed router with DRT-1231; and an access point moved, which must fail |
 | `make clock-tt` | a report, judging nothing: clock-pin slew and the port registers' clock spread at TT on a tree (`CLOCK_DB`, the tree's database by default), with estimated wires |
 | `make eco` | the ECO stage on the routed database, into a variant of its own: macro clock buffers and centred leaf buffers on an older tree, port buffers, slew repair, useful skew at capture registers (`flow/scripts/useful_skew.tcl`), setup and hold repair on extracted wires; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
-| `make eco-repair`, `make eco-route` | the same stage in two sessions: the repairs up to `6_eco_placed.odb`, which can run beside other work, then the router from it on its own, with the final report and GDS |
-| `make eco-vt` | threshold-voltage swaps on a routed database (`FLOW_VARIANT`'s final database and extraction) into variant `FLOW_VARIANT`_vt: cells on the paths that miss setup one flavour faster where 10 ps of hold stays at their pins; no cell moves and no wire changes; then the final report and GDS (`flow/eco_vt.tcl`, `flow/scripts/vt_swap.tcl`; the hold rounds only with `SWP_VT_HOLD_ROUNDS`) |
+| `make eco-repair`, `make eco-route` | the same stage in two sessions: the repairs up to `6_eco_placed.odb`, which can run beside other work, then the router from it on its own, with the final report and GDS. `SWP_ECO_SPEF_DIR` gives sign-off's parasitics (one file a corner), `SWP_ECO_SDC=1` reads the constraints again on them, `SWP_ECO_CLOCK_SLEW_PS` routes again the clock nets with a pin over that slew, `SWP_ECO_SLEW_MARGIN` is the slew repair's margin, and `SWP_ECO_HOLD_PAD=1` puts delay cells at the pins that the hold repair leaves (`flow/scripts/hold_pad.tcl`) |
+| `make eco-vt` | threshold-voltage swaps on a routed database (`FLOW_VARIANT`'s final database and extraction) into variant `FLOW_VARIANT`_vt: cells on the paths that miss setup one flavour faster where 10 ps of hold stays at their pins; no cell moves and no wire changes; then the final report and GDS (`flow/eco_vt.tcl`, `flow/scripts/vt_swap.tcl`; the hold rounds only with `SWP_VT_HOLD_ROUNDS`; `SWP_VT_SPEF_DIR`, `SWP_VT_SDC` and `SWP_VT_SETUP_TARGET` as for the ECO stage, written in commit 3f81b4d and not yet run) |
 | `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
 | `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
 | `make check-targets`, `make ir-check`, `make targets-cases` | our checks of SLVT share, outline, utilization and IR at 1.25 times, and their bad inputs |
