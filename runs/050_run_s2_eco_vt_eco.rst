@@ -109,7 +109,22 @@ accessible, cleared the wires of 86 nets and again ran two steps in its budget::
 
 Each session's first two steps visit every tile (43 and 46 minutes here), so a budget that
 admits only those two cannot gain; run 049's single session reached 0 in its fourth step. A
-third session (``SWP_ECO_ROUTE_FROM=6_eco_route2.odb``, 13 threads, 3.5 h) was started at 11:14.
+third session (``make eco-route FLOW_VARIANT=s2_eco_vt NUM_CORES=13
+SWP_ECO_ROUTE_FROM=6_eco_route2.odb SWP_ECO_ROUTE_HOURS=3.5 SWP_REPAIR_STEP_ESTIMATE=900``,
+alone on the machine, peak 43.0 GB) reached 0::
+
+   swp route steps: 86 nets without wires
+   swp route steps: step {21 0 1 8 0 8 0.95 3 1} left 2514 violations in 2387 s
+   swp route steps: step {14  0 8  8 32  16 0.95 0 0} left 149 violations in 2323 s
+   swp route steps: step {14 -7 8  8 32  16 0.95 0 0} left 15 violations in 907 s
+   swp route steps: step {7  -3 8  8 32  16 0.95 0 0} left 0 violations in 13 s
+   swp eco: 0 routing violations
+   swp eco after: setup -5.2 ps, TNS -9.8 ps; hold +3.6 ps
+
+(the stage's own extraction, with the start SDC, whose port budgets still count from the tree
+step's register). Its ``6_1_fill.odb`` is routed with no router violation. The final report
+and GDS that the target runs after it had not finished when the session ended, and no
+sign-off has run on s2_eco_vt_eco.
 
 The flow's view after the second session (its own extraction, the project's SDC read again,
 scratch session): setup -5.2 ps (three AHB counter registers, ``g_queue_counters[3]`` and
@@ -122,8 +137,11 @@ drivers, or guiding it, is the next step.
 
 What this run shows: sign-off's routing check passes on s2_eco_vt; the ECO stage on
 sign-off's parasitics closes setup (+2.0 ps) and hold (+10.0 ps) before its route with 56 new
-cells. What it does not: a routed database with no router violation (two sessions stopped
-at 130 by their budget), any sign-off on s2_eco_vt_eco, and the clock-pin slew.
+cells, and the third route session routes it with no router violation. What it does not: any
+sign-off on s2_eco_vt_eco (its final report and GDS had not finished), setup in the flow's
+routed view (-5.2 ps at three AHB counter registers, which the VT ECO is for), and the
+clock-pin slew. Next: ``make do-6_report do-gds`` for s2_eco_vt_eco, ``make eco-vt`` with
+sign-off's parasitics of it, then the full sign-off.
 
 The VT ECO's new settings (``SWP_VT_SPEF_DIR``, ``SWP_VT_SDC``, ``SWP_VT_SETUP_TARGET`` in
 ``flow/eco_vt.tcl``, commit 3f81b4d) were written for the routed s2_eco_vt_eco and have not run.

@@ -49,10 +49,12 @@ Run 050 took s2_eco_vt through the ECO stage again (variant s2_eco_vt_eco,
 commit 3f81b4d), on sign-off's own parasitics and with the constraints read
 again, so that the port budgets count from the register at the mean clock
 arrival as sign-off's do: before its route setup read +2.0 ps and hold
-+10.0 ps, with 56 new cells and 227 nets to route. Its route stopped at 130
-router violations in each of two sessions whose time budget admitted only
-the two steps that visit every tile; a third session was started, and
-s2_eco_vt_eco has no sign-off.
++10.0 ps, with 56 new cells and 227 nets to route. Two route sessions
+stopped at 130 router violations, their time budget admitting only the two
+steps that visit every tile; a third, with 3.5 hours, routed it to no
+router violation (the flow's own view after it: setup -5.2 ps, hold
++3.6 ps). Its final report and GDS had not finished when the session ended,
+and s2_eco_vt_eco has no sign-off.
 
 ## Targets and results
 
@@ -87,7 +89,7 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 | hold, routed | no violation at FF and SS | sign-off on run s2_eco_vt: SS -13.5 ps (1 endpoint), FF -12.4 ps (5 in `func` and `mbist`, 7 in `shift`), TT -10.6 ps (2), worst the scan hop `u_tx_side.u_tx_egress.in_data_q[47]` to `u_rx_side.u_queue.g_packet[440].value[26]`/SI; run s2: FF -59.3 ps (445 endpoints) | run 049 (s2_eco_vt); run 047 (s2) |
 | ECO repairs on the routed database, before the ECO's routing | no violation | run s2_eco, stage's own extraction: status-count reset as three AND gates, slew repair (41 buffers, no delay cell), useful skew (setup -170.8 to -82.0 ps), sizing to -13.5 ps (`u_rx_side.u_ingress.parse_field[10]`, RSZ-0062), hold -61.4 to -7.6 ps (RSZ-0064 at `u_tx_side.u_tx_egress.in_bytes_q[3]`), 1,055 hold cells, 2,494 nets to route | run 049 (s2_eco, commit 771556a) |
 | ECO repairs on sign-off's parasitics, before the route | no violation | run s2_eco_vt_eco: constraints read again (setup 0.0 to -6.8 ps), 6 clock nets to route again, 24 slew buffers, 32 resized, 30 hold buffers and 2 delay cells at the pins the repair left: setup +2.0 ps, hold +10.0 ps, 227 nets to route | run 050 (commit 3f81b4d) |
-| ECO route | no router violation | run s2_eco_vt_eco: two sessions (10 and 12 threads, 2.5 and 2.0 h budgets) each stopped after their two whole-design steps at 130 violations; run s2_eco: one session at 11 threads, 2 h, peak 42.5 GB: 8,362 violations after the pass over every tile, then 541, 17 and 0 | run 050 (s2_eco_vt_eco); run 049 (s2_eco) |
+| ECO route | no router violation | run s2_eco_vt_eco: two sessions (10 and 12 threads, 2.5 and 2.0 h budgets) each stopped after their two whole-design steps at 130 violations; the third (13 threads, 3.5 h, peak 43.0 GB): 2,514, 149, 15, 0; run s2_eco: one session at 11 threads, 2 h, peak 42.5 GB: 8,362 violations after the pass over every tile, then 541, 17 and 0 | run 050 (s2_eco_vt_eco); run 049 (s2_eco) |
 | data slew and capacitance, routed | Liberty's 0.32 ns and pin limits | run s2_eco_vt: 98 pins over 0.32 ns at SS (worst `_165955_/B1` 0.470 ns), 67 at TT, 64 at FF; no pin over its capacitance limit; run s2: 562 slew pins at SS | run 049 (s2_eco_vt); run 047 (s2) |
 | LVS, routed | clean | run s2_eco_vt and run s2_eco: `lvs` passes, no short and no open (metal and vias traced to the cells' pins; the kit has no LVS deck; macros as their LEF pins); run s2 likewise | run 049; run 047 (s2) |
 | DRC, routed | no class of error beyond a stock block's | run s2_eco_vt and run s2_eco: `drc` passes on 182 of the 910 windows (the deck's sample), 181,052 markers in 15 rules that stock blocks break too, not judged; run j: 14 judged rules broken (run 037) | run 049; run 037 (j) |
@@ -192,8 +194,8 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   flow's SDC keeps the one that the tree step chose on estimated wires,
   while sign-off takes the register at the mean arrival on its own timing
   (run 050). Run 050's ECO (s2_eco_vt_eco), which reads the constraints
-  again on sign-off's parasitics, read +2.0 ps before its route; that route
-  is not finished. The ECO stage's repairs time the nets that they create
+  again on sign-off's parasitics, read +2.0 ps before its route and -5.2 ps
+  on its own extraction after it; it has no sign-off. The ECO stage's repairs time the nets that they create
   without wires until the route; only the VT swaps (`make eco-vt`) work on
   the routed and extracted database.
 - Hold: -13.5 ps at SS, -12.4 ps at FF and -10.6 ps at TT on run s2_eco_vt,
@@ -201,14 +203,15 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   between the registers (`in_data_q[47]` to `g_packet[440].value[26]`/SI),
   whose capture register is clocked 41 ps later through its clock gate.
   Run 050's ECO put an HB2xp67 on it in its hold repair and read +10.0 ps
-  at FF over the design before its route, which is not finished. The VT ECO's hold rounds
+  at FF over the design before its route and +3.6 ps on its own extraction
+  after it; it has no sign-off. The VT ECO's hold rounds
   (one flavour slower on hold paths) are off by default: on s2_eco they took
   setup to -1478 ps for a cause not found (run 049).
 - Data slew: 98 pins over 0.32 ns at SS on run s2_eco_vt (67 at TT, 64 at
   FF), the worst 0.470 ns at `_165955_/B1`, behind a BUFx2 that drives
   39.8 fF; the ECO stage of run 049 had read its own extraction, which
   shows fewer misses than sign-off's. Run 050's ECO, on sign-off's
-  parasitics, buffered 46 nets at a 10% margin; not routed clean; run s2
+  parasitics, buffered 46 nets at a 10% margin; not signed off; run s2
   had 562 at SS (run 047).
 - Clock-pin slew: runs s2_eco_vt and s2_eco have 10 clock pins over 60 ps
   at TT, the worst 103.34 ps at `u_rx_side.u_queue.g_slot[23].value[4]`
@@ -219,9 +222,9 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   again, so the detour comes from the global route through the packet
   array; splitting the net's sinks between two drivers is untried. The
   port-skew items of `clocks` pass.
-- Routing of the ECO variant s2_eco_vt_eco: two ECO route sessions stopped
-  at 130 router violations (run 050); the stage's time budget must admit
-  more than the two steps that visit every tile.
+- The ECO variant s2_eco_vt_eco is routed with no router violation (run
+  050, third route session; the first two, on too short a budget, stopped
+  at 130), but its final report, GDS and sign-off have not run.
 - The ECO stage (`flow/eco.tcl`; `make eco`, `make eco-repair`, `make
   eco-route`, with `SWP_ECO_ROUTE_FROM` to resume a route session) and the
   VT ECO (`flow/eco_vt.tcl`, `make eco-vt`) are not part of CI. The tree
