@@ -20,7 +20,7 @@ ORFS = $(ORFS_ANY) FLOW_VARIANT=$(FLOW_VARIANT)
 RESULTS  = $(BUILD)/flow/results/asap7/swp_port/$(FLOW_VARIANT)
 SIGNOFF  = signoff/swp_port.toml
 
-.PHONY: eco-vt eco-repair eco-route report-routed clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
+.PHONY: layout layout-flow layout-eco layout-vt eco-vt eco-repair eco-route report-routed clock-tt pin-contacts pin-contacts-case synth floorplan place report-place layout-image congestion-map routed-image cts global-route route route-steps route-repair final eco signoff path-excerpts check-targets ir-check gatesim scan-shift scan-shift-case fourstate fourstate-netlist fourstate-netlist-case targets-cases ci-targets early check-floorplan check-rails check-rails-case ci-rails ci trial-synth model bench clean-flow
 
 # run-time copy of the table macro's abstract (flow/scripts/macro_views.py)
 VIEWS = $(BUILD)/views/fakeram7_2048x39.lef
@@ -123,11 +123,6 @@ eco:
 		$(if $(SWP_ECO_SPEF_DIR),SWP_ECO_SPEF_DIR=$(abspath $(SWP_ECO_SPEF_DIR))) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl
 	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# IR feed points under the bumps, for signoff's [power] sources
-signoff/swp_port.sources.toml: $(RESULTS)/bumps.csv flow/scripts/power_sources.py
-	python3 flow/scripts/power_sources.py $< $@
-
-# the full sign-off on the final database
 # The same stage in two sessions: the repairs up to 6_eco_placed.odb (beside other work),
 # then the router on its own, with the final report and GDS
 # The start database is copied only when its content differs, and extracted only when it is
@@ -165,12 +160,66 @@ eco-vt:
 	$(ORFS_ANY) FLOW_VARIANT=$(VT_VARIANT) RUN_LOG_NAME_STEM=6_eco_vt run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl
 	$(ORFS_ANY) FLOW_VARIANT=$(VT_VARIANT) do-6_report do-gds
 
-signoff: signoff/swp_port.sources.toml
-	signoff run $(SIGNOFF) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --out build/signoff_full
+# The layout chain. A variant's name says how it is made: NAME_vt is the threshold-voltage
+# ECO of NAME (eco-vt), NAME_eco the ECO stage of NAME (eco-repair, then eco-route), and any
+# other name the flow from the RTL (synthesis to global routing, the router's steps from the
+# global route, the final report and GDS). `make layout` builds FLOW_VARIANT's final GDS and,
+# before it, each variant that it is made from. A stage whose database exists is taken as it
+# stands, so a stopped chain goes on from its last whole stage; a stage stopped part way is
+# done again. The route budgets are generous, so that each route ends only at no violation
+# (run 047's route took 3 h 44 min at 11 threads, run 049's ECO route 2 h).
+LAYOUT_ROUTE_HOURS     ?= 10
+LAYOUT_STEP_ESTIMATE   ?= 5400
+LAYOUT_ECO_ROUTE_HOURS ?= 6
+LAYOUT_KIND   = $(if $(filter %_vt,$(FLOW_VARIANT)),vt,$(if $(filter %_eco,$(FLOW_VARIANT)),eco,flow))
+LAYOUT_PARENT = $(patsubst %_vt,%,$(patsubst %_eco,%,$(FLOW_VARIANT)))
+FLOW_RESULTS  = $(BUILD)/flow/results/asap7/swp_port
+
+layout: $(RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/%/6_final.gds:
+	$(MAKE) FLOW_VARIANT=$* layout-$(if $(filter %_vt,$*),vt,$(if $(filter %_eco,$*),eco,flow))
+
+layout-flow: $(VIEWS)
+	test -f $(RESULTS)/3_place.odb || $(ORFS) place
+	test -f $(RESULTS)/4_cts.odb || $(ORFS) do-cts
+	test -f $(RESULTS)/5_1_grt.odb || $(ORFS) do-5_1_grt
+	test -f $(RESULTS)/5_route.sdc || $(MAKE) FLOW_VARIANT=$(FLOW_VARIANT) route-steps \
+		SWP_REPAIR_HOURS=$(LAYOUT_ROUTE_HOURS) SWP_REPAIR_STEP_ESTIMATE=$(LAYOUT_STEP_ESTIMATE)
+	$(ORFS) do-finish do-gds
+
+layout-eco:
+	$(MAKE) FLOW_VARIANT=$(LAYOUT_PARENT) layout
+	test -f $(RESULTS)/6_eco_placed.odb || $(MAKE) FLOW_VARIANT=$(LAYOUT_PARENT) eco-repair
+	$(MAKE) FLOW_VARIANT=$(LAYOUT_PARENT) eco-route SWP_ECO_ROUTE_HOURS=$(LAYOUT_ECO_ROUTE_HOURS)
+
+layout-vt:
+	$(MAKE) FLOW_VARIANT=$(LAYOUT_PARENT) layout
+	$(MAKE) FLOW_VARIANT=$(LAYOUT_PARENT) eco-vt
+
+# IR feed points under the bumps, for signoff's [power] sources (bumps.csv is written by the
+# floorplan and copied into each ECO variant)
+$(FLOW_RESULTS)/%/bumps.csv: | $(FLOW_RESULTS)/%/6_final.gds
+	test -f $@
+
+# The full sign-off. With no FLOW_VARIANT on the command line it judges base_eco_vt, the end
+# of the committed chain (the flow, the ECO stage and the threshold-voltage swaps), which it
+# builds first if its GDS is missing; from an empty build folder that takes about 11 hours
+# at 11 threads before the sign-off's own 2 to 3 hours.
+SIGNOFF_VARIANT = $(if $(filter command line environment,$(origin FLOW_VARIANT)),$(FLOW_VARIANT),base_eco_vt)
+SIGNOFF_RESULTS = $(FLOW_RESULTS)/$(SIGNOFF_VARIANT)
+
+signoff/swp_port.sources.toml: $(SIGNOFF_RESULTS)/bumps.csv flow/scripts/power_sources.py
+	python3 flow/scripts/power_sources.py $< $@
+
+.PRECIOUS: $(FLOW_RESULTS)/%/6_final.gds $(FLOW_RESULTS)/%/bumps.csv
+
+signoff: $(SIGNOFF_RESULTS)/6_final.gds signoff/swp_port.sources.toml
+	signoff run $(SIGNOFF) -j $(NUM_CORES) -D variant=$(SIGNOFF_VARIANT) --out build/signoff_full
 
 # worst setup and hold path of each mode and corner from the full sign-off, for the run records
 path-excerpts:
-	python3 flow/scripts/path_excerpts.py build/signoff_full runs/paths "run $(FLOW_VARIANT)"
+	python3 flow/scripts/path_excerpts.py build/signoff_full runs/paths "run $(SIGNOFF_VARIANT)"
 
 # clock-pin slew and port-register clock spread at TT on a tree (a report; estimated wires)
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
@@ -239,7 +288,7 @@ check-targets:
 POWER_RUN = build/signoff_power/$(FLOW_VARIANT)
 ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
 ACTIVITY_SCOPE ?= swp_port_tb/dut
-$(POWER_RUN)/activity/activity.tcl: $(RESULTS)/6_final.odb
+$(POWER_RUN)/activity/activity.tcl: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF) -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) --only power --out $(POWER_RUN) || true
 	test -s $@
 

@@ -5,9 +5,10 @@ design = "design.json"
 # 176,000 instances: each tool's time-out is doubled
 patience = 2
 
-# the flow variant whose results are judged (make FLOW_VARIANT=...), and its last stage
+# the flow variant whose results are judged, and its last stage: by default the end of the
+# committed layout chain (make layout FLOW_VARIANT=base_eco_vt, which make signoff builds)
 [vars]
-variant = "base"
+variant = "base_eco_vt"
 final = "6_final"
 
 [files]
