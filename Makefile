@@ -204,8 +204,9 @@ $(FLOW_RESULTS)/%/bumps.csv: | $(FLOW_RESULTS)/%/6_final.gds
 
 # The full sign-off. With no FLOW_VARIANT on the command line it judges base_eco_vt, the end
 # of the committed chain (the flow, the ECO stage and the threshold-voltage swaps), which it
-# builds first if its GDS is missing; from an empty build folder that takes about 11 hours
-# at 11 threads before the sign-off's own 2 to 3 hours.
+# builds first if its GDS is missing. From an empty build folder that takes hours: the
+# stages' times in runs 045, 047 and 049 add up to about 8.5 hours at 11 to 12 threads,
+# and run 051's tree and global route took five times as long as run 045's.
 SIGNOFF_VARIANT = $(if $(filter command line environment,$(origin FLOW_VARIANT)),$(FLOW_VARIANT),base_eco_vt)
 SIGNOFF_RESULTS = $(FLOW_RESULTS)/$(SIGNOFF_VARIANT)
 

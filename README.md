@@ -56,6 +56,19 @@ router violation (the flow's own view after it: setup -5.2 ps, hold
 +3.6 ps). Its final report and GDS had not finished when the session ended,
 and s2_eco_vt_eco has no sign-off.
 
+`make signoff` now builds the layout that it judges from an empty build
+folder (commit da24bb8, run 051): before, it stopped at once on a clean
+checkout for want of a rule for the floorplan's `bumps.csv`. Run from a
+clean clone on a new machine, its chain (variant `base`, then `base_eco`
+and `base_eco_vt`) passed synthesis, placement, the clock tree and global
+routing with no overflow and was stopped in the router's first pass to end
+the session; the layout that it builds is not run s2_eco_vt's, and reads
+far worse so far: -199.7 ps after the placement repair and -364.5 ps after
+the tree on estimated wires, against run s1's -23.3 and -26.3 ps. The
+same RTL and scripts give a different netlist on this machine (156,167
+cells for run s1's RTL against its 156,156), so runs 045 to 050 cannot be
+rebuilt bit for bit here. No sign-off has run on the new chain.
+
 ## Targets and results
 
 Each row names the run and commit that gave its figure. Figures that rest on
@@ -117,8 +130,12 @@ from commit b9babba, which leaves out `drc`, `lvs` and the bench checks that
 ## What is closed and what is open
 
 As of the commit that carries this text. The whole of `.ci/run` passed on a
-clean clone of commit 1e3a8ba, with an empty HOME and 4 threads, in 57
-minutes beside the ECO's repair session; before that on clean clones of
+clean clone of commit da24bb8, with an empty HOME and 4 threads, in 76
+minutes beside the layout chain of run 051; the commits after it change
+only `README.md`, `runs/`, `signoff/pending` and a comment in the
+`Makefile`. It passed before on a
+clean clone of commit 1e3a8ba, in 57
+minutes beside the ECO's repair session, and on clean clones of
 commits 4c97a39 (64 minutes), 2e6a351 (48 minutes) and b9babba (47
 minutes). The later commits change the ECO stage (`flow/eco.tcl`), add the
 VT ECO (`flow/eco_vt.tcl`, `flow/scripts/vt_swap.tcl`) and the `eco-repair`
@@ -128,9 +145,9 @@ On a clean clone of commit 462b3f5, `make -n ci` and `make fourstate` were
 run with an empty HOME and passed. Commit 3f81b4d changes the ECO stages
 and the `eco`, `eco-repair` and `eco-route` targets; on a clean clone of it
 `make -n ci` passed with an empty HOME; `.ci/run` itself was not run on it,
-and the commits after it change only `README.md`, `runs/` and
-`signoff/pending`. The figures of runs 033 to 050 come from the commits that their
-records and the table name.
+and the commits after it up to da24bb8 change only `README.md`, `runs/`
+and `signoff/pending`. The figures of runs 033 to 051 come from the commits
+that their records and the table name.
 
 Closed:
 
@@ -222,6 +239,15 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   again, so the detour comes from the global route through the packet
   array; splitting the net's sinks between two drivers is untried. The
   port-skew items of `clocks` pass.
+- `make signoff` from an empty build folder (run 051): the chain for
+  `base_eco_vt` has not run to its end; it passed global routing on
+  variant `base` and was stopped in the router's first pass. On this machine
+  it builds a layout other than run s2_eco_vt's, whose placement (-199.7
+  ps, 431 endpoints) and tree (-364.5 ps, TNS -82.9 ns, at the clock-gate
+  enable of `u_rx_side.u_queue.g_slot[42]`) miss by far more than run
+  s1's, and whose tree and global routing took 75 and 66 minutes against
+  run s1's 16 and 13. The causes were not traced. `runs/signoff.csv`
+  still holds run 037's figures.
 - The ECO variant s2_eco_vt_eco is routed with no router violation (run
   050, third route session; the first two, on too short a budget, stopped
   at 130), but its final report, GDS and sign-off have not run.
@@ -273,8 +299,23 @@ script's change of commit 8bb205a (duplicate registers kept apart, for the
 
 ## Sign-off
 
-`signoff run signoff/swp_port.toml` (`make signoff`) is the sign-off. The tile
-is one level, so the timing that `signoff` runs on the flat layout is the
+`signoff run signoff/swp_port.toml` (`make signoff`) is the sign-off. `make
+signoff` builds what it judges: with no `FLOW_VARIANT` it judges
+`base_eco_vt`, the end of the committed layout chain, and builds that
+variant's GDS first if it is missing (`make layout`): the flow from the RTL
+into variant `base` (synthesis to global routing, the router's steps from the
+global route to no violation, the final report and GDS), the ECO stage on it
+into `base_eco`, and the threshold-voltage swaps into `base_eco_vt`. A stage
+whose database exists is taken as it stands, so a stopped chain goes on from
+its last whole stage. The stages' times in runs 045, 047 and 049 add up to about eight and a
+half hours at 11 to 12 threads, before the sign-off's own two to three
+hours; on this machine the tree and global routing of run 051 took five
+times as long as run s1's, and the router needs about 48 GB at 11 threads. `make signoff FLOW_VARIANT=NAME` judges NAME instead,
+built the same way from its name. `runs/signoff.csv`, which sign-off's
+`record` check compares with, still holds run 037's figures (run j, the RTL
+before the mends): no full sign-off of the current RTL has been recorded.
+
+The tile is one level, so the timing that `signoff` runs on the flat layout is the
 tile's own, with no abstracts of lower blocks. Items that fail go in
 `signoff/pending` with their figure and cause; the targets that `signoff` does
 not measure (SLVT share, the 5:1 outline, utilization and IR at 1.25 times the
@@ -318,7 +359,8 @@ installed `signoff` command, which is the project's sign-off: only its
 | `make eco` | the ECO stage on the routed database, into a variant of its own: macro clock buffers and centred leaf buffers on an older tree, port buffers, slew repair, useful skew at capture registers (`flow/scripts/useful_skew.tcl`), setup and hold repair on extracted wires; it routes in steps within `SWP_ECO_ROUTE_HOURS` |
 | `make eco-repair`, `make eco-route` | the same stage in two sessions: the repairs up to `6_eco_placed.odb`, which can run beside other work, then the router from it on its own, with the final report and GDS. `SWP_ECO_SPEF_DIR` gives sign-off's parasitics (one file a corner), `SWP_ECO_SDC=1` reads the constraints again on them, `SWP_ECO_CLOCK_SLEW_PS` routes again the clock nets with a pin over that slew, `SWP_ECO_SLEW_MARGIN` is the slew repair's margin, and `SWP_ECO_HOLD_PAD=1` puts delay cells at the pins that the hold repair leaves (`flow/scripts/hold_pad.tcl`) |
 | `make eco-vt` | threshold-voltage swaps on a routed database (`FLOW_VARIANT`'s final database and extraction) into variant `FLOW_VARIANT`_vt: cells on the paths that miss setup one flavour faster where 10 ps of hold stays at their pins; no cell moves and no wire changes; then the final report and GDS (`flow/eco_vt.tcl`, `flow/scripts/vt_swap.tcl`; the hold rounds only with `SWP_VT_HOLD_ROUNDS`; `SWP_VT_SPEF_DIR`, `SWP_VT_SDC` and `SWP_VT_SETUP_TARGET` as for the ECO stage, written in commit 3f81b4d and not yet run) |
-| `make signoff` | the full sign-off on the final database (`FLOW_VARIANT` picks the run), in `build/signoff_full` |
+| `make layout` | `FLOW_VARIANT`'s final database and GDS, and before it each variant that it is made from: `NAME_vt` by `make eco-vt` on NAME, `NAME_eco` by `make eco-repair` and `make eco-route` on NAME, any other name by the flow from the RTL (`make place`, `cts`, `global-route`, `route-steps`, `final`); a stage whose database exists is not run again; route budgets `LAYOUT_ROUTE_HOURS` (10) and `LAYOUT_ECO_ROUTE_HOURS` (6) |
+| `make signoff` | the full sign-off, in `build/signoff_full`, on `base_eco_vt` or on the `FLOW_VARIANT` given, after `make layout` for it where its GDS is missing |
 | `make path-excerpts` | the worst setup and hold path of each mode and corner from that run, into `runs/paths/` |
 | `make check-targets`, `make ir-check`, `make targets-cases` | our checks of SLVT share, outline, utilization and IR at 1.25 times, and their bad inputs |
 | `make check-rails`, `make check-rails-case` | every row's M1 and M2 rails fed by via stacks from M5 straps that reach M6, at least every 12 um, and a rail with its stacks removed, which must fail |
