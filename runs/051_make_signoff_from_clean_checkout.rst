@@ -61,7 +61,9 @@ floorplan                     3 min          (with placement)
 placement                     31 min         22 min
 clock tree                    75 min         15 min 40 s
 global routing                66 min         13 min 21 s
-detailed routing              from 09:18     3 h 44 min (run 047, 11 threads)
+router's first pass           56 min         61 min (run 047, 11 threads)
+first repair step             77 min         94 min (run 047)
+second repair step            stopped        35 min (run 047)
 ============================  =============  ==========================================
 
 Figures of the new variant ``base`` against run s1 (the RTL before commit 4c97a39), from
@@ -78,8 +80,15 @@ the stage logs:
   hold +1.5 ps after 5,964 hold buffers (run s1: -26.3 ps, TNS -0.28 ns, hold -18.0 ps).
   This is the first whole run of the tree step's useful skew (commit 568a94a); run s1's
   tree was built before it.
-- Global routing: no overflow, 27.87% of the capacity, 1,771,715 um, after the router had
+- Global routing: no overflow, 27.87% of the capacity, 1,771,715 um, after the global router had
   taken the non-default rule off four clock nets (run s1: none, 28.55%, 1,806,593 um).
+- Detailed routing (``route-steps``, 168,539 nets without wires): the first pass left
+  55,619 violations in 3,388 s (run s2: 54,753 in 3,689 s). The router reached 47 GB
+  with 3.5 GB of swap; this machine has no swap of its own, and an 8 GB swap file was
+  added outside the repository during the first pass. The first repair step left 8,825
+  violations in 4,593 s (run s2: 8,336 in 5,641 s). The chain was stopped at 11:33, in the
+  second repair step, to end the session, so no database of the route was written and the
+  chain has to run it again.
 
 So ``make signoff`` at this commit does not rebuild run s2_eco_vt, whose figures the README
 and ``signoff/pending`` give: its placement and tree miss by several times more.

@@ -61,8 +61,9 @@ folder (commit da24bb8, run 051): before, it stopped at once on a clean
 checkout for want of a rule for the floorplan's `bumps.csv`. Run from a
 clean clone on a new machine, its chain (variant `base`, then `base_eco`
 and `base_eco_vt`) passed synthesis, placement, the clock tree and global
-routing with no overflow and was stopped in the router's first pass to end
-the session; the layout that it builds is not run s2_eco_vt's, and reads
+routing with no overflow, the router's first pass (55,619 violations; run
+s2 54,753) and its first repair step (8,825; run s2 8,336), and was stopped
+in the second to end the session; the layout that it builds is not run s2_eco_vt's, and reads
 far worse so far: -199.7 ps after the placement repair and -364.5 ps after
 the tree on estimated wires, against run s1's -23.3 and -26.3 ps. The
 same RTL and scripts give a different netlist on this machine (156,167
@@ -241,7 +242,8 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   port-skew items of `clocks` pass.
 - `make signoff` from an empty build folder (run 051): the chain for
   `base_eco_vt` has not run to its end; it passed global routing on
-  variant `base` and was stopped in the router's first pass. On this machine
+  variant `base`, the router's first pass and its first repair step (8,825
+  violations left), and was stopped in the second. On this machine
   it builds a layout other than run s2_eco_vt's, whose placement (-199.7
   ps, 431 endpoints) and tree (-364.5 ps, TNS -82.9 ns, at the clock-gate
   enable of `u_rx_side.u_queue.g_slot[42]`) miss by far more than run
