@@ -166,8 +166,10 @@ eco-vt:
 # global route, the final report and GDS). `make layout` builds FLOW_VARIANT's final GDS and,
 # before it, each variant that it is made from. A stage whose database exists is taken as it
 # stands, so a stopped chain goes on from its last whole stage; a stage stopped part way is
-# done again. The route budgets are generous, so that each route ends only at no violation
-# (run 047's route took 3 h 44 min at 11 threads, run 049's ECO route 2 h).
+# done again. The route budgets are generous, so that a route ends when no violation is
+# left or its step list runs out, not on time (run 047's route took 3 h 44 min at 11
+# threads, run 052's 4 h 10 min with two violations left, run 049's ECO route 2 h). The
+# flow's route writes its database with violations left; the ECO stage's route then fails.
 LAYOUT_ROUTE_HOURS     ?= 10
 LAYOUT_STEP_ESTIMATE   ?= 5400
 LAYOUT_ECO_ROUTE_HOURS ?= 6

@@ -63,3 +63,4 @@ run_id,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,note
 049,2026-12-25,4c97a39+771556a+462b3f5,eco,-8.4,-16.4,-13.5,0,0,45114,"run s2_eco: ECO with the flow's dont-use list (no HB1 long-wire buffers; sizing left parse_field[10] -13.5 ps unrouted), routed in one 2 h session to 0 router violations (8362, 541, 17, 0); sign-off drc, lvs, equiv, rtl, gatesim, crossings pass; setup -58.9 ps SS (32 ends), hold -13.5 ps; run s2_eco_vt (VT swaps on setup paths, 142 cells, no wire change): setup -8.4 ps SS (3 ends, xbar_rxgnt_tag ports), hold -13.5 ps SS/-12.4 FF (scan hop), 98 slew pins SS, no capacitance pin (049_run_s2_eco_routed_clean.rst)"
 050,2026-12-25,3f81b4d,eco,-5.2,-9.8,3.6,,0,,"sign-off on s2_eco_vt: routing passes (its pending row removed), sdc, constrained, exceptions pass, clocks 21/24 (clock-pin slew 103.34 ps TT); causes: input budget reference register differs from sign-off's, a clock leaf net's 25 um M3 detour, slew behind a BUFx2 at 39.8 fF; ECO s2_eco_vt_eco on sign-off's parasitics with constraints read again: setup +2.0 ps, hold +10.0 ps before route (56 new cells, 227 nets); two route sessions stopped by their budget at 130 router violations, the third routed it to 0 (flow view setup -5.2 ps, hold +3.6 ps); no sign-off (050_run_s2_eco_vt_eco.rst)"
 051,2026-12-26,da24bb8,grt,-364.5,-82942,1.5,0,8825,,"make signoff stopped on a clean checkout for want of a rule for bumps.csv; commit da24bb8 gives it the layout chain (make layout: base, base_eco, base_eco_vt); run on a clean clone of it on a new machine: synthesis 156560 cells, placement repair -199.7 ps (431 endpoints; run s1 -23.3), tree -364.5 ps TNS -82.9 ns hold +1.5 ps (estimated), global route no overflow 27.87%; router's first pass 55619 violations (run s2 54753), first repair step 8825 (8336), stopped in the second; run s1's RTL synthesises to 156167 cells here against 156156; CI passes on da24bb8 (051_make_signoff_from_clean_checkout.rst)"
+052,2026-12-26,bea025b,route,-668.1,-254341.7,-88.9,0,2,,"make signoff's chain, second session on the clean clone of run 051: the router's steps from base's global route in 4 h 10 min (55619, 8825, 409, 6, ... 2; the step list ran out with two violations on receive-queue clock leaf nets, an M6 short and an M3 spacing to VDD), final report and GDS of base; its own extraction before the ECO: setup -668.1 ps TNS -254.3 ns, hold -88.9 ps (run s2: -170.8, -61.4); stopped in base_eco's ECO repair; no sign-off (052_make_signoff_chain_route.rst)"

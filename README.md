@@ -61,14 +61,20 @@ folder (commit da24bb8, run 051): before, it stopped at once on a clean
 checkout for want of a rule for the floorplan's `bumps.csv`. Run from a
 clean clone on a new machine, its chain (variant `base`, then `base_eco`
 and `base_eco_vt`) passed synthesis, placement, the clock tree and global
-routing with no overflow, the router's first pass (55,619 violations; run
-s2 54,753) and its first repair step (8,825; run s2 8,336), and was stopped
-in the second to end the session; the layout that it builds is not run s2_eco_vt's, and reads
-far worse so far: -199.7 ps after the placement repair and -364.5 ps after
-the tree on estimated wires, against run s1's -23.3 and -26.3 ps. The
-same RTL and scripts give a different netlist on this machine (156,167
-cells for run s1's RTL against its 156,156), so runs 045 to 050 cannot be
-rebuilt bit for bit here. No sign-off has run on the new chain.
+routing with no overflow (run 051), then in a second session the router's
+steps (4 h 10 min; the step list ran out with two violations left, on
+clock leaf nets of the receive queue) and the final report and GDS of
+`base` and the ECO stage's repair of `base_eco` (run 052). It was
+stopped at the start of the ECO stage's route to end the session. The layout that it builds is not run s2_eco_vt's, and
+reads far worse: -199.7 ps after the placement repair and -364.5 ps after
+the tree on estimated wires (run s1: -23.3 and -26.3 ps), and -668.1 ps,
+TNS -254.3 ns, hold -88.9 ps once routed and extracted (run s2: -170.8
+ps, TNS -8.36 ns, hold -61.4 ps); the ECO repair left -627.5 ps over
+1,037 endpoints, the worst at a clock-gate enable of the receive queue,
+with hold at +10.0 ps. The same RTL and scripts give a
+different netlist on this machine (156,167 cells for run s1's RTL against
+its 156,156), so runs 045 to 050 cannot be rebuilt bit for bit here. No
+sign-off has run on the new chain.
 
 ## Targets and results
 
@@ -147,7 +153,7 @@ run with an empty HOME and passed. Commit 3f81b4d changes the ECO stages
 and the `eco`, `eco-repair` and `eco-route` targets; on a clean clone of it
 `make -n ci` passed with an empty HOME; `.ci/run` itself was not run on it,
 and the commits after it up to da24bb8 change only `README.md`, `runs/`
-and `signoff/pending`. The figures of runs 033 to 051 come from the commits
+and `signoff/pending`. The figures of runs 033 to 052 come from the commits
 that their records and the table name.
 
 Closed:
@@ -240,15 +246,23 @@ Open, each with its row in `signoff/pending` unless said otherwise:
   again, so the detour comes from the global route through the packet
   array; splitting the net's sinks between two drivers is untried. The
   port-skew items of `clocks` pass.
-- `make signoff` from an empty build folder (run 051): the chain for
-  `base_eco_vt` has not run to its end; it passed global routing on
-  variant `base`, the router's first pass and its first repair step (8,825
-  violations left), and was stopped in the second. On this machine
-  it builds a layout other than run s2_eco_vt's, whose placement (-199.7
-  ps, 431 endpoints) and tree (-364.5 ps, TNS -82.9 ns, at the clock-gate
-  enable of `u_rx_side.u_queue.g_slot[42]`) miss by far more than run
-  s1's, and whose tree and global routing took 75 and 66 minutes against
-  run s1's 16 and 13. The causes were not traced. `runs/signoff.csv`
+- `make signoff` from an empty build folder (runs 051 and 052): the chain
+  for `base_eco_vt` has not run to its end. Variant `base` has its final
+  GDS with two router violations left after the last of the router's
+  steps (a short on M6 between two clock leaf nets of
+  `u_rx_side.u_queue.g_slot[8]` and `[74]`, and M3 spacing between VDD
+  and the clock leaf net of `g_packet[128]`); the ECO stage's route fails, and with it `make
+  signoff`, if any violation is left, and whether it clears them has not
+  been seen. The chain was stopped at the start of the ECO stage's
+  route of `base_eco`, after its repair (setup -627.5 ps over 1,037
+  endpoints, hold +10.0 ps, on the flow's own extraction). On this machine it builds a layout other than run
+  s2_eco_vt's, whose placement (-199.7 ps, 431 endpoints), tree (-364.5
+  ps, TNS -82.9 ns, at the clock-gate enable of
+  `u_rx_side.u_queue.g_slot[42]`) and route (-668.1 ps, TNS -254.3 ns,
+  hold -88.9 ps on its own extraction) miss by far more than run s1's and
+  s2's, and whose tree, global routing and detailed routing took 75
+  minutes, 66 minutes and 4 h 10 min against run s1's 16 and 13 minutes
+  and run s2's 3 h 44 min. The causes were not traced. `runs/signoff.csv`
   still holds run 037's figures.
 - The ECO variant s2_eco_vt_eco is routed with no router violation (run
   050, third route session; the first two, on too short a budget, stopped
@@ -306,13 +320,16 @@ signoff` builds what it judges: with no `FLOW_VARIANT` it judges
 `base_eco_vt`, the end of the committed layout chain, and builds that
 variant's GDS first if it is missing (`make layout`): the flow from the RTL
 into variant `base` (synthesis to global routing, the router's steps from the
-global route to no violation, the final report and GDS), the ECO stage on it
+global route until no violation is left or the step list ends, the final
+report and GDS), the ECO stage on it (whose route fails the chain if a
+router violation is left)
 into `base_eco`, and the threshold-voltage swaps into `base_eco_vt`. A stage
 whose database exists is taken as it stands, so a stopped chain goes on from
 its last whole stage. The stages' times in runs 045, 047 and 049 add up to about eight and a
 half hours at 11 to 12 threads, before the sign-off's own two to three
 hours; on this machine the tree and global routing of run 051 took five
-times as long as run s1's, and the router needs about 48 GB at 11 threads. `make signoff FLOW_VARIANT=NAME` judges NAME instead,
+times as long as run s1's, the router's steps of run 052 took 4 h 10
+min, and the router needs about 48 GB at 11 threads. `make signoff FLOW_VARIANT=NAME` judges NAME instead,
 built the same way from its name. `runs/signoff.csv`, which sign-off's
 `record` check compares with, still holds run 037's figures (run j, the RTL
 before the mends): no full sign-off of the current RTL has been recorded.
